@@ -1,0 +1,194 @@
+Basilica-SAR design review
+==========================
+
+The slice plan was reviewed against the requirements before any design work,
+by working concrete cases through it and recomputing its budgets. Each row
+below is a fault shown with its failing case, and the plan was changed to fix
+it. Rows 1 to 16 come from that review, and rows 17 to 19 from a second reading
+of the plan once its page rules were written out. No requirement was eased by a
+fix. Nothing has been run yet, so every row is still planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - An ODU1 client (0.558 words per cycle) on 36 slots packed from slot 0 to
+       slot 140 waits 116 slots (464 cycles) for its next slot 0. 259 words
+       arrive on top of a cell that may already be waiting, and an ingress
+       store of 256 words plus one cell register (272) overflows about one
+       frame in six.
+     - serious
+     - Two 16-word cell registers filled a word at a time bring the ingress
+       store to 288 words. The output buffer's pointers count words, because
+       its worst case is about 252 of 256.
+     - planned: ``+test=odu1``
+   * - 2
+     - Clients at exactly the ODU1 rate can never show 2,499 Mb/s, a rate
+       averaged over the whole run includes the fill latency, and the 48-slot
+       workload never reaches the case of row 1.
+     - serious
+     - The workload offers 2,560 Mb/s on every port with 48 slots, checks every
+       word and every owned slot on both planes, and measures ``port_mbps``
+       over whole frames after the first delivered cell, against at least
+       2,499.
+     - planned: ``+test=workload`` and the sign-off goal on
+       ``bench_port_mbps``
+   * - 3
+     - The FIFO reader lags the writer by up to three ``rx_clk`` cycles, so at
+       a depth of 3 an entry is rewritten just as it may be read. One late
+       synchronizer resolution leaves the plane unaligned for good. An odd
+       depth also breaks a cyclic Gray pointer.
+     - serious
+     - ``FIFO_DEPTH`` is 4, 6 or 8, chosen among these by size.
+     - planned: ``+test=phase``
+   * - 4
+     - Plane A arrives 100 cycles and plane B 300 cycles after the local
+       boundary, and a swap reaches the core at F+50. Ingress changes at
+       F+1024 but each plane's egress page changes a frame early, so changed
+       slots fail the header check and cells reach the wrong client. A host
+       write to the standby page while plane B still reads it corrupts live
+       entries.
+     - serious
+     - Every cell carries its sender's page, egress looks up both pages and
+       uses the cell's, writes to a page in use are refused with SLVERR, and
+       ``CAL_STATUS`` shows the pages in use.
+     - planned: ``+test=swap``
+   * - 5
+     - A core reset alone while the host is halfway through the standby page
+       resets the active-page bit, and the grid grants from the half-written
+       page (at power-up, from random contents). Both planes count header
+       errors and may fail. The first pulse after the reset is also reported
+       as misplaced.
+     - serious
+     - Page valid bits are cleared by reset. While the ingress page is invalid
+       the slice sends idle cells and egress neither writes deskew nor counts
+       errors for that page. A swap goes only to a valid page, and the grid
+       starts at the first pulse after reset.
+     - planned: ``+test=resets``
+   * - 6
+     - With A selected, B fails, then A fails while B is still failed, then the
+       host clears B. A switch triggered by the selected plane's failure never
+       fires, and every cell is lost. In a second case A fails while B is part
+       way through its alignment-loss time, the slice switches to a plane whose
+       deskew SRAM is not written, and never switches back.
+     - serious
+     - The switch rule is a level evaluated at every read-side frame boundary.
+       It switches when the selected plane is failed or unaligned and the
+       other is aligned and not failed.
+     - planned: ``make model`` and ``+test=failover``
+   * - 7
+     - With every test mux in the south band, ``rx_clk_a`` runs about 5.9 mm
+       from its north pin and back. Its insertion delay reaches 2.8 to 3.8 ns
+       against 2.7, and each of 288 receive inputs needs 2.6 to 3.7 ns of hold
+       delay, 9 to 14% of the top's cell area against 10%.
+     - serious
+     - The receive test muxes and reset synchronizers are placed at the
+       spine's north end beside the pins.
+     - planned: the top's insertion-delay report after clock tree synthesis
+       and sign-off timing of ``rx_*`` at the slow and fast corners
+   * - 8
+     - ``scan_clk`` enters the ``core_clk`` tree at its root, so it reaches the
+       partitions' registers at about 5.1 ns (ceiling 4.6) and the top's at
+       about 5.1 ns (ceiling 2.7).
+     - serious
+     - The ``core_clk`` test muxes sit after a balance delay that only
+       ``core_clk`` passes, one for the partitions' branch and one for each
+       region of the top.
+     - planned: insertion-delay report in ``shift`` at both levels and through
+       the hierarchy
+   * - 9
+     - TopMetal2 runs horizontally, so feeds on the north and south edges reach
+       only the outermost straps. The interior current would flow through
+       TopMetal1 with a drop of 5 to 10% against the top's 1%.
+     - serious
+     - The chip grid feeds both ends of every TopMetal2 strap on the west and
+       east edges, and these points are sign-off's power sources.
+     - planned: sign-off IR drop at the top and in the partition
+   * - 10
+     - The spine is about 420 by 2,850 um. With only the plane interfaces at
+       its north end and the rest in the south band, about 1.9 mm of it carries
+       nothing but bus wiring, against the 40 um limit on plain channels.
+     - serious
+     - The top's units are spread along the spine by data flow, with a
+       register stage beside each partition row and the calendar lookups,
+       grid timer and plane monitor at its middle.
+     - planned: the floorplan check in CI and the top's layout after placement
+   * - 11
+     - A position holding slot 4p+3 is rewritten by slot 4p+64 244 cycles
+       later. A plane placed 245 cycles ahead of the other loses one cell and
+       skips one read.
+     - minor
+     - The window is exactly ``(D - delta - 4) mod 1024`` in [13, 255], 243
+       values, and the aligned state uses it.
+     - planned: ``+test=swap``, with the planes at both edges of the window
+   * - 12
+     - At realistic slew and load the two-port SRAM's clock-to-output is 5.34
+       to 5.39 ns, which leaves about 1.0 ns and not 1.3. Its input hold
+       reaches 1.38 ns at the slow corner and 0.64 ns at the fast one at 0.6 ns
+       of clock slew.
+     - minor
+     - SRAM outputs go straight into registers at the pin edge, and the SRAM
+       clock is early and sharp.
+     - planned: placed timing at the slow corner and hold at both corners after
+       clock tree synthesis
+   * - 13
+     - With the 5% derate on unshared clock paths, each axi-to-core bit needs
+       2.9 to 3.7 ns of hold delay, not 2.4.
+     - minor
+     - Budgeted as hold delay on the 60 to 80 bridge bits.
+     - planned: the top's hold-buffer area report
+   * - 14
+     - The 0.8 ns of skew allowed through the hierarchy can appear as hold on
+       about 1,460 top-to-partition endpoints, about 48,000 um2 of hold delay if
+       all of it is fixed in the top.
+     - minor
+     - Boundary registers are balanced tightly, and the partition budgets carry
+       the hold margin (-0.55 ns on inputs, -0.65 ns on outputs).
+     - planned: flat timing across the hierarchy and the hold-buffer area
+       report at both levels
+   * - 15
+     - Resetting a plane's write pointer alone moves several Gray bits at once
+       while the read side runs.
+     - minor
+     - The synchronized receive reset also flushes the read side and marks the
+       plane unaligned.
+     - planned: ``+test=resets``, with ``rst_rx_a_n`` alone in mid-traffic
+   * - 16
+     - With only ``scan_clk`` defined in ``shift``, functional paths into
+       unscanned synchronizer flip-flops become timed paths between trees
+       about 2 ns apart, and they violate hold.
+     - minor
+     - Written exceptions for those paths in the ``shift`` constraints.
+     - planned: sign-off timing in ``shift`` at both levels
+   * - 17
+     - After a core reset alone, cells of both pages keep arriving from the
+       other slices and the reset ingress page is active, so every page counts
+       as in use and every calendar write is refused. The slice can never load
+       a calendar again.
+     - serious
+     - Only a valid page can be in use. Reset clears every valid bit, so every
+       page can be written after it.
+     - planned: ``+test=swap`` and ``+test=resets``
+   * - 18
+     - A port owning slot 255 on the old page and slot 0 on the new one sends
+       two cells 4 cycles apart. A port whose last old slot is 25 and whose
+       first new slot is 0 waits 231 slots, and an ODU1 client brings about 515
+       words against 288.
+     - serious
+     - Slots 0 to 2 of the first frame under a new page carry idle cells, and
+       the specification limits the gap across a swap to 116 slots, the largest
+       gap inside a legal page.
+     - planned: ``+test=swap`` and ``+test=errors``
+   * - 19
+     - A page stays valid while the host rewrites it, so a swap or a cell
+       carrying that page uses a mix of old and new entries.
+     - serious
+     - Any accepted write clears the page's valid bit. The page is valid again
+       only after all 256 entries are written in ascending order.
+     - planned: ``+test=swap``, with a page rewritten while another slice swaps

@@ -1,0 +1,809 @@
+Basilica-SAR slice plan
+=======================
+
+Basilica-SAR is one slice of a TDM cell fabric. It carries four STS-48 or ODU1
+clients, one per line port, across two redundant fabric planes. On the way in,
+each port cuts its client into 64-byte cells and sends them in the slots that
+the ingress calendar gives it. On the way out, the slice writes each plane's
+cells into a deskew memory by slot position, reads both planes at a fixed offset
+from the frame pulse, takes the cells of the selected plane and returns the
+words to the client in order. Cells carry no timestamp, because the slot
+position alone says where a cell belongs.
+
+The slice is built in IHP SG13G2 at 140 MHz as a top (``sar_slice``) and four
+hardened copies of one partition (``sar_port``). Each partition holds one line
+port and four two-port 256x32 SRAMs (ingress buffer, deskew A, deskew B, output
+buffer). The top holds the plane interfaces with their elastic FIFOs, the grid
+timer, the calendars in four single-port 256x32 SRAMs, the plane monitor, the
+AXI4-Lite host interface and the clocking. The ports and registers are
+specified in the Basilica-SAR interface document. This document gives the
+rules behind them, the sizes and margins, the floorplan and the clocking.
+
+Grid
+----
+
+Everything on the fabric side runs on a grid of 1,024 ``core_clk`` cycles,
+marked by ``frame_pulse``. The grid timer counts the local cycle ``cycle`` from
+0 to 1023. Slot ``s`` is ``cycle[9:2]`` and its phase is ``cycle[1:0]``, so a
+frame has 256 slots of four cycles and a plane carries one 128-bit beat per
+cycle. The local frame boundary is cycle 0.
+
+The timer registers ``frame_pulse``. After a core reset the grid waits for
+the first registered pulse and shows cycle 0 in the next cycle. From then on the
+timer wraps by itself, and the registered pulse is expected in cycle 1023. A
+registered pulse in any other cycle is misplaced. It is counted and reported,
+and the timer is not moved. A wrap to cycle 0 without a registered pulse in
+cycle 1023 is a missing pulse, which is counted and reported while the grid runs
+on. Until the grid runs, the transmit pins stay at zero (not even idle cells are
+sent) and the egress reader is stopped.
+
+Cells
+-----
+
+A cell is four beats of 128 data bits and 16 sideband bits. Beat 0 carries the
+header in its sideband, and beats 1 to 3 carry byte parity there. The payload is
+16 client words, and their order inside the beats is given in the interface
+document (Cell timing at the plane ports).
+
+.. list-table:: Header, sideband of beat 0
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Value
+   * - 15
+     - occupied
+     - 1 for a cell with client data, 0 for an idle cell (payload all zero)
+   * - 14
+     - frame marker
+     - 1 in slot 0, for every cell there, idle or not, and 0 in every other slot
+   * - 13:11
+     - source slice
+     - ``SLICE_ID`` of the sender
+   * - 10:9
+     - source port
+     - sending partition (0 in an idle cell that the top inserts)
+   * - 8
+     - page
+     - the sender's active ingress page when the slot's lookup was made
+   * - 7:0
+     - check code
+     - CRC-8 of bits 15:8, polynomial x^8+x^2+x+1, initial value 0, no final
+       inversion, bit 15 first
+
+Sideband bit ``i`` of beats 1 to 3 is the XOR of data byte ``i`` of that beat,
+so byte and bit together have even weight. An all-zero beat therefore has a
+correct check code and reads as an idle header without marker.
+
+Calendars
+---------
+
+The ingress and egress calendars have two pages each, one per single-port SRAM,
+addressed by slot. Only the bits below are used. The other bits are stored and
+read back.
+
+.. list-table:: Calendar entries
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Page
+     - Entry
+   * - ingress
+     - [31] enable, [1:0] port that owns the slot
+   * - egress
+     - [31] enable, [1:0] destination port, [10:8] expected source slice,
+       [13:12] expected source port
+
+The four SRAMs share one schedule by phase. Each SRAM samples at the end of the
+cycle.
+
+.. list-table:: Calendar SRAM schedule
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Phase
+     - Use
+   * - 0
+     - plane A egress lookup, both egress pages
+   * - 1
+     - plane B egress lookup, both egress pages
+   * - 2
+     - ingress lookup of slot ``s+1`` on the active ingress page
+   * - 3
+     - one host access to any page
+
+Host accesses never displace a lookup. They wait for the next phase 3, one
+access per slot. The ingress lookup made in slot ``s-1`` gives the grant for
+slot ``s``. A grant goes to the port in the entry when the entry is enabled,
+the active page is valid, the grid runs, the slot is not one of the idle slots
+after a swap, and the spacing check passes. Otherwise the slot carries an idle
+cell. Because the grid starts at cycle 0, the first lookup is for slot 1, and
+slot 0 of the first frame is idle (with marker).
+
+Page valid bits
+~~~~~~~~~~~~~~~
+
+Each page has a valid bit, cleared by a core reset. Any accepted host write to a
+page clears it. Each page also has a fill index from 0 to 256. A write to entry
+0 sets it to 1, a write to the entry equal to a non-zero fill index increments
+it, and any other write sets it to 0. When the write of entry 255 takes it to
+256, the page becomes valid and the index returns to 0. So the host validates a
+page by writing all 256 entries in ascending order, and a page that is being
+rewritten is never valid. Reads and refused writes change neither the valid bit
+nor the fill index.
+
+Pages in use
+~~~~~~~~~~~~
+
+An ingress page is in use while it is valid and active. An egress page is in use
+while it is valid and a cell carrying that page (occupied, correct check code)
+was received on either plane in the current or the previous local frame. Only a
+valid page can be in use, so after a core reset every page can be written. A
+host write to a page in use is refused with SLVERR and changes nothing. Reads
+are always served. ``CAL_STATUS`` shows the valid and in-use bits.
+
+Swap
+~~~~
+
+The host requests an ingress page in ``CAL_CONTROL``. At each local frame
+boundary, if the requested page differs from the active one and is valid, it
+becomes active. Until then the swap is pending. A request toward an invalid
+page waits, and a new request simply replaces the old one. The sending and the
+receiving slices need not swap together, because every cell carries its page
+and egress looks up both pages for each received slot and uses the entry of the
+cell's page.
+
+In the first frame under a new page, slots 0, 1 and 2 carry idle cells and from
+slot 0 on every cell carries the new page. Without this, a port that owns slot
+255 on the old page and slot 0 on the new one would send two cells 4 cycles
+apart. With it, a port's cells stay at least four slots apart across a swap.
+
+The host must also keep each port's gap across a swap within what the ingress
+storage holds. The gap from a port's last slot under the old page to its first
+slot under the new page must not exceed 116 slots, which is the largest gap that
+a legal page can hold (see Sizes and margins). The calendar does not check this
+limit. For example, a port whose last old slot is 25 and whose first new slot is
+0 would wait 231 slots, and its ingress buffer would overflow.
+
+Spacing checks
+~~~~~~~~~~~~~~
+
+A port's slots must be at least four apart, also across the frame wrap (slot 255
+then slot 1 is two apart). The calendar remembers each port's last granted slot,
+suppresses a grant that comes too early and sends an idle cell instead. Egress
+does the same for each destination port on each plane, and drops a cell closer
+than four slots to the previous one written for that port. Both are reported in
+``EVENT_STATUS``.
+
+Receive planes and deskew
+-------------------------
+
+Each plane's beats are captured on its own ``rx_clk`` and cross to ``core_clk``
+through an elastic FIFO of ``FIFO_DEPTH`` entries of 144 bits with a Gray-coded
+write pointer. The planes are mesochronous, so after a reset or flush the read
+side waits until two entries are written and then reads one beat per cycle. If
+it ever finds the FIFO empty or overfull, it flushes, restarts and marks the
+plane unaligned. A beat leaves the FIFO when it is loaded into the FIFO output
+register.
+
+Alignment
+~~~~~~~~~
+
+The aligner of each plane has three states. In HUNT, a beat whose sideband is a
+header with a correct check code and the marker set is taken as beat 0 of slot
+0, and the plane goes to SYNC. A second marker exactly 1,024 beats later takes
+it to ALIGNED. In ALIGNED, a header at position 0 without a valid marker, or a
+valid marker header anywhere else, sends the plane back to HUNT.
+
+The arrival offset ``delta`` of a plane is the local cycle in which beat 0 of its
+slot 0 leaves the FIFO. It is captured at every slot-0 header and shown in
+``PLANE_x_STATUS``. A plane counts as aligned for the monitor when its aligner
+is in ALIGNED and its offset is inside the deskew window below.
+
+Header check
+~~~~~~~~~~~~
+
+Header checks run while the aligner is in ALIGNED. A wrong check code is a
+header error, and the cell is dropped. For an occupied cell of a valid page,
+the entry of that page for the received slot is used. If it is disabled or
+expects another source slice or port, the cell is a header error and is
+dropped. Occupied cells of an invalid page are dropped without being counted,
+and idle cells are ignored. Any other cell goes to the entry's destination
+port, unless the egress spacing check drops it. Parity mismatches on beats 1 to
+3 are counted, and the cell is still delivered.
+
+Deskew window
+~~~~~~~~~~~~~
+
+A partition writes each plane's cells into that plane's deskew SRAM at address
+``{slot[5:2], word}``, so position ``p = slot[5:2]`` holds one cell of slots
+``4p`` to ``4p+3`` (at most one of them belongs to a port). The reader presents
+word ``k`` of group ``g`` (slots ``4g`` to ``4g+3``, ``g`` = 0 to 63) to both
+deskew SRAMs in local cycle ``D + 16g + k``, where ``D`` is ``READ_OFFSET``.
+
+With ``Lw`` = 4, word ``k`` of the cell in slot ``s = 4g + j`` is written in
+local cycle ``delta + Lw + 4s + k``. Let ``X = (D - delta - Lw) mod 1024``.
+
+* The read must come at least one cycle after the write. The last cell of the
+  group (``j`` = 3) gives ``X - 12 >= 1``, so ``X >= 13``.
+* The read must come before the position is written again. The earliest cell
+  that reuses position ``p`` is slot ``4g + 64``, which writes word ``k`` in
+  cycle ``delta + Lw + 16g + 256 + k``. The read must be at least one cycle
+  earlier, so ``X <= 255``.
+
+A plane is in the window exactly when ``X`` is in [13, 255], which is 243
+values and not 256. A cell lives 244 cycles in its position (slot ``4p+3`` is
+overwritten by slot ``4p+64``). Both planes must be in the window. The reset
+value of ``D`` is 144, which accepts ``delta`` from 909 through 1023 and 0
+through 127. A plane looped straight back arrives with ``delta`` of about 10 to
+12, near the middle of that range.
+
+Occupied flags, one per position and plane, are set when word 0 of a cell is
+written and are sampled and cleared when word 0 of the group is read. When the
+selected plane's flag was set, its 16 words go to the output buffer, and
+otherwise nothing does.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+Two latencies set the read offset, and both are fixed at 4 core cycles (the
+requirement allows 6). The testbench asserts both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 10 55
+
+   * - Latency
+     - Cycles
+     - Stages
+   * - FIFO output to deskew write (``Lw``)
+     - 4
+     - header check register, spine register, partition input register,
+       deskew write of word 0
+   * - calendar read to header leaving the partition
+     - 4
+     - calendar read data, grant register, partition input register,
+       partition output register
+
+The top adds its spine register and the plane output register to the second
+one, which gives the transmit latency ``T_TX`` of 6 edges defined in the
+interface document (Transmit timing).
+
+Plane monitor
+-------------
+
+The monitor follows the link monitoring of the CMS ECAL trigger concentrator
+cards (*New development in the CMS ECAL Level-1 trigger system to meet the
+challenges of LHC Run 2*, section 4.2). Alignment loss held past a programmable
+time plays the part of its stuck condition, and header errors counted over a
+sliding window play the part of its swing and cumulative detectors.
+
+At each local frame boundary the monitor updates both planes as follows.
+
+* The loss counter counts boundaries at which the plane is not aligned and
+  returns to 0 at a boundary at which it is aligned. It saturates at 255, so a
+  ``LOSS_FRAMES`` of 255 turns this condition off. The plane fails at the boundary at which the counter, after counting, exceeds
+  ``LOSS_FRAMES``. With the reset value of 4, the fifth unaligned boundary in a
+  row fails the plane.
+* Header errors are counted per frame (saturating at 255). At the boundary the
+  count of the frame just finished is shifted into a history of eight frames.
+  The plane fails at that boundary when ``ERR_LIMIT`` is not 0 and the sum of
+  the newest ``ERR_WINDOW`` frames is at least ``ERR_LIMIT``.
+* The fail latch is set by either condition and stays set until the host
+  clears it. A clear also empties the plane's error history, the running count
+  of the current frame and the loss counter. When a clear and a new fail fall
+  on the same boundary, the plane stays failed.
+
+The plane selection changes only at a read-side frame boundary, which is the
+cycle in which the top issues ``grid_read_start``, so all four partitions
+switch together and the switch itself loses and repeats no cell. The rule is a
+level, evaluated at every such boundary with the fail and alignment states as
+they stand there.
+
+* When force is enabled in ``MON_CONTROL``, the forced plane is selected.
+* Otherwise, when the selected plane is failed or not aligned and the other
+  plane is aligned and not failed, the other plane is selected.
+* Otherwise the selection stays.
+
+Because it is a level, a plane that recovers after both have failed is taken up
+at the next boundary, and a plane that is still unaligned is never switched to.
+The selection resets to plane A. Every change sets ``EVENT_STATUS[6]``.
+
+Resets
+------
+
+Every clock domain has its own reset port, asserted asynchronously and released
+through a two-flop synchronizer in its domain, so the logic leaves reset two
+edges after the port rises. No port accepts a transfer while the logic behind
+it is in reset. The AXI ready outputs stay low, words on ``line<n>_in`` are
+dropped without being counted, and received beats are not captured.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - All core logic of the top and the partitions resets. The grid stops
+       until the next frame pulse, the valid bits and the active page clear
+       (idle cells only), the monitor selects plane A, both planes flush their
+       read sides and become unaligned, and the ingress and output buffers
+       flush on both sides. The line sides see the core reset through a
+       synchronizer and hold their pointers at 0 while it lasts. The registers
+       return to their reset values, and the AXI port accepts nothing.
+   * - ``rst_axi_n``
+     - The AXI slave returns to idle and a transaction in flight is abandoned
+       (a write that already reached the core may complete). Nothing else
+       changes.
+   * - ``rst_line<n>_n``
+     - Partition n's line side resets. Its core side sees the reset through a
+       synchronizer, drops partial cells and sends idle cells in the port's
+       slots, flushes the output buffer and writes no received cell into it
+       until the reset ends. The output buffer then takes cells again from the
+       next whole cell. ``line<n>_out_valid`` is 0. Other partitions are not
+       affected.
+   * - ``rst_rx_a_n``, ``rst_rx_b_n``
+     - The plane's write side resets. Resetting the write pointer moves several
+       Gray bits at once, so the read side, which sees the reset through a
+       synchronizer, flushes and the plane returns to HUNT. The monitor treats
+       it as any alignment loss.
+
+Sizes and margins
+-----------------
+
+Elastic FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+``FIFO_DEPTH`` may be 4, 6 or 8, and is 4 unless the first synthesis shows that
+another legal depth brings the top nearer its 12,000 cells. The read side can
+lag the writer by up to three cycles (two synchronizer stages and the read). At
+depth 3, entry ``e`` is rewritten three cycles after it was written, which is
+exactly when it may be read, so at some receive-clock phases the reader races
+the overwrite and the plane loses alignment for good. A cyclic Gray code exists
+only for an even number of states, so 5 and 7 are out as well.
+
+Ingress storage
+~~~~~~~~~~~~~~~
+
+The ingress storage is sized by the worst legal calendar. An ODU1 client at +20
+ppm brings 2,498.83 Mb/s, or 0.5578 words per core cycle. On 36 slots packed
+four apart (slots 0, 4, ..., 140) it meets a gap of 116 slots (464 cycles) from
+slot 140 to the next slot 0, in which 259 words arrive. A whole cell may already
+be waiting when the gap starts, so up to 275 words must be held. The ingress
+SRAM's 256 words and the two 16-word cell registers give 288, a margin of 13
+words. A single cell register (272 words) would overflow in about one frame in
+six.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The output buffer is written at one word per core cycle and read at one word
+per ``line_clk`` cycle (80 MHz). Its worst case is the same 36 cells arriving
+back to back in 576 cycles. 576 words go in while 329 go out, which leaves 247,
+and the pointer synchronization adds about 5, so the peak is about 252 of 256
+words. Because the margin is only a few words, the pointers count words and not
+cells.
+
+The bound holds for STS-48 and ODU1 clients. A client at the full 2,560 Mb/s of
+the line port on exactly 37 slots packed four apart can send 37 full cells back
+to back, which leaves about 254 words plus the synchronization lag and may drop a
+few words. Such a stream also needs the destination's ``line_clk`` to be no
+slower than the source's. The workload uses 48 slots per port and stays well
+clear of this case.
+
+SRAM timing
+~~~~~~~~~~~
+
+At the slow corner the two-port SRAM's clock-to-output is 5.25 ns at the
+table's smallest slew and load and 5.34 to 5.39 ns at realistic ones. Every
+SRAM output therefore goes straight into a register at the macro's pin edge.
+
+.. list-table:: SRAM read path at the slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - period
+     - 7.142
+   * - clock-to-output, 5.39 with 5% derate
+     - -5.66
+   * - setup uncertainty
+     - -0.215
+   * - flip-flop setup
+     - -0.10
+   * - scan mux
+     - -0.18
+   * - left for wire and clock skew
+     - 0.99
+
+The single-port SRAM leaves about 0.2 ns more. The SRAM clock pin sits on an
+early branch, about 0.3 ns ahead of the registers around it. This recovers the
+derate on the unshared clock path of the read, and it also helps the input
+hold. The SRAM inputs need 1.03 ns of hold at the slow corner and 0.40 ns at
+the fast one at typical clock slew, and up to 1.38 and 0.64 ns at 0.6 ns of
+slew. With the early clock the fast-corner need falls to about 0.1 ns, which a
+register's own clock-to-output covers, and the slow-corner need to about
+0.7 ns. The clock slew at the SRAM pins is therefore kept near the typical
+value, because every 0.1 ns of slew adds hold delay to every input of every
+macro.
+
+Every other path is pipelined to about 25 gate levels at the slow corner, and
+placed timing must come within 5% of the period before the clock trees are
+built.
+
+Cell estimates
+~~~~~~~~~~~~~~
+
+We expect about 15,000 cells per partition and 12,000 at the top. The partitions
+have no sizing parameter. If either level is still far from its estimate after
+the first synthesis, the estimate is corrected and nothing is padded or cut.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+A partition is 1.4 times as tall as it is wide, at 52% utilization (standard
+cell and macro area over core area). The standard cells come to about
+330,000 um2 after repair and the four 702.83 x 136.97 um SRAMs to 385,000 um2,
+so the core is about 990 by 1,390 um. Each SRAM has all its pins on one long
+edge. Two sit flush with the north and south edges and two stand back to back
+across the middle, so each faces one of two logic bands. The ingress and
+output SRAMs face the same band, and the line pins sit on the west edge beside
+it. The two deskew SRAMs face the other band.
+
+The line pins are on the west edge of the partition. Every other pin (the
+fabric buses, grants, read start, register bus, clocks, resets and scan) is on
+the east edge, which faces the spine, and the grant, read-start and register
+pins sit near the middle of that edge. Partitions route on Metal1 to Metal5 and
+TopMetal1. TopMetal1 straps are their supply pins, and Metal5 straps cross each
+SRAM's Metal4 supply pins.
+
+Top
+~~~
+
+The top is 1.25 times as tall as it is wide. The partitions stand 2 by 2 with a
+vertical spine between the columns and a 30 um plain channel between the two
+partitions of a column. ``u_port0`` (north-west) and ``u_port1`` (south-west)
+are placed in R0, and ``u_port2`` (north-east) and ``u_port3`` (south-east) are
+mirrored about the vertical axis (MY), so the line pins face the die edge and
+the fabric pins face the spine. A south band of 200 um holds the four
+416.64 x 118.78 um calendar SRAMs side by side with their pins up, the host
+interface, the clock roots and the other reset synchronizers. The ratio then
+gives a spine about 420 um wide and a die of about 2,440 by 3,050 um.
+
+The spine is the top's logic region and not a channel. Its units are spread
+along it by the data flow.
+
+* The plane interfaces sit at its north end under the plane pins, together
+  with the receive clock muxes and reset synchronizers.
+* The calendar lookups, the grid timer and the plane monitor sit at its middle,
+  at equal distance from the four partitions.
+* Beside each partition row it holds that row's register stage for the receive
+  buses going down and the transmit beats coming up.
+* The host interface and the clocking sit at its south end.
+
+The two bus sets need 700 to 900 of the roughly 1,750 Metal2 and Metal4 tracks
+across the spine. The top adds TopMetal2 and joins the partitions' TopMetal1
+supply pins from it.
+
+.. list-table:: Top pin edges
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins
+   * - north
+     - plane receive and transmit buses and ``rx_clk_a``, ``rx_clk_b``, over the
+       spine on Metal2 and Metal4
+   * - west
+     - line ports 0 and 1, in front of the partitions' line pins
+   * - east
+     - line ports 2 and 3, in front of the partitions' line pins
+   * - south
+     - AXI, ``irq``, ``frame_pulse``, the other clocks, resets and test pins
+
+The receive clocks enter on the north edge beside their data, because their
+budget counts from the clock at the pin. A receive clock that crossed the die to
+a south mux and back would cost every one of the 288 receive inputs over a
+nanosecond of hold delay.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Clock
+     - Period (ns)
+     - Relation
+   * - ``core_clk``
+     - 7.142
+     - grid reference, top and partitions
+   * - ``axi_clk``
+     - 14.284
+     - same source as ``core_clk``, edge-aligned 2:1, timed both ways
+   * - ``line_clk0`` to ``line_clk3``
+     - 12.5
+     - one per partition (``line_clk`` there), asynchronous
+   * - ``rx_clk_a``, ``rx_clk_b``
+     - 7.142
+     - forwarded with their plane, mesochronous, treated as asynchronous
+   * - ``scan_clk``
+     - 40
+     - shift only, reaches every tree through the test muxes
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - In a partition
+     - Top and through the hierarchy
+   * - ``core_clk`` insertion delay (target)
+     - 2.7 ns from the partition pin
+     - 5.1 ns from the top pin to every register and SRAM pin
+   * - other clocks, ``scan_clk`` included (ceiling)
+     - 2.7 ns
+     - 2.7 ns at the top, 4.6 ns in all
+   * - skew
+     - 0.6 ns in a domain
+     - 0.8 ns through the hierarchy
+
+``core_clk`` is balanced with the neighbouring slices, so its insertion delay is
+a target and not a ceiling. ``scan_clk`` reaches the functional trees through
+the test muxes, and a mux at the ``core_clk`` root would give it the full
+5.1 ns. The ``core_clk`` test muxes therefore sit after a balance delay that
+only ``core_clk`` passes through. There is one mux for the branch to the
+partitions (``u_core_mux_ports``) and one for each region of the top's own
+registers (``u_core_mux_north``, ``u_core_mux_middle``, ``u_core_mux_south``).
+For example, if the partition branch after its mux takes about 1.5 ns to the
+partition pins, its balance delay is about 0.9 ns, and ``scan_clk`` reaches the
+partition registers in about 4.2 ns. The top's own branches after their muxes
+must stay within 2.7 ns.
+
+The receive clocks' test muxes and reset synchronizers sit at the spine's north
+end beside their pins, and ``scan_clk``, ``rst_rx_a_n`` and ``rst_rx_b_n`` run
+up the spine to them. An SRAM's clock pin sits on an early branch with a sharp
+edge, as derived under SRAM timing.
+
+``axi_clk`` stays under its 2.7 ns ceiling, so it runs up to 2.4 ns ahead of
+``core_clk`` in the top. With the 5% derate on the unshared clock paths the
+axi-to-core hold gap is about 3 ns (2.9 to 3.7 ns per bit), which we take as
+hold delay on the 60 to 80 data bits of the bridge. A toggle register
+``axi_phase`` in the ``axi_clk`` domain gives the core side the phase of the
+slow clock. Paths between the two are ordinary timed paths with no
+synchronizer.
+
+Crossings between asynchronous domains use Gray-coded pointers or two-stage
+synchronizers behind wrappers, bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``. In the ``shift`` mode
+only ``scan_clk`` is defined, so functional paths into the unscanned
+synchronizers become timed paths between trees about 2 ns apart. They carry
+written exceptions in the ``shift`` constraints.
+
+Timing is closed for setup at the slow corner (1.08 V, 125 C) with 5% OCV and
+for hold at the slow and fast corners, in both modes. Setup uncertainty is 3% of
+the period and hold uncertainty 50 ps. Hold buffers may take at most 10% of the
+standard-cell area of each level.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 2% inside a partition and
+1% in the top, because the drops of the two levels add. TopMetal2 is the kit's
+top layer and runs horizontally, so the chip grid feeds the slice at both ends
+of every TopMetal2 strap, on the west and east die edges. These points are the
+power sources given to sign-off. The slice is estimated at 110 to 200 mW, and
+straps fed from both ends keep the top's own drop near 0.5%.
+
+Scan
+----
+
+Scan is full scan with clock gating, in the modes ``func`` and ``shift``. Each
+chain stays inside one clock tree of one level, so no chain link crosses domains
+or partitions and no lockup latch is needed. A partition has two chains
+(``core_clk`` and ``line_clk``). The top gives each partition chain and each of
+its own four trees (``core_clk``, ``axi_clk``, ``rx_clk_a``, ``rx_clk_b``) a
+port pair, which makes 12 chains. Synchronizer flip-flops are not scanned.
+Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` tied to ``scan_en``, behind the
+``clock_gate`` wrapper.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers, except the plane
+receive budget, which counts from ``rx_clk`` at the pin. Top inputs are driven
+by ``sg13g2_buf_4`` and top outputs see 20 fF.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Min (ns)
+     - Max (ns)
+   * - ``rx_a_*``, ``rx_b_*``
+     - ``rx_clk_a``, ``rx_clk_b``
+     - 0.4
+     - 3.6
+   * - ``tx_a_*``, ``tx_b_*``
+     - ``core_clk``
+     - 0.0
+     - 3.2
+   * - ``line<n>_in_*``
+     - ``line_clk<n>``
+     - 0.0
+     - 5.0
+   * - ``line<n>_out_*``
+     - ``line_clk<n>``
+     - 0.0
+     - 5.6
+   * - ``frame_pulse``
+     - ``core_clk``
+     - 0.0
+     - 2.9
+   * - ``s_axi_*``, ``irq``
+     - ``axi_clk``
+     - 0.0
+     - 7.8 each way
+
+The partition budgets follow from the top's. Every partition input goes into a
+register near its pin and every output leaves from a register, so the top's
+side of each boundary path is one register stage, its wire and the skew.
+
+For ``core_clk`` the period less the 0.215 ns setup uncertainty leaves
+6.93 ns. The top's side needs about 0.45 ns of clock-to-output, about 1.1 ns
+for up to 0.9 mm of buffered wire between a spine register and the farthest
+partition pin, 0.1 ns of derate and 0.8 ns of boundary skew, which is about
+2.5 ns. The core reset comes from the south band, up to 2.3 mm away, and needs
+about 4.0 ns. The partition's side needs about 0.8 ns from pin to register, plus about
+1.2 ns where it carries hold delay. We give the top 4.3 ns, so each side keeps
+about a nanosecond of margin on the data paths and the core reset keeps 0.3 ns.
+
+For hold, the top's earliest launch at the fast corner is about 0.25 ns
+(clock-to-output and one buffer). A top register clocked 0.8 ns before the
+partition's mean arrival puts new data at the partition pin 0.55 ns before that
+arrival, so the input minimum is -0.55 ns. Toward the top, the shortest capture
+path is about 0.15 ns, and a top register clocked 0.8 ns late needs the
+partition output to hold for 0.65 ns, so the output minimum is -0.65 ns. The
+partition carries this hold margin. Its roughly 320 ``core_clk`` inputs and 180
+outputs need about two ``sg13g2_dlygate4sd3_1`` each at the fast corner, about
+16,000 um2 or 5% of its standard-cell area. Carried in the top, the same margin
+would cost about 48,000 um2.
+
+The line ports have no top register on their path, so no boundary skew applies.
+The top's side is its port buffer and up to 300 um of wire to the partition pin,
+about 0.4 ns at the slow corner, which is added to the top's budgets.
+
+.. list-table:: ``sar_port`` port budgets
+   :header-rows: 1
+   :widths: 40 14 11 11 11 13
+
+   * - Ports
+     - Clock
+     - Dir
+     - Min (ns)
+     - Max (ns)
+     - Left inside (ns)
+   * - ``cell_rx_a_*``, ``cell_rx_b_*``, ``cal_*``, ``grid_read_start``,
+       ``sel_plane``, ``reg_request``, ``reg_write``, ``reg_address``,
+       ``reg_write_data``, ``rst_core_n``
+     - ``core_clk``
+     - in
+     - -0.55
+     - 4.3
+     - 2.63
+   * - ``cell_tx_data``, ``cell_tx_side``, ``reg_read_data``, ``reg_ack``,
+       ``port_event``
+     - ``core_clk``
+     - out
+     - -0.65
+     - 4.3
+     - 2.63
+   * - ``line_in_data``, ``line_in_valid``
+     - ``line_clk``
+     - in
+     - 0.0
+     - 5.4
+     - 6.73
+   * - ``line_out_data``, ``line_out_valid``
+     - ``line_clk``
+     - out
+     - 0.0
+     - 6.0
+     - 6.13
+   * - ``rst_line_n``
+     - ``line_clk``
+     - in
+     - -0.55
+     - 7.5
+     - 4.63
+   * - ``scan_in``
+     - ``scan_clk``
+     - in
+     - 0.0
+     - 10.0
+     - 28.8
+   * - ``scan_out``
+     - ``scan_clk``
+     - out
+     - 0.0
+     - 10.0
+     - 28.8
+
+``rst_line_n`` comes from the synchronizer in the south band, up to 2.3 mm
+away, so it gets 60% of the ``line_clk`` period. ``port_id`` is tied at the
+top, and ``scan_mode`` and ``scan_en`` are held by case analysis in each mode,
+so they have no budget.
+
+Verification plan
+-----------------
+
+A Python reference model and a self-checking testbench of the whole slice are
+written from this document and the interface document, the testbench by someone
+other than the RTL's author. The partitions are tested where they stand. Each
+run is selected by a plusarg, and the finding numbers refer to the design review
+table.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Run
+     - Content
+     - Findings
+   * - ``+test=workload``
+     - Every port on 48 slots, one of them at the minimum spacing, clients at
+       the full line rate of 2,560 Mb/s, planes looped back through a skew
+       model. Every word is checked and every owned slot must carry a cell on
+       both planes. It prints ``FIGURE port_mbps``, the lowest client rate
+       delivered end to end over whole frames after the first delivered cell,
+       which must be at least 2,499. Its activity is the power workload.
+     - 2
+   * - ``+test=odu1``
+     - An ODU1 client at +20 ppm on 36 slots four apart, with no word lost
+       in either direction.
+     - 1
+   * - ``+test=phase``
+     - The ``rx_clk`` phase swept across a core period, with no beat lost or
+       repeated.
+     - 3
+   * - ``+test=swap``
+     - Calendar swaps in traffic with the planes at both edges of the deskew
+       window, writes to a page in use answered SLVERR, a core reset alone
+       after which the calendar must load again, and a page rewritten while
+       another slice swaps.
+     - 4, 11, 17, 18, 19
+   * - ``+test=resets``
+     - Each of the eight reset ports alone in mid-traffic, and all of them
+       together, with an access on every port in the first cycle after each
+       reset ends.
+     - 5, 15, 17
+   * - ``+test=failover``
+     - Plane failure by alignment loss and by header errors, both planes
+       failing and one recovering, failure while the other plane is unaligned,
+       and host force and clear.
+     - 6
+   * - ``+test=errors``
+     - Ingress and output overflows, illegal calendar spacing on both sides,
+       missing and misplaced frame pulses, and host access with its error
+       responses.
+     - 1, 4, 18
+
+The switch rule, including both planes failing and one recovering, is also
+model-checked in Murphi (``make model``) before its RTL is written. The
+findings on clocks, power, floorplan and timing (7 to 10 and 12 to 16) are
+covered by the flow's reports and by sign-off, as listed in the design review.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At freeze, coverage joins the checks run on every
+landing and the outline figures join the sign-off limits.

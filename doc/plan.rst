@@ -310,6 +310,27 @@ Because it is a level, a plane that recovers after both have failed is taken up
 at the next boundary, and a plane that is still unaligned is never switched to.
 The selection resets to plane A. Every change sets ``EVENT_STATUS[6]``.
 
+The Murphi model of this rule (see the model notes in ``doc/model.rst``) made
+us settle a few points that the rule alone leaves open.
+
+* A host clear in the cycle in which ``grid_read_start`` is issued counts from
+  the next read-side frame boundary.
+* An unaligned selected plane is left at the next read-side boundary when the
+  other plane is healthy, without waiting for ``LOSS_FRAMES``. The loss time
+  only decides when the fail latch is set.
+* Each read frame is taken from one plane, so the cells that the selected plane
+  misses between a fault and the next read-side boundary are lost. The switch
+  itself loses and repeats nothing.
+* When force is released, the level rule applies from the next read-side
+  boundary, so a forced plane that is failed or unaligned is left at once if
+  the other plane is healthy.
+* The header whose marker takes a plane from SYNC to ALIGNED is checked as an
+  aligned header, and its cell is written to deskew. A plane writes deskew only
+  while its aligned output is high.
+* After a core reset a plane needs two markers before it is aligned, so it is
+  unaligned at two or three local frame boundaries. ``LOSS_FRAMES`` must be at
+  least 3, or both planes fail at every bring-up and the host has to clear them.
+
 Resets
 ------
 

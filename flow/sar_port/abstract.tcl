@@ -1,0 +1,27 @@
+# Abstract views of the placed partition for the top: one Liberty corner a session, and the LEF
+
+set corners [list $::env(ABSTRACT_CORNER)]
+source [file join $::env(PORT_FLOW) setup.tcl]
+
+# write_timing_model counts the clock pins' driving cell into every arc, so the clock ports keep no driving cell in
+# this session. The rest of the functional constraints are read as they stand.
+rename set_driving_cell set_driving_cell_all
+proc set_driving_cell {args} {
+    set ports [lindex $args end]
+    set data_ports {}
+    foreach port $ports {
+        if {[get_full_name $port] ni {core_clk line_clk}} {
+            lappend data_ports $port
+        }
+    }
+    set_driving_cell_all {*}[lrange $args 0 end-1] $data_ports
+}
+read_stage 3_place.odb sar_port.func.sdc
+estimate_parasitics -placement
+
+file mkdir [file join $build views]
+write_timing_model -library_name sar_port_$::env(ABSTRACT_CORNER) -cell_name sar_port \
+    [file join $build views sar_port_$::env(ABSTRACT_CORNER).lib]
+if {$::env(ABSTRACT_CORNER) eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $build views sar_port.lef]
+}

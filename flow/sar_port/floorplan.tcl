@@ -1,0 +1,144 @@
+# sar_port floorplan: outline, SRAMs, rows and pins
+
+source [file join $::env(PORT_FLOW) setup.tcl]
+read_stage 1_synth.odb
+check_constraints
+
+# Synthesis buffers (REMOVE_ABC_BUFFERS in a stock flow)
+remove_buffers
+
+# Core size
+# Standard cells and SRAMs take 52% of a core 1.4 times as tall as it is wide. Flip-flops are counted at the size of
+# the scan twin that the scan stage swaps in.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[[ord::get_db] findLib sg13g2_stdcell] findSite CoreSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![is_synchronizer $inst]} {
+        set master [[ord::get_db] findMaster [scan_twin [$master getName]]]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set utilization 0.52
+set aspect 1.4
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+puts [format "standard cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+# Outline
+# Margins of three rows and of 21 sites keep the core on the row and track grids.
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Routing tracks
+# One grid for Metal1 to Metal5 that matches the cells' pins, which the kit's default tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# SRAMs
+# The four SRAMs stand flush with the west core edge in one column: one at the north edge, one at the south edge
+# and two back to back across the middle. Their pins face the two logic bands between them. The ingress and output
+# SRAMs face the north band, next to the line pins, and the deskew SRAMs face the south band.
+set sram_width 0
+set sram_height 0
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_2P)} {
+        lappend srams $inst
+        set sram_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        set sram_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    }
+}
+if {[llength $srams] != 4} {
+    error "expected four $::env(SRAM_2P), found [llength $srams]"
+}
+
+set middle [expr {$core_bottom + round($core_height / 2 / $row_height) * $row_height}]
+set band_north_bottom [expr {$middle + $sram_height}]
+set band_north_top [expr {$core_top - $sram_height}]
+set band_south_bottom [expr {$core_bottom + $sram_height}]
+set band_south_top [expr {$middle - $sram_height}]
+if {$core_width < $sram_width + 100 || $band_south_top - $band_south_bottom < 100} {
+    error "the core is too small for the SRAM column"
+}
+
+# In R0 the pins are on the south edge, in MX on the north edge.
+set slots [list \
+    *ingress* [expr {$core_top - $sram_height}] R0 \
+    *output* $middle MX \
+    *deskew_a* [expr {$middle - $sram_height}] R0 \
+    *deskew_b* $core_bottom MX]
+foreach {role y orientation} $slots {
+    set found {}
+    foreach inst $srams {
+        if {[string match $role [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one SRAM named $role, found [llength $found]"
+    }
+    place_macro -macro_name [[lindex $found 0] getName] -location [list $core_left $y] -orientation $orientation -exact
+}
+check_macros
+
+# Rows
+# A 10 um keep-out above and below each SRAM leaves room for its pins' wiring. The 5 um at the side keeps cells
+# off its east edge.
+cut_rows -halo_width_x 5 -halo_width_y 10
+
+# Pins
+# Line pins sit on the west edge beside the north band. Toward the spine on the east edge, from north to south: the
+# transmit beat and calendar next to the cell builder, the register bus, clocks, resets and scan beside the middle
+# SRAMs, then both receive planes next to the deskew band.
+proc pin_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach port [get_ports $pattern] {
+            lappend matched [get_full_name $port]
+        }
+        lappend names {*}[lsort -dictionary $matched]
+    }
+    return $names
+}
+
+proc pin_region {edge bottom top names} {
+    set_io_pin_constraint -region [format "%s:%.2f-%.2f" $edge $bottom $top] -pin_names $names -group -order
+}
+
+pin_region left [expr {$band_north_bottom + 20}] [expr {$band_north_top - 20}] \
+    [pin_names {line_clk rst_line_n line_in_valid line_in_data* line_out_valid line_out_data*}]
+pin_region right [expr {$band_north_bottom - 40}] $core_top \
+    [pin_names {cell_tx_side* cell_tx_data* cal_* port_id*}]
+pin_region right [expr {$band_south_top + 20}] [expr {$band_north_bottom - 60}] \
+    [pin_names {reg_* port_event core_clk rst_core_n scan_* grid_read_start sel_plane}]
+pin_region right $core_bottom $band_south_top \
+    [pin_names {cell_rx_a_* cell_rx_b_*}]
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+write_stage 2_1_floorplan.odb

@@ -64,3 +64,35 @@ model:
 	if [ -f model/model.mk ]; then $(MAKE) -f model/model.mk; else echo "model/model.mk is missing" >&2; exit 1; fi
 
 -include flow/sar_slice.mk
+
+# Continuous integration: function of both levels, the partition and top placed,
+# each level's constraints as sign-off reads them, and the floorplan checks
+CI := build/ci
+.PHONY: ci
+ci:
+	mkdir -p $(CI)
+	signoff run signoff/sar_port.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI)/sar_port_function
+	signoff run signoff/sar_slice.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI)/sar_slice_function
+	$(MAKE) place-port abstract-port
+	signoff run signoff/sar_port.toml -j $(NUM_CORES) --early build/sar_port/3_place.odb --out $(CI)/sar_port_early
+	$(MAKE) place-slice
+	signoff run signoff/sar_slice.toml -j $(NUM_CORES) --early build/sar_slice/3_place.odb --out $(CI)/sar_slice_early
+	$(MAKE) check-floorplan-slice
+
+# Four-state reset check of the RTL, and the unreset case that must fail
+.PHONY: xcheck scan-shift-port scan-shift-slice
+xcheck:
+	mkdir -p build/checks
+	scripts/xcheck.sh
+	scripts/xcheck.sh tests/cases/xcheck_unreset.patch > build/checks/xcheck_unreset.log 2>&1; test $$? -eq 1
+
+# Scan shift through the partition's chains, and a cut chain that must fail
+scan-shift-port: build/sar_port/3_place.odb
+	mkdir -p build/checks
+	scripts/scan_shift.sh port
+	scripts/scan_shift.sh port tests/cases/scan_cut_link.tcl > build/checks/scan_cut_link.log 2>&1; test $$? -eq 1
+
+# All 12 chains of the top, with the partitions as their netlists
+scan-shift-slice: build/sar_port/3_place.odb build/sar_slice/3_place.odb
+	mkdir -p build/checks
+	scripts/scan_shift.sh slice

@@ -13,11 +13,11 @@ INGRESS_WORDS = 256 + 2 * 16
 OUTPUT_WORDS = 256
 CORE_NS = 7.142
 LINE_NS = 12.5
-FULL_RATE_MBPS = 32 * 1000 / LINE_NS
 ODU1_MBPS = 2498.775
 
-WORD_MULTIPLIER = 0x9E3779B1
-WORD_INVERSE = pow(WORD_MULTIPLIER, -1, 1 << 32)
+WORD_FIRST = 0x1E3779B1
+WORD_SECOND = 0x5BD1E995
+WORD_MASK = (1 << 31) - 1
 NO_OWNER = 0xF
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -55,13 +55,20 @@ def parity(beat):
 
 # Client words and segmentation
 
-def client_word(port, sequence):
-    return (((port << 30) | (sequence & 0x3FFFFFFF)) * WORD_MULTIPLIER) & 0xFFFFFFFF
+def client_word(port, sequence, marker_safe=False):
+    """Port and sequence number scrambled into 31 bits, with a check bit at bit 23."""
+    value = (((port << 29) | (sequence & 0x1FFFFFFF)) * WORD_FIRST) & WORD_MASK
+    value = ((value ^ (value >> 16)) * WORD_SECOND) & WORD_MASK
+    check = bin((value >> 16) & 0x7F).count("1") & 1
+    if not marker_safe:
+        check ^= value >> 30
+    return ((value >> 23) << 24) | (check << 23) | (value & 0x7FFFFF)
 
 
 def decode_word(word):
-    value = (word * WORD_INVERSE) & 0xFFFFFFFF
-    return value >> 30, value & 0x3FFFFFFF
+    value = ((((word >> 24) << 23) | (word & 0x7FFFFF)) * pow(WORD_SECOND, -1, 1 << 31)) & WORD_MASK
+    value = ((value ^ (value >> 16)) * pow(WORD_FIRST, -1, 1 << 31)) & WORD_MASK
+    return value >> 29, value & 0x1FFFFFFF
 
 
 def cell_beats(words, head):
@@ -220,6 +227,15 @@ def storage_peaks(owner, port, words_per_core_cycle, frames, visible=8):
 OKAY, SLVERR = 0, 2
 PAGE_NAMES = ("ingress0", "ingress1", "egress0", "egress1")
 
+# A page counts as received when a cell of it passes the header check. In the
+# swap run plane B sits at window position 255 and plane A at 13, 242 cycles
+# later, and the host reads CAL_STATUS in cycle 600 of a frame. Arrival times
+# are counted from the start of the frame in which the cell was sent.
+SWAP_ARRIVAL = ((READ_OFFSET_RESET - LW - 13) + FRAME_CYCLES + 1,
+                (READ_OFFSET_RESET - LW - 255) + FRAME_CYCLES + 1)
+CHECK_CYCLE = 600
+EDGE_MARGIN = 32
+
 
 class Calendar:
     def __init__(self, images):
@@ -232,18 +248,34 @@ class Calendar:
         self.fill = [0] * 4
         self.active = 0
         self.requested = 0
-        self.sent_pages = []
+        self.sent = []
 
     def in_use(self, page, frame):
+        """In-use state as the host sees it in the check cycle of a frame."""
         if not self.valid[page]:
             return False
         if page < 2:
             return page == self.active
-        recent = [p for f, p in self.sent_pages if frame - f <= 1]
-        older = [p for f, p in self.sent_pages if frame - f == 2]
-        if page - 2 in recent:
+        start = (frame - 1) * FRAME_CYCLES
+        end = frame * FRAME_CYCLES + CHECK_CYCLE
+        inside = 0
+        near = 0
+        for sent_frame, sent_page, first_slot in self.sent:
+            if sent_page != page - 2:
+                continue
+            for slot in range(first_slot, SLOTS):
+                if not self.images[sent_page][slot] >> 31:
+                    continue
+                for arrival in SWAP_ARRIVAL:
+                    t = sent_frame * FRAME_CYCLES + arrival + 4 * slot
+                    if start + EDGE_MARGIN <= t <= end - EDGE_MARGIN:
+                        inside += 1
+                    elif start - EDGE_MARGIN < t < end + EDGE_MARGIN:
+                        near += 1
+        if inside >= 16:
             return True
-        assert page - 2 not in older, "in-use state of %s depends on arrival time" % PAGE_NAMES[page]
+        assert inside == 0 and near == 0, \
+            "in-use state of %s in frame %d depends on which cells are occupied" % (PAGE_NAMES[page], frame)
         return False
 
     def write(self, page, entry, data, frame):
@@ -263,10 +295,12 @@ class Calendar:
         return OKAY
 
     def boundary(self, frame, traffic):
+        first_slot = 0
         if self.requested != self.active and self.valid[self.requested]:
             self.active = self.requested
+            first_slot = 3
         if traffic and self.valid[self.active]:
-            self.sent_pages.append((frame, self.active))
+            self.sent.append((frame, self.active, first_slot))
 
     def status(self, frame):
         value = self.active | ((self.requested != self.active) << 1)
@@ -287,6 +321,8 @@ class Plane:
         self.errors = 0
 
     def marker(self, good):
+        # A data beat is never taken for a marker here. The bench sends
+        # marker-safe words in the failover run so that this holds.
         if self.state == "HUNT":
             self.state = "SYNC" if good else "HUNT"
         elif self.state == "SYNC":
@@ -501,7 +537,7 @@ def swap_script(images):
     status()
     emit(OP_SINKS, low=0)
     swap(1)
-    wait(3)
+    wait(4)
     status()
     emit(OP_QUIET, low=2)
     wait(2)
@@ -512,15 +548,21 @@ def swap_script(images):
     emit(OP_SINKS, low=1)
     wait(3)
 
-    # core reset alone, then the host loads and swaps again
+    # core reset alone, then the host loads the calendar again. The clients
+    # pause after the reset and resume once the backlog has left.
     emit(OP_SINKS, low=0)
     calendar.reset()
     emit(OP_CORE_RESET, low=calendar.status(frame))
+    traffic = False
     wait(2)
     load(2)
     load(0)
     wait(2)
+    emit(OP_TRAFFIC, low=1)
+    traffic = True
+    wait(2)
     status()
+    wait(2)
     emit(OP_SINKS, low=1)
     wait(3)
     emit(OP_END)
@@ -581,7 +623,7 @@ def calendars():
     errors0, errors1 = errors_owner(False), errors_owner(True)
     errors_route = [1, 3, 3, 0]
     errors_egress1 = egress_page(errors1, errors_route, SLICE_ID)
-    errors_egress1[16] = (errors_egress1[16] & ~3) | 3
+    errors_egress1[17] = (errors_egress1[17] & ~3) | 1
     return {
         "workload": calendar_file(
             [ingress_page(workload)] * 2,
@@ -617,8 +659,18 @@ def self_check():
     assert parity(0) == 0 and parity(0x0100) == 0x0002
 
     for port in range(4):
-        for n in (0, 1, 12345, 0x3FFFFFFF):
+        for n in (0, 1, 12345, 0x1FFFFFFF):
             assert decode_word(client_word(port, n)) == (port, n)
+            assert decode_word(client_word(port, n, True)) == (port, n)
+            safe = cell_beats([client_word(port, n + i, True) for i in range(16)], 0)
+            assert all(side & 0x4444 == 0 for side, _ in safe[1:])
+    # every data bit toggles across the beats of a stream
+    toggled = 0
+    beats = [cell_beats([client_word(1, 16 * c + i) for i in range(16)], 0) for c in range(8)]
+    for cell in beats:
+        for _, data in cell:
+            toggled |= data ^ beats[0][0][1]
+    assert toggled == (1 << 128) - 1
 
     positions = [x for x in range(FRAME_CYCLES) if in_window(READ_OFFSET_RESET,
                                                              (READ_OFFSET_RESET - LW - x) % FRAME_CYCLES)]

@@ -1,0 +1,105 @@
+// Fabric plane model: transmit beats come back on the receive port after a delay
+module plane_loop (
+    input  logic         core_clk,
+    input  logic [9:0]   cycle,
+    input  int           frame,
+    input  logic [127:0] tx_data,
+    input  logic [15:0]  tx_side,
+    output logic         rx_clk,
+    output logic [127:0] rx_data,
+    output logic [15:0]  rx_side
+);
+
+    localparam int DEPTH = 4096;
+
+    // The receive clock is a copy of core_clk shifted by phase_ns, and the beats
+    // come back delay whole core cycles after they leave the transmit pins.
+    realtime      phase_ns = 1.0;
+    realtime      period_ns = 7.142;
+    int           delay = 20;
+    logic [143:0] line [DEPTH];
+    longint       written = 0;
+    logic [7:0]   code_table [256];
+
+    // Faults are planned per transmit frame, counted from the frame in which slot 0
+    // leaves the transmit pins.
+    bit           break_marker [int];
+    int           header_faults [int];
+    int           parity_faults [int];
+    int           header_faults_done = 0;
+    int           parity_faults_done = 0;
+    int           header_budget = 0;
+    int           parity_budget = 0;
+    bit           parity_pending = 0;
+
+    initial begin
+        rx_clk = 0;
+        rx_data = 0;
+        rx_side = 0;
+        for (int i = 0; i < DEPTH; i++)
+            line[i] = 0;
+        $readmemh("tests/cases/header_code.hex", code_table);
+    end
+
+    always @(posedge core_clk) begin
+        fork
+            begin
+                #(phase_ns);
+                rx_clk = 1;
+                #(period_ns / 2);
+                rx_clk = 0;
+            end
+        join_none
+    end
+
+    always @(negedge core_clk) begin
+        logic [127:0] data;
+        logic [15:0]  side;
+        int position;
+        int slot;
+        int beat;
+        int tx_frame;
+        data = tx_data;
+        side = tx_side;
+        position = (int'(cycle) + 1024 - 5) % 1024;
+        slot = position / 4;
+        beat = position % 4;
+        tx_frame = (cycle < 5) ? frame - 1 : frame;
+
+        if (slot == 0 && beat == 0) begin
+            header_budget = header_faults.exists(tx_frame) ? header_faults[tx_frame] : 0;
+            parity_budget = parity_faults.exists(tx_frame) ? parity_faults[tx_frame] : 0;
+            if (break_marker.exists(tx_frame) && break_marker[tx_frame]) begin
+                side[14] = 1'b0;
+                side[7:0] = code_table[side[15:8]];
+            end
+        end
+
+        if (beat == 0) begin
+            parity_pending = 0;
+            if (slot >= 1 && slot <= 200 && !side[15] && header_budget > 0) begin
+                side[7:0] = ~side[7:0];
+                header_budget--;
+                header_faults_done++;
+            end
+            if (slot >= 1 && slot <= 200 && side[15] && parity_budget > 0) begin
+                parity_pending = 1;
+                parity_budget--;
+            end
+        end
+        if (beat == 1 && parity_pending) begin
+            data[0] = ~data[0];
+            parity_faults_done++;
+        end
+
+        line[written % DEPTH] = {side, data};
+        written++;
+    end
+
+    always @(posedge rx_clk) begin
+        #1;
+        if (written >= delay)
+            {rx_side, rx_data} = line[(written - delay) % DEPTH];
+    end
+
+endmodule

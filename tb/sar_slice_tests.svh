@@ -1,0 +1,859 @@
+// Runs of sar_slice_tb, one task per +test value
+
+localparam longint ODU1_NUMERATOR = 64'd249882497550;
+localparam longint ODU1_DENOMINATOR = 64'd256000000000;
+
+// Sustained workload and rate figure
+task automatic run_workload();
+    set_plane(0, 20, 1.3);
+    set_plane(1, 37, 4.9);
+    bring_up("workload");
+    wait_aligned(6);
+    load_and_check_owners(0, 0);
+    u_tx.first_cell_check = 1;
+    start_clients(1, 1);
+
+    wait_frames(36, 0);
+    stop_frame = ref_frame;
+    stop_clients();
+    check_drained(3);
+    check_port_counters(1);
+    check_plane_errors_zero();
+    read_expect(REG_EVENT_STATUS, 32'h0, 32'h1FF);
+    read_expect(REG_GRID_STATUS, 32'h1, 32'hFFFF01);
+    read_expect(REG_MON_STATUS, 32'h18, 32'h1F);
+    for (int port = 0; port < 4; port++)
+        if (u_tx.cells_sent[port] != offered(port) / 16)
+            fail($sformatf("port %0d sent %0d cells for %0d words", port, u_tx.cells_sent[port], offered(port)));
+    print_figure();
+endtask
+
+// ODU1 at +20 ppm on the worst legal calendar
+task automatic run_odu1();
+    logic [31:0] level;
+    int highest;
+    set_plane(0, 20, 2.2);
+    set_plane(1, 26, 5.5);
+    bring_up("odu1");
+    wait_aligned(6);
+    load_and_check_owners(0, 0);
+    start_clients(ODU1_NUMERATOR, ODU1_DENOMINATOR);
+
+    // port 1 owns slots 0 to 140, so its ingress level peaks just before slot 0
+    highest = 0;
+    for (int frame = 0; frame < 24; frame++) begin
+        wait_cycle(1000);
+        read_register(port_register(1, IN_LEVEL), level);
+        if (int'(level[8:0]) > highest)
+            highest = int'(level[8:0]);
+    end
+    $display("port 1 ingress SRAM level before slot 0: up to %0d words", highest);
+    stop_frame = ref_frame;
+    stop_clients();
+    check_drained(3);
+    check_port_counters(1);
+    check_plane_errors_zero();
+    read_expect(REG_EVENT_STATUS, 32'h0, 32'h1FF);
+endtask
+
+// Receive clock phase swept over one core period
+task automatic run_phase();
+    int reference;
+    int delta;
+    bit in_window;
+    bit locked;
+    logic [31:0] status;
+    int steps;
+    set_plane(0, 20, 0.05);
+    set_plane(1, 20, 0.05);
+    bring_up("workload");
+    wait_aligned(6);
+    load_and_check_owners(0, 0);
+    start_clients(1, 1);
+    wait_frames(1, 300);
+    plane_status(0, reference, in_window, locked);
+
+    steps = 10;
+    for (int step = 0; step <= steps; step++) begin
+        int plane;
+        realtime phase;
+        plane = (step % 2 == 0) ? 1 : 0;
+        phase = (step == steps) ? core_period - 0.05 : 0.05 + step * core_period / steps;
+        wait_cycle(400);
+        move_plane(plane, 20, phase);
+        for (int frame = 0; frame < 12; frame++) begin
+            wait_cycle(300);
+            read_register(REG_MON_STATUS, status);
+            if (status[3 + plane])
+                break;
+        end
+        plane_status(plane, delta, in_window, locked);
+        if (!status[3 + plane] || !in_window || !locked)
+            fail($sformatf("plane %s at phase %.2f ns not aligned: MON_STATUS 0x%02x, offset %0d",
+                           plane == 0 ? "A" : "B", phase, status[7:0], delta));
+        if (delta < reference - 1 || delta > reference + 1)
+            fail($sformatf("plane %s at phase %.2f ns arrives at %0d, %0d at phase 0",
+                           plane == 0 ? "A" : "B", phase, delta, reference));
+        $display("phase %.2f ns: plane %s offset %0d", phase, plane == 0 ? "A" : "B", delta);
+        read_register(plane == 0 ? REG_PLANE_A_ERRORS : REG_PLANE_B_ERRORS, status);
+        if (status != 0) begin
+            fail($sformatf("plane %s at phase %.2f ns counted %0d header and %0d parity errors",
+                           plane == 0 ? "A" : "B", phase, status[15:0], status[31:16]));
+            write_register(plane == 0 ? REG_PLANE_A_ERRORS : REG_PLANE_B_ERRORS, 32'h0);
+        end
+        write_register(REG_MON_CONTROL, 32'h1 | (32'(plane) << 1));
+        wait_frames(1, 300);
+        read_expect(REG_MON_STATUS, 32'(plane), 32'h1);
+    end
+
+    write_register(REG_MON_CONTROL, 32'h0);
+    check_plane_errors_zero();
+    stop_frame = ref_frame;
+    stop_clients();
+    check_drained(3);
+    check_port_counters(1);
+endtask
+
+// Calendar swaps with the planes at both edges of the deskew window
+localparam int OP_END = 0;
+localparam int OP_LOAD = 1;
+localparam int OP_WRITE = 2;
+localparam int OP_READ = 3;
+localparam int OP_SWAP = 4;
+localparam int OP_WAIT = 5;
+localparam int OP_STATUS = 6;
+localparam int OP_PARTIAL = 7;
+localparam int OP_TRAFFIC = 8;
+localparam int OP_SINKS = 9;
+localparam int OP_FORCE = 10;
+localparam int OP_CORE_RESET = 11;
+localparam int OP_QUIET = 12;
+localparam int OP_ERRORS_ZERO = 13;
+
+// Places both planes at window positions x_a and x_b. Plane A arrives x_b - x_a
+// cycles after plane B, so both deliver the same frame in one read frame. When
+// plane B stays where it is, only plane A moves.
+task automatic place_planes(input int x_a, input int x_b, input bit move_b);
+    int delta [2];
+    int offset [2];
+    int delay [2];
+    bit in_window;
+    bit locked;
+    plane_status(0, delta[0], in_window, locked);
+    plane_status(1, delta[1], in_window, locked);
+    offset[0] = (delta[0] - u_loop_a.delay + 4096) % 1024;
+    offset[1] = (delta[1] - u_loop_b.delay + 4096) % 1024;
+    delay[1] = u_loop_b.delay;
+    if (move_b)
+        delay[1] = (READ_OFFSET_RESET - 4 - x_b - offset[1] + 4096) % 1024;
+    delay[0] = delay[1] + offset[1] - offset[0] + x_b - x_a;
+    if (move_b && (delay[0] < 4 || delay[1] < 4)) begin
+        delay[0] += 1024;
+        delay[1] += 1024;
+    end
+    if (move_b)
+        move_plane(1, delay[1], u_loop_b.phase_ns);
+    move_plane(0, delay[0], u_loop_a.phase_ns);
+    wait_frames(1, 300);
+    wait_locked(0, 12);
+    if (move_b)
+        wait_locked(1, 12);
+    plane_status(0, delta[0], in_window, locked);
+    plane_status(1, delta[1], in_window, locked);
+    if (window_position(delta[0]) != x_a || window_position(delta[1]) != x_b)
+        fail($sformatf("planes at window positions %0d and %0d, wanted %0d and %0d",
+                       window_position(delta[0]), window_position(delta[1]), x_a, x_b));
+endtask
+
+// Pulses rst_core_n with a host access presented while the core is in reset, so
+// the access must wait and is served in the first cycles after the reset ends
+task automatic core_reset_with_access(input bit write, input logic [15:0] address,
+                                      inout logic [31:0] data, output logic [1:0] response);
+    realtime when;
+    release_at_next_gap(when);
+    rst_core_n = 0;
+    u_tx.expect_zero = 1;
+    fork
+        await_grid_start();
+    join_none
+    wait_cycles(4);
+    fork
+        if (write)
+            u_host.write(address, data, 4'hF, response);
+        else
+            u_host.read(address, data, response);
+        begin
+            wait_cycles(12);
+            release_at_next_gap(when);
+            rst_core_n = 1;
+        end
+    join
+endtask
+
+task automatic run_swap();
+    logic [31:0] script [256];
+    logic [31:0] data;
+    logic [1:0] response;
+    int delta;
+    bit in_window;
+    bit locked;
+    int swap_frame;
+    bit swap_due;
+    longint delivered [4];
+
+    // The window position is X = (READ_OFFSET - delta - 4) mod 1024. Plane A
+    // goes to X = 13, the latest arrival, and plane B to X = 255, the earliest.
+    set_plane(0, 20, 2.0);
+    set_plane(1, 20, 2.0);
+    bring_up("swap");
+    wait_aligned(6);
+    place_planes(13, 255, 1);
+    write_register(REG_MON_CONTROL, 32'h300);
+    wait_aligned(12);
+    plane_status(0, delta, in_window, locked);
+    expect_equal("plane A window position", window_position(delta), 13);
+    expect_equal("plane A in window", in_window, 1);
+    plane_status(1, delta, in_window, locked);
+    expect_equal("plane B window position", window_position(delta), 255);
+    expect_equal("plane B in window", in_window, 1);
+
+    $readmemh("tests/cases/swap_script.hex", script);
+    swap_frame = 0;
+    swap_due = 0;
+    for (int step = 0; step < 256; step++) begin
+        int op;
+        int page;
+        int entry;
+        int low;
+        op = int'(script[step][31:28]);
+        $display("%t frame %0d swap script step %0d: 0x%08x", $realtime, ref_frame, step, script[step]);
+        page = int'(script[step][27:26]);
+        entry = int'(script[step][23:16]);
+        low = int'(script[step][15:0]);
+        case (op)
+            OP_END: break;
+            OP_LOAD: load_page(page);
+            OP_WRITE: begin
+                data = cal[page * 256 + entry] ^ (low[4] ? 32'hFFFF_FFFF : 32'h0);
+                write_expect(page_entry(page, entry), data, 4'hF, low[1:0]);
+                read_expect(REG_EVENT_STATUS, low[1:0] == SLVERR ? 32'h80 : 32'h0, 32'h80);
+                write_register(REG_EVENT_STATUS, 32'h80);
+            end
+            OP_READ: read_expect(page_entry(page, entry), cal[page * 256 + entry], 32'hFFFF_FFFF);
+            OP_SWAP: begin
+                write_register(REG_CAL_CONTROL, 32'(low[0]));
+                swap_frame = ref_frame;
+                swap_due = low[4];
+            end
+            OP_WAIT: wait_frames(low, 600);
+            OP_STATUS: begin
+                read_expect(REG_CAL_STATUS, 32'(low), 32'hFFF);
+                if (swap_due && u_tx.last_change_frame != swap_frame + 1)
+                    fail($sformatf("page requested in frame %0d changed on the planes in frame %0d",
+                                   swap_frame, u_tx.last_change_frame));
+                swap_due = 0;
+            end
+            OP_PARTIAL: begin
+                for (int n = 0; n < low; n++)
+                    write_register(page_entry(page, n), cal[page * 256 + n]);
+            end
+            OP_TRAFFIC: begin
+                if (offered(0) == 0)
+                    start_clients(1, 1);
+                else
+                    resume_clients();
+                wait_cycle(5);
+                u_tx.owner_check = 1;
+            end
+            OP_SINKS: begin
+                for (int port = 0; port < 4; port++)
+                    sink_lossy(port, !low[0]);
+                u_tx.lossy = low[0] ? 4'b0000 : 4'b1111;
+                if (low[0]) begin
+                    for (int port = 0; port < 4; port++) begin
+                        write_register(port_register(port, PORT_CLEAR), 32'h3);
+                        read_register(port_register(port, IN_LOST), lost_words[port][0]);
+                        read_register(port_register(port, OUT_LOST), lost_words[port][1]);
+                    end
+                    wait_cycle(5);
+                    u_tx.owner_check = 1;
+                    u_tx.slice_check = 1;
+                end
+            end
+            OP_FORCE: write_register(REG_MON_CONTROL, 32'(low[1:0]));
+            OP_CORE_RESET: begin
+                u_tx.owner_check = 0;
+                u_tx.slice_check = 0;
+                wait_cycle(500);
+                core_reset_with_access(0, REG_CAL_STATUS, data, response);
+                expect_equal("response to the access across the core reset", response, OKAY);
+                expect_equal("CAL_STATUS after the core reset", data[11:0], low[11:0]);
+                read_expect(REG_SLICE_ID, 32'h0, 32'h7);
+                pause_clients();
+                write_register(REG_SLICE_ID, SLICE);
+                wait_aligned(12);
+            end
+            OP_QUIET: begin
+                for (int port = 0; port < 4; port++)
+                    delivered[port] = received(port);
+                wait_frames(low, 600);
+                for (int port = 0; port < 4; port++)
+                    expect_equal($sformatf("words delivered to port %0d under an invalid egress page", port),
+                                 received(port) - delivered[port], 0);
+            end
+            OP_ERRORS_ZERO: check_plane_errors_zero();
+            default: fail($sformatf("unknown operation 0x%08x", script[step]));
+        endcase
+    end
+
+    stop_clients();
+    wait_frames(3, 300);
+    check_tails();
+    check_lost_unchanged();
+endtask
+
+// Deskew window edges on plane A, with plane B carrying traffic meanwhile
+task automatic run_window();
+    logic [31:0] status;
+    logic window_table [1024];
+    int positions [4] = '{12, 13, 255, 256};
+    int delta;
+    bit in_window;
+    bit locked;
+    $readmemb("tests/cases/window.hex", window_table);
+    set_plane(0, 20, 2.0);
+    set_plane(1, 20, 2.0);
+    bring_up("workload");
+    wait_aligned(6);
+    place_planes(134, 134, 1);
+    write_register(REG_MON_CONTROL, 32'h300);
+    wait_aligned(12);
+    load_and_check_owners(0, 0);
+    start_clients(1, 1);
+    write_register(REG_MON_CONTROL, 32'h3);
+    wait_frames(1, 300);
+
+    foreach (positions[i]) begin
+        place_planes(positions[i], 134, 0);
+        plane_status(0, delta, in_window, locked);
+        read_register(REG_MON_STATUS, status);
+        $display("plane A at window position %0d: offset %0d, in window %0b, aligned %0b",
+                 window_position(delta), delta, in_window, status[3]);
+        expect_equal($sformatf("in-window bit at position %0d", positions[i]), in_window,
+                     window_table[positions[i]]);
+        expect_equal($sformatf("aligned A at position %0d", positions[i]), status[3],
+                     window_table[positions[i]]);
+        expect_equal($sformatf("aligner state at position %0d", positions[i]), locked, 1);
+        read_register(REG_PLANE_A_ERRORS, status);
+        if (status != 0) begin
+            fail($sformatf("plane A counted %0d header and %0d parity errors on its way to position %0d",
+                           status[15:0], status[31:16], positions[i]));
+            write_register(REG_PLANE_A_ERRORS, 32'h0);
+        end
+        if (window_table[positions[i]]) begin
+            write_register(REG_MON_CONTROL, 32'h1);
+            wait_frames(2, 300);
+            read_expect(REG_MON_STATUS, 32'h0, 32'h1);
+            write_register(REG_MON_CONTROL, 32'h3);
+            wait_frames(1, 300);
+        end
+    end
+
+    write_register(REG_MON_CONTROL, 32'h300);
+    check_plane_errors_zero();
+    stop_frame = ref_frame;
+    stop_clients();
+    check_drained(3);
+    check_port_counters(1);
+endtask
+
+// The tail of every stream arrives once the clients stop
+task automatic check_tails();
+    for (int port = 0; port < 4; port++) begin
+        int unsigned last;
+        case (route[port])
+            0: last = u_sink0.last[port];
+            1: last = u_sink1.last[port];
+            2: last = u_sink2.last[port];
+            default: last = u_sink3.last[port];
+        endcase
+        expect_equal($sformatf("last word of port %0d delivered", port), last, next_sequence(port) - 1);
+    end
+endtask
+
+// Resets of one domain alone, then all together
+task automatic reset_axi_alone();
+    logic [31:0] data;
+    logic [1:0] response;
+    wait_cycle(400);
+
+    // a read in flight is abandoned, then a new one waits out the reset
+    fork
+        u_host.read(page_entry(0, 7), data, response);
+        begin
+            @(posedge axi_clk);
+            #(core_period / 2 + 1.0);
+            rst_axi_n = 0;
+            u_host.abort = 1;
+        end
+    join
+    u_host.abort = 0;
+    fork
+        u_host.read(REG_LOSS_FRAMES, data, response);
+        begin
+            repeat (6) @(posedge axi_clk);
+            #(core_period / 2 + 1.0);
+            rst_axi_n = 1;
+        end
+    join
+    expect_equal("response to the access across the AXI reset", response, OKAY);
+    expect_equal("LOSS_FRAMES across the AXI reset", data[7:0], 40);
+    read_expect(page_entry(0, 7), cal[7], 32'hFFFF_FFFF);
+    read_expect(REG_CAL_STATUS, 32'h550, 32'hFFF);
+    write_register(REG_EVENT_ENABLE, 32'h0);
+endtask
+
+task automatic reset_line_alone(input int port);
+    logic [31:0] data;
+    int upstream;
+    int unsigned first_in_reset;
+    int unsigned first_after;
+    for (int p = 0; p < 4; p++)
+        if (route[p] == port)
+            upstream = p;
+    wait_cycle(400);
+    sink_lossy(route[port], 1);
+    sink_lossy(port, 1);
+    u_tx.lossy[port] = 1;
+
+    @(posedge line_clk[port]);
+    #4;
+    first_in_reset = next_sequence(port) - 1;
+    rst_line_n[port] = 0;
+    repeat (6) @(posedge line_clk[port]);
+    read_expect(port_register(port, PORT_STATUS), 32'h100, 32'h103);
+    repeat (10) @(posedge line_clk[port]);
+    #4;
+    rst_line_n[port] = 1;
+
+    // The synchronizer holds the line side for two more edges, so the word
+    // sampled on the third edge after release is the first one taken.
+    first_after = next_sequence(port) + 1;
+    sink_forbid(route[port], port, first_in_reset, first_after);
+    case (route[port])
+        0: u_sink0.resume_check[port] = 1;
+        1: u_sink1.resume_check[port] = 1;
+        2: u_sink2.resume_check[port] = 1;
+        default: u_sink3.resume_check[port] = 1;
+    endcase
+    sink_cell_start(port, upstream);
+    wait_frames(3, 300);
+    read_expect(port_register(port, PORT_STATUS), 32'h0, 32'h103);
+    read_expect(port_register(port, IN_LOST), 32'h0, 32'hFFFF);
+    read_expect(port_register(port, OUT_LOST), 32'h0, 32'hFFFF);
+    sink_lossy(route[port], 0);
+    sink_lossy(port, 0);
+    u_tx.lossy[port] = 0;
+endtask
+
+task automatic reset_rx_alone(input int plane);
+    logic [31:0] status;
+    read_register(REG_MON_STATUS, status);
+    wait_cycle(400);
+    if (status[0] == plane[0])
+        for (int port = 0; port < 4; port++)
+            sink_lossy(port, 1);
+    pulse_plane_reset(plane, 10);
+    read_register(REG_MON_STATUS, status);
+    expect_equal($sformatf("aligned %s right after its reset", plane == 0 ? "A" : "B"), status[3 + plane], 0);
+    wait_aligned(12);
+    read_expect(REG_MON_STATUS, 32'(1 - plane), 32'h7);
+    wait_frames(1, 300);
+    for (int port = 0; port < 4; port++)
+        sink_lossy(port, 0);
+    check_plane_errors_zero();
+endtask
+
+task automatic forbid_all(input int unsigned first [4], input int unsigned last [4]);
+    for (int port = 0; port < 4; port++)
+        sink_forbid(route[port], port, first[port], last[port]);
+endtask
+
+// After a core reset the host programs the slice again. The clients pause
+// once the first words after the reset have been offered, because a backlog
+// built while no page is valid would keep the output buffers full for good
+// with clients at the full line rate. Overflows while the backlog leaves are
+// expected, so the lost-word counters are judged from the point where the
+// clients resume.
+task automatic recover_after_core_reset();
+    pause_clients();
+    read_expect(REG_SLICE_ID, 32'h0, 32'h7);
+    write_register(REG_SLICE_ID, SLICE);
+    write_register(REG_LOSS_FRAMES, 32'd40);
+    wait_frames(1, 5);
+    u_tx.idle_only = 1;
+    u_tx.slice_check = 1;
+    wait_aligned(12);
+    wait_frames(1, 4);
+    u_tx.idle_only = 0;
+    load_page(2);
+    load_page(0);
+    wait_cycle(5);
+    u_tx.owner_check = 1;
+    wait_frames(2, 300);
+    for (int port = 0; port < 4; port++) begin
+        write_register(port_register(port, PORT_CLEAR), 32'h3);
+        read_register(port_register(port, IN_LOST), lost_words[port][0]);
+        read_register(port_register(port, OUT_LOST), lost_words[port][1]);
+    end
+    resume_clients();
+    wait_frames(2, 300);
+    all_lossy(0);
+    wait_frames(2, 300);
+endtask
+
+task automatic check_lost_unchanged();
+    for (int port = 0; port < 4; port++) begin
+        read_expect(port_register(port, PORT_STATUS), 32'h0, 32'h3);
+        read_expect(port_register(port, IN_LOST), lost_words[port][0], 32'hFFFF);
+        read_expect(port_register(port, OUT_LOST), lost_words[port][1], 32'hFFFF);
+    end
+endtask
+
+task automatic reset_core_alone();
+    logic [31:0] data;
+    logic [1:0] response;
+    int unsigned first [4];
+    int unsigned last [4];
+    wait_cycle(400);
+    all_lossy(1);
+    u_tx.owner_check = 0;
+    u_tx.slice_check = 0;
+    for (int port = 0; port < 4; port++)
+        first[port] = next_sequence(port);
+    data = 32'd40;
+    core_reset_with_access(1, REG_LOSS_FRAMES, data, response);
+    for (int port = 0; port < 4; port++)
+        last[port] = next_sequence(port);
+    forbid_all(first, last);
+
+    expect_equal("response to the write across the core reset", response, OKAY);
+    read_expect(REG_LOSS_FRAMES, 32'd40, 32'hFFFF_FFFF);
+    read_expect(REG_ERR_LIMIT, 32'd16, 32'hFFFF_FFFF);
+    read_expect(REG_CAL_STATUS, 32'h0, 32'hFFF);
+    read_expect(REG_MON_STATUS, 32'h0, 32'h7);
+    read_expect(REG_GRID_STATUS, 32'h0, 32'hFFFF01);
+    read_expect(REG_READ_OFFSET, READ_OFFSET_RESET, 32'h3FF);
+    recover_after_core_reset();
+    read_expect(REG_GRID_STATUS, 32'h1, 32'hFFFF01);
+endtask
+
+task automatic reset_everything();
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime when;
+    int unsigned first [4];
+    int unsigned last [4];
+    wait_cycle(400);
+    all_lossy(1);
+    u_tx.owner_check = 0;
+    u_tx.slice_check = 0;
+    for (int port = 0; port < 4; port++)
+        first[port] = next_sequence(port);
+    release_at_next_gap(when);
+    rst_core_n = 0;
+    rst_axi_n = 0;
+    rst_line_n = 4'h0;
+    rst_rx_a_n = 0;
+    rst_rx_b_n = 0;
+    fork
+        await_grid_start();
+    join_none
+    fork
+        u_host.read(REG_ID, data, response);
+        begin
+            wait_cycles(20);
+            release_at_next_gap(when);
+            rst_core_n = 1;
+            rst_axi_n = 1;
+            rst_line_n = 4'hF;
+            rst_rx_a_n = 1;
+            rst_rx_b_n = 1;
+            for (int port = 0; port < 4; port++)
+                last[port] = next_sequence(port) + 1;
+        end
+    join
+    forbid_all(first, last);
+    expect_equal("response to the access across all resets", response, OKAY);
+    expect_equal("ID after all resets", data, DESIGN_ID);
+    recover_after_core_reset();
+endtask
+
+task automatic run_resets();
+    set_plane(0, 20, 1.1);
+    set_plane(1, 45, 3.9);
+    bring_up("workload");
+    wait_aligned(6);
+    load_and_check_owners(0, 0);
+    start_clients(1, 1);
+    write_register(REG_LOSS_FRAMES, 32'd40);
+    wait_frames(2, 300);
+
+    $display("%t rst_axi_n alone", $realtime);
+    reset_axi_alone();
+    for (int port = 0; port < 4; port++) begin
+        $display("%t rst_line%0d_n alone", $realtime, port);
+        reset_line_alone(port);
+    end
+    $display("%t rst_rx_b_n alone", $realtime);
+    reset_rx_alone(1);
+    $display("%t rst_rx_a_n alone", $realtime);
+    reset_rx_alone(0);
+    $display("%t rst_core_n alone", $realtime);
+    reset_core_alone();
+    $display("%t every reset together", $realtime);
+    reset_everything();
+
+    stop_clients();
+    wait_frames(3, 300);
+    check_tails();
+    check_lost_unchanged();
+    check_plane_errors_zero();
+endtask
+
+// Plane failover, with the expected monitor state of every frame from the model
+task automatic run_failover();
+    logic [31:0] rows [64];
+    logic [31:0] status;
+    logic [31:0] control;
+    int frames;
+    int start;
+    int injected_a;
+    int injected_b;
+    $readmemh("tests/cases/failover.hex", rows);
+    frames = int'(rows[0][7:0]);
+
+    // Marker-safe words keep a plane in HUNT from taking a data beat for a
+    // marker, so realignment takes exactly two frames as the model assumes.
+    use_marker_safe_words();
+    set_plane(0, 20, 1.6);
+    set_plane(1, 33, 4.4);
+    bring_up("workload");
+    wait_aligned(6);
+    write_register(REG_LOSS_FRAMES, 32'(rows[0][15:8]));
+    write_register(REG_ERR_WINDOW, 32'(rows[0][19:16]));
+    write_register(REG_ERR_LIMIT, 32'(rows[0][31:24]));
+    load_and_check_owners(0, 0);
+    start_clients(1, 1);
+    wait_frames(2, 600);
+
+    start = ref_frame + 1;
+    injected_a = 0;
+    injected_b = 0;
+    for (int k = 0; k < frames; k++) begin
+        logic [31:0] row;
+        row = rows[1 + k];
+        if (row[0])
+            u_loop_a.break_marker[start + k] = 1;
+        if (row[1])
+            u_loop_b.break_marker[start + k] = 1;
+        u_loop_a.header_faults[start + k] = int'(row[7:4]);
+        u_loop_b.header_faults[start + k] = int'(row[11:8]);
+        injected_a += int'(row[7:4]);
+        injected_b += int'(row[11:8]);
+    end
+
+    control = 0;
+    for (int port = 0; port < 4; port++)
+        sink_lossy(port, rows[1][28]);
+    for (int k = 0; k < frames; k++) begin
+        logic [31:0] row;
+        logic [4:0] expected;
+        logic [31:0] plane_a;
+        logic [31:0] plane_b;
+        row = rows[1 + k];
+        wait_frames(1, 300);
+        read_register(REG_PLANE_A_STATUS, plane_a);
+        read_register(REG_PLANE_B_STATUS, plane_b);
+        $display("%t failover frame %0d: PLANE_A_STATUS 0x%05x, PLANE_B_STATUS 0x%05x", $realtime, k, plane_a, plane_b);
+        if (ref_frame != start + k)
+            fail($sformatf("scenario frame %0d read in frame %0d", k, ref_frame - start));
+        read_register(REG_MON_STATUS, status);
+        expected = {row[24], row[23], row[22], row[21], row[20]};
+        if (status[4:0] !== expected)
+            fail($sformatf("frame %0d: MON_STATUS 0x%02x, expected 0x%02x (selected, fail A, fail B, aligned A, aligned B)",
+                           k, status[4:0], expected));
+
+        wait_cycle(600);
+        if (row[14])
+            control = {30'd0, row[16], row[15]};
+        if (row[12] || row[13] || row[14])
+            write_register(REG_MON_CONTROL, control | {22'd0, row[13], row[12], 8'd0});
+        if (k + 1 < frames)
+            for (int port = 0; port < 4; port++)
+                sink_lossy(port, rows[2 + k][28]);
+    end
+
+    if (u_loop_a.header_faults_done != injected_a || u_loop_b.header_faults_done != injected_b)
+        fail("the plane model found fewer idle cells than the faults it was given");
+    read_expect(REG_PLANE_A_ERRORS, 32'(injected_a), 32'hFFFF_FFFF);
+    read_expect(REG_PLANE_B_ERRORS, 32'(injected_b), 32'hFFFF_FFFF);
+    read_expect(REG_EVENT_STATUS, 32'h70, 32'h70);
+    for (int port = 0; port < 4; port++)
+        sink_lossy(port, 0);
+    stop_clients();
+    wait_frames(3, 300);
+    check_tails();
+    check_port_counters(0);
+endtask
+
+// Overflows, spacing errors, frame pulse faults, host errors and irq
+task automatic check_irq(input bit expected, input string when);
+    repeat (4) @(posedge axi_clk);
+    #2;
+    if (irq !== expected)
+        fail($sformatf("irq is %b %s", irq, when));
+endtask
+
+task automatic probe_read(input logic [15:0] address, input logic [1:0] expected);
+    logic [31:0] data;
+    logic [1:0] response;
+    u_host.read(address, data, response);
+    if (response !== expected)
+        fail($sformatf("read 0x%04x answered %b, expected %b", address, response, expected));
+    if (expected == DECERR && data !== 32'h0)
+        fail($sformatf("unmapped read 0x%04x returned 0x%08x", address, data));
+endtask
+
+task automatic run_errors();
+    logic [31:0] data;
+    longint in_lost [4];
+    longint out_lost;
+    set_plane(0, 20, 2.4);
+    set_plane(1, 29, 5.1);
+    bring_up("errors");
+    wait_aligned(6);
+
+    // frame pulse faults
+    read_expect(REG_GRID_STATUS, 32'h1, 32'hFFFF01);
+    skip_pulse_frame = ref_frame + 1;
+    wait_frames(2, 300);
+    read_expect(REG_GRID_STATUS, 32'h01_0001, 32'hFFFF01);
+    read_expect(REG_EVENT_STATUS, 32'h2, 32'h3);
+    extra_pulse_frame = ref_frame + 1;
+    extra_pulse_cycle = 500;
+    wait_frames(2, 300);
+    read_expect(REG_GRID_STATUS, 32'h01_0101, 32'hFFFF01);
+    read_expect(REG_EVENT_STATUS, 32'h3, 32'h3);
+    read_expect(REG_MON_STATUS, 32'h18, 32'h1F);
+
+    // irq follows EVENT_STATUS and EVENT_ENABLE
+    check_irq(0, "with every event disabled");
+    write_register(REG_EVENT_ENABLE, 32'h1);
+    check_irq(1, "with a misplaced pulse enabled");
+    write_register(REG_EVENT_STATUS, 32'h1);
+    read_expect(REG_EVENT_STATUS, 32'h2, 32'h3);
+    check_irq(0, "after the misplaced pulse was cleared");
+    write_register(REG_EVENT_ENABLE, 32'h2);
+    check_irq(1, "with a missing pulse enabled");
+    write_register(REG_EVENT_STATUS, 32'h2);
+    check_irq(0, "after the missing pulse was cleared");
+    read_expect(REG_EVENT_STATUS, 32'h0, 32'h1FF);
+
+    // host errors
+    probe_read(16'h0048, DECERR);
+    probe_read(16'h0800, DECERR);
+    probe_read(16'h2400, DECERR);
+    probe_read(16'h3000, DECERR);
+    probe_read(16'hFFFC, DECERR);
+    probe_read(port_register(2, 8'h1C), DECERR);
+    write_expect(16'h0048, 32'h1, 4'hF, DECERR);
+    write_expect(16'h3000, 32'h1, 4'hF, DECERR);
+    write_expect(REG_ID, 32'h1234_5678, 4'hF, OKAY);
+    read_expect(REG_ID, DESIGN_ID, 32'hFFFF_FFFF);
+    write_expect(REG_SLICE_ID, 32'h2, 4'h1, SLVERR);
+    read_expect(REG_SLICE_ID, SLICE, 32'h7);
+    write_expect(page_entry(2, 0), 32'h8000_0001, 4'h3, SLVERR);
+    read_expect(REG_EVENT_STATUS, 32'h0, 32'hFF);
+
+    // overflows in both directions
+    load_page(2);
+    load_page(3);
+    load_page(1);
+    load_page(0);
+    wait_cycle(5);
+    u_tx.owner_check = 1;
+    u_tx.lossy = 4'b1001;
+    route = '{1, 3, 3, 0};
+    sink_enable(1, 4'b0001);
+    sink_enable(3, 4'b0110);
+    sink_enable(0, 4'b1000);
+    sink_lossy(1, 1);
+    sink_lossy(3, 1);
+    sink_lossy(0, 1);
+    source_start(0, 1, 1);
+    source_start(3, 1, 1);
+    source_start(1, 3, 5);
+    source_start(2, 3, 5);
+    wait_frames(4, 300);
+    read_expect(port_register(0, PORT_STATUS), 32'h1, 32'h3);
+    read_expect(port_register(1, PORT_STATUS), 32'h0, 32'h3);
+    read_expect(port_register(2, PORT_STATUS), 32'h0, 32'h3);
+    read_expect(port_register(3, PORT_STATUS), 32'h3, 32'h3);
+    read_expect(REG_EVENT_STATUS, 32'h100, 32'h1FF);
+
+    // header and parity faults on plane B, which is not selected
+    for (int frame = 1; frame <= 2; frame++) begin
+        u_loop_b.header_faults[ref_frame + frame] = 3;
+        u_loop_b.parity_faults[ref_frame + frame] = 2;
+    end
+    wait_frames(4, 300);
+    expect_equal("header faults made on plane B", u_loop_b.header_faults_done, 6);
+    expect_equal("parity faults made on plane B", u_loop_b.parity_faults_done, 4);
+    read_expect(REG_PLANE_A_ERRORS, 32'h0, 32'hFFFF_FFFF);
+    read_expect(REG_PLANE_B_ERRORS, 32'h0004_0006, 32'hFFFF_FFFF);
+    write_register(REG_PLANE_B_ERRORS, 32'h0);
+    read_expect(REG_PLANE_B_ERRORS, 32'h0, 32'hFFFF_FFFF);
+    read_expect(REG_MON_STATUS, 32'h18, 32'h1F);
+    check_irq(0, "with the port event disabled");
+    write_register(REG_EVENT_ENABLE, 32'h100);
+    check_irq(1, "with the port event enabled");
+
+    // spacing errors on both sides after a swap to page 1
+    write_register(REG_CAL_CONTROL, 32'h1);
+    wait_frames(3, 300);
+    read_expect(REG_CAL_STATUS, 32'h1, 32'h3);
+    read_expect(REG_EVENT_STATUS, 32'h10C, 32'h1FF);
+
+    // every word is delivered or counted
+    stop_clients();
+    wait_frames(3, 300);
+    for (int port = 0; port < 4; port++) begin
+        read_register(port_register(port, IN_LOST), data);
+        in_lost[port] = longint'(data[15:0]);
+    end
+    read_register(port_register(3, OUT_LOST), data);
+    out_lost = longint'(data[15:0]);
+    if (in_lost[0] == 0 || in_lost[3] == 0 || out_lost == 0)
+        fail($sformatf("IN_LOST %0d and %0d, OUT_LOST %0d, expected all above 0", in_lost[0], in_lost[3], out_lost));
+    expect_equal("IN_LOST of port 1", in_lost[1], 0);
+    expect_equal("IN_LOST of port 2", in_lost[2], 0);
+    if (offered(0) - received_from(1, 0) - in_lost[0] < 0 || offered(0) - received_from(1, 0) - in_lost[0] > 15)
+        fail($sformatf("port 0 offered %0d words, %0d arrived and %0d were counted lost",
+                       offered(0), received_from(1, 0), in_lost[0]));
+    expect_equal("words of ports 1 and 2 delivered or counted at port 3",
+                 received_from(3, 1) + received_from(3, 2) + out_lost, offered(1) + offered(2));
+
+    write_register(port_register(0, PORT_CLEAR), 32'h3);
+    write_register(port_register(3, PORT_CLEAR), 32'h3);
+    read_expect(port_register(0, PORT_STATUS), 32'h0, 32'h3);
+    read_expect(port_register(3, PORT_STATUS), 32'h0, 32'h3);
+    read_expect(REG_EVENT_STATUS, 32'h00C, 32'h1FF);
+    check_irq(0, "after the overflows were cleared");
+    write_register(REG_EVENT_ENABLE, 32'h8);
+    check_irq(1, "with the egress spacing error enabled");
+    write_register(REG_EVENT_STATUS, 32'hFF);
+    read_expect(REG_EVENT_STATUS, 32'h0, 32'h1FF);
+    check_irq(0, "after every event was cleared");
+    check_plane_errors_zero();
+endtask

@@ -56,3 +56,6 @@ check-floorplan-slice: $(SLICE_BUILD)/3_place.odb
 	FLOORPLAN_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	! FLOORPLAN_DB=$< FLOORPLAN_CASE=tests/cases/floorplan_bad.tcl openroad -no_init -no_splash -exit \
 		scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_bad.log 2>&1
+	FLOORPLAN_DB=$< FLOORPLAN_CASE=tests/cases/floorplan_slice_scan_bad.tcl openroad -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_scan_bad.log 2>&1; test $$? -eq 1
+	grep -q '^floorplan check: [0-9]* failed$$' $(SLICE_BUILD)/logs/check_floorplan_scan_bad.log

@@ -3,21 +3,11 @@
 # the database and, to try the check on a damaged copy, FLOORPLAN_CASE set to a
 # script that edits it first.
 
+source [file join [file dirname [info script]] floorplan_common.tcl]
 read_db $::env(FLOORPLAN_DB)
 if {[info exists ::env(FLOORPLAN_CASE)]} { source $::env(FLOORPLAN_CASE) }
 
 set block [ord::get_db_block]
-set failures 0
-proc um {dbu} { return [ord::dbu_to_microns $dbu] }
-proc judge {ok item detail} {
-    global failures
-    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-    if {!$ok} { incr failures }
-}
-proc box {object} {
-    set rect [$object getBBox]
-    return [list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
-}
 
 # outline
 set die [$block getDieArea]
@@ -199,94 +189,35 @@ foreach net_name {VDD VSS} {
 }
 
 # scan chains
-# Chains 0 to 7 pass through the partitions, 8 to 11 run through the top's
-# own flip-flops from scan_in to scan_out by SCD and Q. Buffers that repair
-# put on a chain are followed.
-proc net_of {block name} {
-    set bterm [$block findBTerm $name]
-    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-}
+# Chains 0 to 7 pass through the partitions, partition n on bits 2n and
+# 2n+1, and take that partition's core_clk and line_clk. Chains 8 to 11 run
+# through the top's own flip-flops, one clock tree each.
+set port_count [scan_port_count $block]
+judge [expr {$port_count == 24}] scan-ports "$port_count scan_in and scan_out bits, 12 chains planned"
 
-proc reach {net} {
-    set nets [list $net]
-    set found [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-            set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL" && $out ni $found} {
-                lappend found $out
-                lappend nets $out
-            }
-        }
+for {set index 0} {$index < 8} {incr index} {
+    set net [net_of $block "scan_in\[$index\]"]
+    set end [net_of $block "scan_out\[$index\]"]
+    set port [$block findInst u_port[expr {$index / 2}]]
+    if {$net eq "NULL" || $end eq "NULL" || $port eq "NULL"} {
+        judge 0 scan-chain "chain $index has no scan_in or scan_out port, or no partition"
+        continue
     }
-    return $found
-}
-
-proc loads {nets pin} {
-    set found {}
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq $pin} { lappend found [$iterm getInst] }
-        }
-    }
-    return $found
+    set pin [expr {$index % 2}]
+    set into [expr {$port in [loads [reach $net] "scan_in\[$pin\]"]}]
+    set out_net [[$port findITerm "scan_out\[$pin\]"] getNet]
+    set out [expr {$out_net ne "NULL" && $end in [reach $out_net]}]
+    set clock_pin [expr {$pin ? "line_clk" : "core_clk"}]
+    set wanted [expr {$pin ? "line_clk[expr {$index / 2}]" : "core_clk"}]
+    set clock [clock_of $port $clock_pin]
+    judge [expr {$into && $out && $clock eq $wanted}] scan-chain \
+        "chain $index through [$port getName] scan_in\[$pin\] and scan_out\[$pin\], $clock_pin from $clock, wanted $wanted"
 }
 
 set chained {}
-for {set index 0} {$index < 12} {incr index} {
-    set net [net_of $block "scan_in\[$index\]"]
-    set end [net_of $block "scan_out\[$index\]"]
-    if {$net eq "NULL" || $end eq "NULL"} {
-        judge 0 scan-chain "chain $index has no scan_in or scan_out port"
-        continue
-    }
-    if {$index < 8} {
-        set port u_port[expr {$index / 2}]
-        set pin [expr {$index % 2}]
-        set into [expr {$port in [lmap inst [loads [reach $net] "scan_in\[$pin\]"] {$inst getName}]}]
-        set out [expr {$end in [reach [[[$block findInst $port] findITerm "scan_out\[$pin\]"] getNet]]}]
-        judge [expr {$into && $out}] scan-chain "chain $index through $port scan_in\[$pin\] and scan_out\[$pin\]"
-        continue
-    }
-    set length 0
-    set broken ""
-    set visited [dict create]
-    while {1} {
-        set nets [reach $net]
-        if {$end in $nets} break
-        set next [lindex [loads $nets SCD] 0]
-        if {$next eq ""} {
-            set broken [expr {$length == 0 ? "not yet stitched" : "broken after $length flip-flops"}]
-            break
-        }
-        if {[dict exists $visited [$next getName]]} {
-            set broken "loops at [$next getName]"
-            break
-        }
-        dict set visited [$next getName] 1
-        if {[string match */stage1* [$next getName]] || [string match */stage2* [$next getName]]} {
-            set broken "runs through the synchronizer stage [$next getName]"
-            break
-        }
-        lappend chained [$next getName]
-        incr length
-        set net [[$next findITerm Q] getNet]
-    }
-    judge [expr {$broken eq ""}] scan-chain \
-        [expr {$broken eq "" ? "chain $index, $length flip-flops" : "chain $index $broken"}]
+foreach {index clock} {8 core_clk 9 axi_clk 10 rx_clk_a 11 rx_clk_b} {
+    lappend chained {*}[judge_chain $block $index $clock]
 }
-set loose 0
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && [$inst getName] ni $chained} { incr loose }
-}
-judge [expr {$loose == 0}] scan-flops "$loose scan flip-flops on no chain"
+judge_loose_flops $block $chained
 
-if {$failures} {
-    puts "floorplan check: $failures failed"
-    exit 1
-}
-puts "floorplan check: all passed"
+finish

@@ -284,10 +284,27 @@ delay through the fabric is not fixed at the line ports.
 
 After ``rst_line<n>_n`` rises, the line side leaves reset at the second
 ``line_clk<n>`` edge, and a word offered at the third edge or later is taken.
+The line side needs no answer from the core side first, because both sides
+restart the ingress buffer from address 0 and the core side reads again only
+after it has seen the line side start. The output buffer is emptied, and
+``line<n>_out_valid`` is 0 until after the tenth ``line_clk<n>`` edge after
+``rst_line<n>_n`` rises. The port's own delivery resumes with whole cells, from
+the first cell whose word 0 is read from deskew after the core side has seen
+the line side start, which is two or three ``core_clk`` edges after the third
+``line_clk<n>`` edge.
+
 After ``rst_core_n`` rises, the core leaves reset at the second ``core_clk``
-edge, and the line sides follow within three ``line_clk`` edges more. After any
-reset the delivered stream resumes with a contiguous run of offered words, with
-nothing repeated or reordered.
+edge, and the partition FIFOs wait 11 edges more, to the 13th edge. In that
+time every line side sees the core reset, clears its pointers and passes the
+cleared pointers back to the core (Basilica-SAR slice plan, FIFO restart). A
+line side takes the words offered from the second ``line_clk<n>`` edge after
+that 13th ``core_clk`` edge, or from the third when its synchronizer resolves
+late. Words offered before then, and words taken before the line side saw the
+reset (up to its third edge after ``rst_core_n`` falls), are dropped and not
+counted.
+
+After any reset the delivered stream resumes with a contiguous run of offered
+words, with nothing repeated or reordered.
 
 Partition ports
 ---------------
@@ -489,7 +506,8 @@ All cycles below are at the partition pins.
   to 3 follow in ``r+1`` to ``r+3`` with the same group. Word ``k`` of the cell
   is written to the plane's deskew SRAM at ``{group, k}`` in cycle ``r+2+k``.
   Beat 0 is at the partition pin two cycles after it left the plane's FIFO,
-  which gives ``Lw`` = 4.
+  which gives ``Lw`` = 4. A cell whose ``cell_rx_x_write`` falls before beat 3
+  is never delivered from that plane.
 * Read. While the grid runs, the top drives ``grid_read_start`` high in local
   cycle ``(D - 2) mod 1024``, with ``sel_plane``. The partition presents word
   ``k`` of group ``g`` to both deskew SRAMs in local cycle ``D + 16g + k`` and

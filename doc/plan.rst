@@ -190,11 +190,24 @@ register.
 Alignment
 ~~~~~~~~~
 
-The aligner of each plane has three states. In HUNT, a beat whose sideband is a
-header with a correct check code and the marker set is taken as beat 0 of slot
-0, and the plane goes to SYNC. A second marker exactly 1,024 beats later takes
-it to ALIGNED. In ALIGNED, a header at position 0 without a valid marker, or a
-valid marker header anywhere else, sends the plane back to HUNT.
+The aligner of each plane has three states. In HUNT, a beat is taken as beat 0
+of slot 0 when its sideband is a header with a correct check code and the marker
+set, and that sideband differs from the byte parity of the beat's own data. The
+plane then goes to SYNC, and a second such beat exactly 1,024 beats later takes
+it to ALIGNED.
+
+The parity condition keeps data beats out, because their sideband always equals
+their byte parity. Without it, random payload passes as a marker header in about
+one data beat in 512, and each false start costs a frame in SYNC. A true marker
+header equals its beat's parity in about one cell in 65,536, and the plane is
+then found one frame later.
+
+In ALIGNED only header positions are examined, so a marker there is any header
+with a correct check code and the marker set, whatever the parity. A header at
+position 0 without a marker, or a marker header at any other header position,
+sends the plane back to HUNT. The parity condition is not applied here, because
+it would make a true marker that happens to match its parity look missing and
+drop an aligned plane.
 
 The arrival offset ``delta`` of a plane is the local cycle in which beat 0 of its
 slot 0 leaves the FIFO. It is captured at every slot-0 header and shown in
@@ -239,10 +252,48 @@ value of ``D`` is 144, which accepts ``delta`` from 909 through 1023 and 0
 through 127. A plane looped straight back arrives with ``delta`` of about 10 to
 12, near the middle of that range.
 
+The window check sees only ``delta``, which is the arrival time modulo a frame.
+When the slices are integrated, the absolute delays of both planes, counted from
+the sending slice's transmit pins, must lie in the same 243-cycle window, so they
+can differ by at most 242 cycles. Two planes a whole frame apart both pass the
+check, but they then hold cells of different frames in the same position, and a
+switch between them repeats or skips a frame of cells.
+
+``READ_OFFSET`` is meant to be set before traffic starts. The grid timer uses a
+new value from the second cycle after the register changes, and the readers keep
+the old offset until the next read start, in cycle ``D - 2`` of the new value.
+That cycle comes in the same frame if it is still ahead and in the next frame
+otherwise, so the frame of the change can have two read starts or none. At the
+new start every reader jumps to group 0. The cell being copied at that moment is
+cut short unless the offset moved by a multiple of 16. No cell is read twice,
+because a position's flag is cleared when it is read. With both values inside
+the window, nothing else is lost when ``D`` moves later. When it moves earlier
+by ``n`` cycles, the cells whose reads would have come in the first ``n`` cycles
+after the jump are skipped (at most 16 per partition). Each is lost if its
+position is written again before the next read, and otherwise it is delivered
+256 cycles late, behind cells that came after it. A write that falls between
+the monitor's decision in cycle ``D - 3`` and the read start in cycle ``D - 2``
+can leave a plane change to be taken up by the partitions at the following read
+start.
+
 Occupied flags, one per position and plane, are set when word 0 of a cell is
-written and are sampled and cleared when word 0 of the group is read. When the
-selected plane's flag was set, its 16 words go to the output buffer, and
-otherwise nothing does.
+written and are sampled and cleared when word 0 of the group is read. Complete
+flags are kept in the same way. One is set when beat 3 of a cell is staged in
+the cycle after beat 2, which is the cycle in which word 2 is written, and it is
+sampled and cleared when word 2 of the group is read. When the selected plane's
+occupied flag was set, the position is read, and its 16 words go to the output
+buffer only if its complete flag was set as well. Word 0 reaches the output
+buffer in the cycle after word 2 is read, so no word of a cell cut short is
+written. Such a cell arises when a plane is reset or its stream stops while the
+cell arrives, and its position would otherwise be read with words of an older
+cell that are still in the staging registers.
+
+The window above also covers the complete flag. For the cell in slot
+``s = 4g + j``, beat 3 is staged in cycle ``delta + Lw + 4s + 2`` and the flag
+shows from the next cycle, while word 2 is read in cycle ``D + 16g + 2``. At
+the early edge (``j`` = 3, ``X`` = 13) the flag shows in exactly the cycle in
+which it is sampled. At the late edge (``X`` = 255) the cell that reuses the
+position sets the flag one cycle after it was sampled.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
@@ -352,24 +403,63 @@ dropped without being counted, and received beats are not captured.
        (idle cells only), the monitor selects plane A, both planes flush their
        read sides and become unaligned, and the ingress and output buffers
        flush on both sides. The line sides see the core reset through a
-       synchronizer and hold their pointers at 0 while it lasts. The registers
-       return to their reset values, and the AXI port accepts nothing.
+       synchronizer and hold their pointers at 0 until they see the core's
+       FIFO sides start, 11 ``core_clk`` edges after the core leaves reset.
+       The registers return to their reset values, and the AXI port accepts
+       nothing.
    * - ``rst_axi_n``
      - The AXI slave returns to idle and a transaction in flight is abandoned
        (a write that already reached the core may complete). Nothing else
        changes.
    * - ``rst_line<n>_n``
-     - Partition n's line side resets. Its core side sees the reset through a
-       synchronizer, drops partial cells and sends idle cells in the port's
-       slots, flushes the output buffer and writes no received cell into it
-       until the reset ends. The output buffer then takes cells again from the
-       next whole cell. ``line<n>_out_valid`` is 0. Other partitions are not
-       affected.
+     - Partition n's line side resets and starts again at its first edge after
+       the reset, writing the ingress buffer from address 0. Its core side sees
+       the reset through a synchronizer, drops partial cells and sends idle
+       cells in the port's slots, flushes both buffers and writes no received
+       cell into the output buffer until it sees the line side start. The
+       output buffer then takes cells again from the next whole cell.
+       The output reader starts four edges after the line side (see FIFO
+       restart), and ``line<n>_out_valid`` is 0 until then. Other partitions
+       are not affected.
    * - ``rst_rx_a_n``, ``rst_rx_b_n``
      - The plane's write side resets. Resetting the write pointer moves several
        Gray bits at once, so the read side, which sees the reset through a
        synchronizer, flushes and the plane returns to HUNT. The monitor treats
        it as any alignment loss.
+
+FIFO restart
+~~~~~~~~~~~~
+
+A reset clears the Gray pointers of its own domain at once, which moves several
+bits together, so the other side may catch a mixed value for one sample. Each
+side therefore uses a pointer from the other domain only after it has seen that
+domain's start flag, and a pointer goes through one register more than the
+flag. The times below are for the shortest reset, with ``line_clk`` at 80 MHz.
+
+After a line reset alone the line side writes from its first edge, which is at
+least 25 ns after the reset asserted. The core side stops reading when it sees
+the reset, within three ``core_clk`` edges (21 ns), and starts again at least
+one core period after the line side started. By then the write pointer's jump
+to 0 has passed all three register stages on the core side. The line side,
+however, may still catch the core side's own jump in two of its copies, because
+the core side clears its pointers up to five ``core_clk`` edges (36 ns) after
+the reset asserted.
+
+* The line side ignores its copy of the core's read pointer until its own write
+  pointer first reaches 256. Both sides restart from 0, so the ingress buffer
+  cannot be full before then.
+* The output reader waits four edges more. Its copy of the core's write pointer
+  is then loaded from a sample taken at the fifth edge after the reset at the
+  earliest (50 ns), after the core side's jump.
+
+After a core reset the core side needs a round trip. A line side sees the reset
+at its second or third edge, clears its pointer at the next one and moves the
+Gray copy an edge later, at most 62.5 ns after the reset asserted. The core
+uses a sample two edges after taking it and leaves reset at least one period
+after the reset asserted. So it must wait at least (62.5 - 7.1) / 7.142 + 2 =
+9.8 edges before it reads the line side's pointer. We wait 11, which leaves
+about 9 ns for skew between the clock trees and for a slower line clock. A wait
+of 10 would leave 1.7 ns.
 
 Sizes and margins
 -----------------
@@ -377,8 +467,11 @@ Sizes and margins
 Elastic FIFO depth
 ~~~~~~~~~~~~~~~~~~
 
-``FIFO_DEPTH`` may be 4, 6 or 8, and is 4 unless the first synthesis shows that
-another legal depth brings the top nearer its 12,000 cells. The read side can
+``FIFO_DEPTH`` may be 4, 6 or 8, and is set to the legal depth that brings the
+top nearest its 12,000 cells at the first synthesis. At depth 4 the top's first
+synthesis gave 11,946 logic cells and flip-flops (buffers and tie cells aside),
+and each step to 6 or 8 adds about 600 or 1,200 flip-flops, so ``FIFO_DEPTH``
+is 4. The read side can
 lag the writer by up to three cycles (two synchronizer stages and the read). At
 depth 3, entry ``e`` is rewritten three cycles after it was written, which is
 exactly when it may be read, so at some receive-clock phases the reader races
@@ -458,9 +551,12 @@ built.
 Cell estimates
 ~~~~~~~~~~~~~~
 
-We expect about 15,000 cells per partition and 12,000 at the top. The partitions
-have no sizing parameter. If either level is still far from its estimate after
-the first synthesis, the estimate is corrected and nothing is padded or cut.
+The plan expected about 15,000 cells per partition and 12,000 at the top. The
+first synthesis gave 8,021 cells for a partition (3,244 of them flip-flops,
+buffers and tie cells aside) and 11,946 for the top. The partitions have no
+sizing parameter, so the partition estimate is corrected to 8,000 cells and
+nothing is padded. The partition's flip-flops are mostly the two cell registers
+and the two deskew staging registers (2,048 bits), and its logic is shallow.
 
 Floorplan
 ---------
@@ -469,9 +565,12 @@ Partition
 ~~~~~~~~~
 
 A partition is 1.4 times as tall as it is wide, at 52% utilization (standard
-cell and macro area over core area). The standard cells come to about
-330,000 um2 after repair and the four 702.83 x 136.97 um SRAMs to 385,000 um2,
-so the core is about 990 by 1,390 um. Each SRAM has all its pins on one long
+cell and macro area over core area). The flow sizes the core from the
+synthesized netlist, with flip-flops counted at their scan size. The four
+702.83 x 136.97 um SRAMs come to 385,000 um2 and the standard cells to about
+250,000 um2 before repair, so the core is 934.08 by 1,307.88 um and the die
+954.24 by 1,330.56 um. The plan's estimate of 990 by 1,390 um assumed 15,000
+cells. Each SRAM has all its pins on one long
 edge. Two sit flush with the north and south edges and two stand back to back
 across the middle, so each faces one of two logic bands. The ingress and
 output SRAMs face the same band, and the line pins sit on the west edge beside
@@ -495,7 +594,9 @@ mirrored about the vertical axis (MY), so the line pins face the die edge and
 the fabric pins face the spine. A south band of 200 um holds the four
 416.64 x 118.78 um calendar SRAMs side by side with their pins up, the host
 interface, the clock roots and the other reset synchronizers. The ratio then
-gives a spine about 420 um wide and a die of about 2,440 by 3,050 um.
+gives a spine about 420 um wide. With the partitions at their measured size
+the die is 2,368.32 by 2,959.74 um, the spine 420 um, the channel between the
+partitions of a column 30.24 um and the south band 248.6 um.
 
 The spine is the top's logic region and not a channel. Its units are spread
 along it by the data flow.

@@ -1,7 +1,8 @@
 // Writes this port's cells from one plane into the plane's deskew SRAM at
 // {group, word}. The four beats are held in staging registers behind per-beat clock
 // gates, and the words leave one per cycle, word 0 one cycle after the input register
-// holds beat 0. A flag per position records a cell written since the reader took it.
+// holds beat 0. Per position we keep an occupied flag, set when word 0 is written, and
+// a complete flag, set when beat 3 arrives right after beats 0 to 2 of the same cell.
 module deskew_writer (
     input  wire         core_clk,
     input  wire         rst_core_n,
@@ -11,8 +12,10 @@ module deskew_writer (
     input  wire [3:0]   cell_rx_group,
     input  wire         cell_rx_write,
     input  wire         flag_clear,
+    input  wire         complete_clear,
     input  wire [3:0]   flag_position,
     output reg  [15:0]  occupied,
+    output reg  [15:0]  complete,
     input  wire         read_enable,
     input  wire [7:0]   read_address,
     output wire [31:0]  read_data
@@ -122,6 +125,35 @@ module deskew_writer (
         end
     end
 
+    // Beat order
+    reg [2:0] beat_run;
+
+    always @(posedge core_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            beat_run <= 3'd0;
+        end else begin
+            beat_run[0] <= beat_load[0];
+            beat_run[1] <= beat_run[0] & beat_load[1];
+            beat_run[2] <= beat_run[1] & beat_load[2];
+        end
+    end
+
+    // Complete flags. A cell whose strobe stops early keeps the words of an
+    // older cell in its staging registers, so only a cell with all four beats
+    // in a row is marked. The mark is made as beat 3 is staged, while word 2 is
+    // written, because the reader samples it at word 2 of the group.
+    wire        cell_whole = beat_run[2] & beat_load[3];
+    wire [15:0] whole_mask = cell_whole ? (16'd1 << write_address[7:4]) : 16'd0;
+    wire [15:0] complete_clear_mask = complete_clear ? (16'd1 << flag_position) : 16'd0;
+
+    always @(posedge core_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            complete <= 16'd0;
+        end else begin
+            complete <= whole_mask | (complete & ~complete_clear_mask);
+        end
+    end
+
     sram_2p_256x32 u_deskew_ram (
         .write_clk     (core_clk),
         .write_enable  (write_enable),
@@ -154,6 +186,9 @@ module deskew_writer (
         end
         if (flag_set) begin
             assert (check_beat0);
+        end
+        if (cell_whole) begin
+            assert (write_enable && write_address[3:0] == 4'd2);
         end
     end
 

@@ -1,7 +1,10 @@
 // Start of one clock domain after its reset, and whether both FIFO sides may run
-module domain_start (
+module domain_start #(
+    parameter HOLD = 1
+) (
     input  wire clk,
     input  wire reset_n,
+    input  wire peer_sync_reset_n,
     input  wire scan_mode,
     input  wire peer_started,
     output reg  started,
@@ -9,26 +12,24 @@ module domain_start (
     output wire run
 );
 
-    reg [4:0] hold_count;
+    // Start HOLD edges after the reset ends
+    reg [3:0] hold_count;
 
-    // Hold for 32 cycles after reset. That is longer than the other domain
-    // needs to see the reset and return its own pointers to zero, so both
-    // sides restart from an empty FIFO however short the reset was.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            hold_count <= 5'd0;
+            hold_count <= 4'd0;
             started <= 1'b0;
         end else begin
             if (!started) begin
-                hold_count <= hold_count + 5'd1;
+                hold_count <= hold_count + 4'd1;
             end
-            started <= started | (&hold_count);
+            started <= started | (hold_count == HOLD - 1);
         end
     end
 
     sync_2ff u_peer_sync (
         .clk     (clk),
-        .reset_n (reset_n),
+        .reset_n (peer_sync_reset_n),
         .d       (peer_started),
         .q       (peer_seen)
     );

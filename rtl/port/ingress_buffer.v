@@ -44,7 +44,24 @@ module ingress_buffer (
         end
     end
 
-    wire full = (write_pointer[8] != read_pointer_line[8]) & (write_pointer[7:0] == read_pointer_line[7:0]);
+    // After a line reset alone the line side writes before the core side has
+    // cleared its read pointer, so the copy here may pass through a mixed Gray
+    // value. We ignore it until the write pointer first reaches 256. Both sides
+    // restart from 0, so the FIFO cannot be full before then.
+    reg lapped;
+
+    always @(posedge line_clk or negedge rst_line_n) begin
+        if (!rst_line_n) begin
+            lapped <= 1'b0;
+        end else if (!line_run) begin
+            lapped <= 1'b0;
+        end else if (write_pointer[8]) begin
+            lapped <= 1'b1;
+        end
+    end
+
+    wire pointers_meet = (write_pointer[8] != read_pointer_line[8]) & (write_pointer[7:0] == read_pointer_line[7:0]);
+    wire full = (lapped | write_pointer[8]) & pointers_meet;
     wire accept = line_run & in_valid & ~full;
     wire drop = line_run & in_valid & full;
 

@@ -77,7 +77,23 @@ module output_buffer (
         .binary  (write_pointer_line)
     );
 
-    wire word_ready = line_run & (read_pointer != write_pointer_line);
+    // Hold the reader for four edges after the line side starts. After a line
+    // reset alone the core side clears its write pointer up to five core edges
+    // after the reset, and our copy of it is certain to have passed that jump
+    // only from the fourth edge after the restart.
+    reg [3:0] read_hold;
+
+    always @(posedge line_clk or negedge rst_line_n) begin
+        if (!rst_line_n) begin
+            read_hold <= 4'd0;
+        end else if (!line_run) begin
+            read_hold <= 4'd0;
+        end else begin
+            read_hold <= {read_hold[2:0], 1'b1};
+        end
+    end
+
+    wire word_ready = line_run & read_hold[3] & (read_pointer != write_pointer_line);
 
     gray_pointer u_read_pointer (
         .clk       (line_clk),

@@ -49,24 +49,36 @@ module sar_port (
     wire core_run;
     wire line_run;
 
-    domain_start u_core_start (
-        .clk          (core_clk),
-        .reset_n      (rst_core_n),
-        .scan_mode    (scan_mode),
-        .peer_started (line_started),
-        .started      (core_started),
-        .peer_seen    (line_seen),
-        .run          (core_run)
+    // After a core reset the core side waits 11 edges, so that the line side
+    // has seen the reset and cleared its pointers, and the cleared pointers
+    // have crossed back, before the core reads them.
+    domain_start #(
+        .HOLD (11)
+    ) u_core_start (
+        .clk               (core_clk),
+        .reset_n           (rst_core_n),
+        .peer_sync_reset_n (rst_core_n),
+        .scan_mode         (scan_mode),
+        .peer_started      (line_started),
+        .started           (core_started),
+        .peer_seen         (line_seen),
+        .run               (core_run)
     );
 
-    domain_start u_line_start (
-        .clk          (line_clk),
-        .reset_n      (rst_line_n),
-        .scan_mode    (scan_mode),
-        .peer_started (core_started),
-        .started      (line_started),
-        .peer_seen    (),
-        .run          (line_run)
+    // The line side starts at its first edge after a reset. Its copy of the
+    // core's flag is not reset with it, so a line reset alone does not wait
+    // for the flag to cross again.
+    domain_start #(
+        .HOLD (1)
+    ) u_line_start (
+        .clk               (line_clk),
+        .reset_n           (rst_line_n),
+        .peer_sync_reset_n (1'b1),
+        .scan_mode         (scan_mode),
+        .peer_started      (core_started),
+        .started           (line_started),
+        .peer_seen         (),
+        .run               (line_run)
     );
 
     // Ingress
@@ -113,9 +125,12 @@ module sar_port (
 
     // Egress
     wire        flag_clear;
+    wire        complete_clear;
     wire [3:0]  flag_position;
     wire [15:0] occupied_a;
     wire [15:0] occupied_b;
+    wire [15:0] complete_a;
+    wire [15:0] complete_b;
     wire        deskew_read_enable;
     wire [7:0]  deskew_read_address;
     wire [31:0] deskew_data_a;
@@ -127,35 +142,39 @@ module sar_port (
     wire        out_dropped;
 
     deskew_writer u_deskew_a (
-        .core_clk      (core_clk),
-        .rst_core_n    (rst_core_n),
-        .scan_en       (scan_en),
-        .cell_rx_data  (cell_rx_a_data),
-        .cell_rx_beat  (cell_rx_a_beat),
-        .cell_rx_group (cell_rx_a_group),
-        .cell_rx_write (cell_rx_a_write),
-        .flag_clear    (flag_clear),
-        .flag_position (flag_position),
-        .occupied      (occupied_a),
-        .read_enable   (deskew_read_enable),
-        .read_address  (deskew_read_address),
-        .read_data     (deskew_data_a)
+        .core_clk       (core_clk),
+        .rst_core_n     (rst_core_n),
+        .scan_en        (scan_en),
+        .cell_rx_data   (cell_rx_a_data),
+        .cell_rx_beat   (cell_rx_a_beat),
+        .cell_rx_group  (cell_rx_a_group),
+        .cell_rx_write  (cell_rx_a_write),
+        .flag_clear     (flag_clear),
+        .complete_clear (complete_clear),
+        .flag_position  (flag_position),
+        .occupied       (occupied_a),
+        .complete       (complete_a),
+        .read_enable    (deskew_read_enable),
+        .read_address   (deskew_read_address),
+        .read_data      (deskew_data_a)
     );
 
     deskew_writer u_deskew_b (
-        .core_clk      (core_clk),
-        .rst_core_n    (rst_core_n),
-        .scan_en       (scan_en),
-        .cell_rx_data  (cell_rx_b_data),
-        .cell_rx_beat  (cell_rx_b_beat),
-        .cell_rx_group (cell_rx_b_group),
-        .cell_rx_write (cell_rx_b_write),
-        .flag_clear    (flag_clear),
-        .flag_position (flag_position),
-        .occupied      (occupied_b),
-        .read_enable   (deskew_read_enable),
-        .read_address  (deskew_read_address),
-        .read_data     (deskew_data_b)
+        .core_clk       (core_clk),
+        .rst_core_n     (rst_core_n),
+        .scan_en        (scan_en),
+        .cell_rx_data   (cell_rx_b_data),
+        .cell_rx_beat   (cell_rx_b_beat),
+        .cell_rx_group  (cell_rx_b_group),
+        .cell_rx_write  (cell_rx_b_write),
+        .flag_clear     (flag_clear),
+        .complete_clear (complete_clear),
+        .flag_position  (flag_position),
+        .occupied       (occupied_b),
+        .complete       (complete_b),
+        .read_enable    (deskew_read_enable),
+        .read_address   (deskew_read_address),
+        .read_data      (deskew_data_b)
     );
 
     egress_reader u_egress_reader (
@@ -166,7 +185,10 @@ module sar_port (
         .sel_plane       (sel_plane),
         .occupied_a      (occupied_a),
         .occupied_b      (occupied_b),
+        .complete_a      (complete_a),
+        .complete_b      (complete_b),
         .flag_clear      (flag_clear),
+        .complete_clear  (complete_clear),
         .flag_position   (flag_position),
         .read_enable     (deskew_read_enable),
         .read_address    (deskew_read_address),

@@ -265,16 +265,16 @@ the old offset until the next read start, in cycle ``D - 2`` of the new value.
 That cycle comes in the same frame if it is still ahead and in the next frame
 otherwise, so the frame of the change can have two read starts or none. At the
 new start every reader jumps to group 0. The cell being copied at that moment is
-cut short unless the offset moved by a multiple of 16. No cell is read twice,
-because a position's flag is cleared when it is read. With both values inside
-the window, nothing else is lost when ``D`` moves later. When it moves earlier
-by ``n`` cycles, the cells whose reads would have come in the first ``n`` cycles
-after the jump are skipped (at most 16 per partition). Each is lost if its
-position is written again before the next read, and otherwise it is delivered
-256 cycles late, behind cells that came after it. A write that falls between
-the monitor's decision in cycle ``D - 3`` and the read start in cycle ``D - 2``
-can leave a plane change to be taken up by the partitions at the following read
-start.
+not delivered whole unless the offset moved by a multiple of 16. No cell is read
+twice, because a position's flag is cleared when it is read. With both values
+inside the window, nothing else is lost when ``D`` moves later. When it moves
+earlier by ``n`` cycles, the cells whose reads would have come in the first
+``n`` cycles after the jump are skipped (at most 16 per partition). Each is lost
+if its position is written again before the next read, and otherwise it is
+delivered 256 cycles late, behind cells that came after it. A write that falls
+between the monitor's decision in cycle ``D - 3`` and the read start in cycle
+``D - 2`` can leave a plane change to be taken up by the partitions at the
+following read start.
 
 Occupied flags, one per position and plane, are set when word 0 of a cell is
 written and are sampled and cleared when word 0 of the group is read. Complete

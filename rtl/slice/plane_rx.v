@@ -1,11 +1,12 @@
 // Receive plane: elastic FIFO, frame aligner, header check and the receive spine
 //
 // Beats leave the elastic FIFO in fifo_out and are counted from the frame marker.
-// Two aligned markers 1,024 beats apart align the plane, and a marker out of place
-// or missing takes it back to hunting. Each header is checked in the cycle after
-// fifo_out against the egress entry of the cell's page, which the calendar looked
-// up two slots ahead. A good cell from a plane inside its deskew window goes to its
-// destination partition on the next edge, followed by its other three beats.
+// Two markers 1,024 beats apart align the plane, and while hunting a marker only
+// counts if its sideband also differs from the byte parity of its own data. A marker
+// out of place or missing takes the plane back to hunting. Each header is checked in
+// the cycle after fifo_out against the egress entry of the cell's page, and a good
+// cell from a plane inside its deskew window goes to its destination partition on
+// the next edge, followed by its other three beats.
 module plane_rx #(
     parameter FIFO_DEPTH = 4
 ) (
@@ -77,6 +78,18 @@ module plane_rx #(
     wire [127:0] fifo_data = fifo_out[127:0];
     wire [15:0]  fifo_side = fifo_out[143:128];
 
+    // Byte parity, used by the aligner and the parity check
+    wire [15:0] byte_parity;
+
+    genvar index;
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : g_parity
+            assign byte_parity[index] = ^fifo_data[8*index +: 8];
+        end
+    endgenerate
+
+    wire parity_good = (byte_parity == fifo_side);
+
     // Aligner
     reg [1:0] state;
     reg [9:0] position;
@@ -92,11 +105,18 @@ module plane_rx #(
     wire marker = fifo_valid & code_good & fifo_side[14];
     wire header_beat = fifo_valid & (position[1:0] == 2'd0);
     wire frame_beat = header_beat & (position[9:2] == 8'd0);
+
+    // Random payload passes as a marker header in about one data beat in 512, and
+    // every such beat would cost a frame in SYNC. A true marker header that happens
+    // to equal its own parity (one cell in 65,536) is only found a frame later.
+    wire candidate = marker & ~parity_good;
+
+    // Once aligned, only header beats are looked at, so the plain marker is used
     wire misaligned = header_beat & (frame_beat ^ marker);
-    wire slot_zero = marker & ((state == HUNT) | (state == SYNC) & header_beat | frame_beat);
+    wire slot_zero = locked ? frame_beat & marker : candidate & ((state == HUNT) | header_beat);
 
     // The header whose marker completes SYNC is checked as an aligned header
-    wire checked_header = header_beat & ((state == ALIGNED) | (state == SYNC) & frame_beat & marker);
+    wire checked_header = header_beat & (locked | (state == SYNC) & frame_beat & candidate);
 
     assign locked = (state == ALIGNED);
     assign aligned = locked & in_window;
@@ -111,15 +131,15 @@ module plane_rx #(
             position <= position + 10'd1;
             case (state)
                 HUNT: begin
-                    if (marker) begin
+                    if (candidate) begin
                         state <= SYNC;
                         position <= 10'd1;
                     end
                 end
                 SYNC: begin
                     if (frame_beat) begin
-                        state <= marker ? ALIGNED : HUNT;
-                    end else if (header_beat && marker) begin
+                        state <= candidate ? ALIGNED : HUNT;
+                    end else if (header_beat && candidate) begin
                         position <= 10'd1;
                     end
                 end
@@ -172,6 +192,7 @@ module plane_rx #(
     reg [15:0]  check_side;
     reg [7:0]   check_position;
     reg         check_code_good;
+    reg         check_parity_good;
     reg         check_header;
     reg         check_body;
     reg         check_seen;
@@ -183,6 +204,7 @@ module plane_rx #(
         check_side <= fifo_side;
         check_position <= position[7:0];
         check_code_good <= code_good;
+        check_parity_good <= parity_good;
     end
 
     always @(posedge clk or negedge reset_n) begin
@@ -215,17 +237,7 @@ module plane_rx #(
     wire [3:0] spaced;
     wire       deliver = accepted & spaced[destination];
 
-    // Byte parity of beats 1 to 3
-    wire [15:0] byte_parity;
-
-    genvar index;
-    generate
-        for (index = 0; index < 16; index = index + 1) begin : g_parity
-            assign byte_parity[index] = ^check_data[8*index +: 8];
-        end
-    endgenerate
-
-    wire bad_parity = check_body & (byte_parity != check_side);
+    wire bad_parity = check_body & ~check_parity_good;
 
     // Spacing per destination port, in slots since its last cell (4 means 4 or more)
     generate

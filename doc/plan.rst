@@ -781,28 +781,30 @@ register near its pin and every output leaves from a register, so the top's
 side of each boundary path is one register stage, its wire and the skew.
 
 For ``core_clk`` the period less the 0.215 ns setup uncertainty leaves
-6.93 ns. The top's side needs about 0.45 ns of clock-to-output, about 1.1 ns
-for up to 0.9 mm of buffered wire between a spine register and the farthest
-partition pin, 0.1 ns of derate and 0.8 ns of boundary skew, which is about
-2.5 ns. The core reset comes from the south band, up to 2.3 mm away, and needs
-about 4.0 ns. The partition's side needs about 0.8 ns from pin to register, plus about
-1.2 ns where it carries hold delay. We give the top 4.3 ns, so each side keeps
-about a nanosecond of margin on the data paths and the core reset keeps 0.3 ns.
+6.93 ns. Every partition input goes into a register near its pin and every
+output leaves a register, so the partition needs under 1.5 ns of either
+budget. The top's side of each boundary path is a spine register stage beside
+the partition row, its wire and the skew: about 0.45 ns of clock-to-output,
+up to 1.2 ns of wire and 0.8 ns of boundary skew. We give the top 2.5 ns of
+the period and leave the rest inside the partition, where the ``core_clk``
+outputs and the hold delay on the inputs live. The core reset would need about
+4.0 ns from the south band, so the top retimes it in a register beside each
+partition (see Resets) and it gets the same 2.5 ns.
 
-For hold, the top's earliest launch at the fast corner is about 0.25 ns
-(clock-to-output and one buffer). A top register clocked 0.8 ns before the
-partition's mean arrival puts new data at the partition pin 0.55 ns before that
-arrival, so the input minimum is -0.55 ns. Toward the top, the shortest capture
-path is about 0.15 ns, and a top register clocked 0.8 ns late needs the
-partition output to hold for 0.65 ns, so the output minimum is -0.65 ns. The
-partition carries this hold margin. Its roughly 320 ``core_clk`` inputs and 180
-outputs need about two ``sg13g2_dlygate4sd3_1`` each at the fast corner, about
-16,000 um2 or 5% of its standard-cell area. Carried in the top, the same margin
-would cost about 48,000 um2.
+For hold, a spine register clocked 0.8 ns before the partition's mean arrival,
+less its 0.1 ns fast-corner clock-to-output, can change a partition input
+0.7 ns before that arrival, so the input minimum is -0.7 ns. The partition
+carries this margin. Its roughly 320 ``core_clk`` inputs need about two
+``sg13g2_dlygate4sd3_1`` each at the fast corner, about 10,000 um2. Carried in
+the top, the same margin would cost about 48,000 um2 in front of the four
+partitions. Outputs are held from 0 ns. The top's timing reads the partition's output
+arrivals from its Liberty view, so hold on those paths is repaired in the top,
+and flat timing across the hierarchy checks the sum.
 
-The line ports have no top register on their path, so no boundary skew applies.
-The top's side is its port buffer and up to 300 um of wire to the partition pin,
-about 0.4 ns at the slow corner, which is added to the top's budgets.
+The line ports have no top register on their path, so no boundary skew applies
+to the data. The top's side is its port buffer and up to 300 um of wire to the
+partition pin, which we budget at 1.0 ns and add to the top's 5.0 ns in and
+5.6 ns out.
 
 .. list-table:: ``sar_port`` port budgets
    :header-rows: 1
@@ -814,43 +816,43 @@ about 0.4 ns at the slow corner, which is added to the top's budgets.
      - Min (ns)
      - Max (ns)
      - Left inside (ns)
-   * - ``cell_rx_a_*``, ``cell_rx_b_*``, ``cal_*``, ``grid_read_start``,
-       ``sel_plane``, ``reg_request``, ``reg_write``, ``reg_address``,
-       ``reg_write_data``, ``rst_core_n``
+   * - ``cell_rx_a_*``, ``cell_rx_b_*``, ``cal_*``, ``port_id``,
+       ``grid_read_start``, ``sel_plane``, ``reg_request``, ``reg_write``,
+       ``reg_address``, ``reg_write_data``, ``rst_core_n``
      - ``core_clk``
      - in
-     - -0.55
-     - 4.3
-     - 2.63
+     - -0.7
+     - 2.5
+     - 4.43
    * - ``cell_tx_data``, ``cell_tx_side``, ``reg_read_data``, ``reg_ack``,
        ``port_event``
      - ``core_clk``
      - out
-     - -0.65
-     - 4.3
-     - 2.63
+     - 0.0
+     - 2.5
+     - 4.43
    * - ``line_in_data``, ``line_in_valid``
      - ``line_clk``
      - in
      - 0.0
-     - 5.4
-     - 6.73
+     - 6.0
+     - 6.13
    * - ``line_out_data``, ``line_out_valid``
      - ``line_clk``
      - out
      - 0.0
-     - 6.0
-     - 6.13
+     - 6.6
+     - 5.53
    * - ``rst_line_n``
      - ``line_clk``
      - in
-     - -0.55
-     - 7.5
-     - 4.63
+     - -0.7
+     - 6.0
+     - 6.13
    * - ``scan_in``
      - ``scan_clk``
      - in
-     - 0.0
+     - -0.7
      - 10.0
      - 28.8
    * - ``scan_out``
@@ -860,10 +862,9 @@ about 0.4 ns at the slow corner, which is added to the top's budgets.
      - 10.0
      - 28.8
 
-``rst_line_n`` comes from the synchronizer in the south band, up to 2.3 mm
-away, so it gets 60% of the ``line_clk`` period. ``port_id`` is tied at the
-top, and ``scan_mode`` and ``scan_en`` are held by case analysis in each mode,
-so they have no budget.
+``rst_line_n`` leaves a register of the top's clocking unit, so it sees the
+same boundary skew as the spine. ``scan_mode`` and ``scan_en`` are held by
+case analysis in each mode, so they have no budget.
 
 Verification plan
 -----------------

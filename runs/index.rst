@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something is in the table, failed ones too. Figures are
+at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty
+unless a column says otherwise. Placed figures use ideal clocks and estimated
+wires, and the SRAMs' figures come from the kit's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 9 13 8 8 9 8 6 14 24
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Outcome
+   * - port-place-1
+     - sar_port
+     - 7fb1d2d
+     - detailed placement
+     - +0.65
+     - 0
+     - -0.68 (no tree)
+     - n/a
+     - n/a
+     - 266,740
+     - Met the placed target of -0.357 ns. 53.4% utilization.
+   * - slice-place-0
+     - sar_slice
+     - before efa67ad
+     - detailed placement failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DPL-0036, see :doc:`slice_place_fences`.
+   * - slice-place-1
+     - sar_slice
+     - efa67ad
+     - detailed placement
+     - -0.14
+     - -0.14
+     - -0.01 (no tree)
+     - n/a
+     - n/a
+     - 416,655
+     - Within the placed target. Worst path is the core reset to the
+       north partitions, see :doc:`slice_place_fences`.
+
+Other runs that decided something:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Commit
+     - Outcome
+   * - bench-1
+     - 7218be0
+     - Seven of eight testbench runs passed, ``FIGURE port_mbps 2559.8``.
+       ``+test=resets`` failed on two partition faults, see
+       :doc:`bench_resets`.
+   * - align-1
+     - af75a99
+     - The aligner's marker rule, 1,000 plane resets with random payload,
+       see :doc:`aligner_markers`.
+   * - model-1
+     - e262f36
+     - ``make model``: the level switch rule holds with both skew orders
+       (about 6.9 million states each), and both broken variants fail, see
+       ``doc/model.rst``.
+
+Layout pictures after placement: ``sar_port_place.png`` and
+``sar_slice_place.png``, drawn by ``scripts/layout_picture.py``.

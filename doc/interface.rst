@@ -293,13 +293,13 @@ the first cell whose word 0 is read from deskew after the core side has seen
 the line side start, which is two or three ``core_clk`` edges after the third
 ``line_clk<n>`` edge.
 
-After ``rst_core_n`` rises, the core leaves reset at the second ``core_clk``
-edge, and the partition FIFOs wait 11 edges more, to the 13th edge. In that
-time every line side sees the core reset, clears its pointers and passes the
-cleared pointers back to the core (Basilica-SAR slice plan, FIFO restart). A
-line side takes the words offered from the second ``line_clk<n>`` edge after
-that 13th ``core_clk`` edge, or from the third when its synchronizer resolves
-late. Words offered before then, and words taken before the line side saw the
+After ``rst_core_n`` rises, the top's core logic leaves reset at the second
+``core_clk`` edge and the partitions at the third, and the partition FIFOs
+wait 11 edges more, to the 14th edge. In that time every line side sees the
+core reset, clears its pointers and passes the cleared pointers back to the
+core (Basilica-SAR slice plan, FIFO restart). A line side takes the words
+offered from the second ``line_clk<n>`` edge after that 14th ``core_clk``
+edge, or from the third when its synchronizer resolves late. Words offered before then, and words taken before the line side saw the
 reset (up to its third edge after ``rst_core_n`` falls), are dropped and not
 counted.
 
@@ -339,7 +339,8 @@ muxed and synchronized.
      - 1
      - ``core_clk``
      -
-     - synchronized core reset
+     - synchronized core reset, retimed once more beside the partition, so
+       the partitions leave reset one core cycle after the top
    * - ``rst_line_n``
      - in
      - 1

@@ -406,7 +406,9 @@ dropped without being counted, and received beats are not captured.
        synchronizer and hold their pointers at 0 until they see the core's
        FIFO sides start, 11 ``core_clk`` edges after the core leaves reset.
        The registers return to their reset values, and the AXI port accepts
-       nothing.
+       nothing. The top retimes the synchronized core reset in a register
+       beside each partition, so the partitions leave reset one core cycle
+       after the top.
    * - ``rst_axi_n``
      - The AXI slave returns to idle and a transaction in flight is abandoned
        (a write that already reached the core may complete). Nothing else

@@ -321,8 +321,9 @@ class Plane:
         self.errors = 0
 
     def marker(self, good):
-        # A data beat is never taken for a marker here. The bench sends
-        # marker-safe words in the failover run so that this holds.
+        # A data beat is never taken for a marker, because in HUNT and SYNC the
+        # sideband must also differ from the beat's own byte parity. A true
+        # marker that equals its parity (one cell in 65,536) is left out.
         if self.state == "HUNT":
             self.state = "SYNC" if good else "HUNT"
         elif self.state == "SYNC":

@@ -11,8 +11,8 @@ module client_sink #(
     `include "tb/client_words.svh"
 
     // Every word must come from an allowed source and carry the next number
-    // number of that source. In lossy mode a gap is counted instead, but a word
-    // may still never repeat or go backwards.
+    // of that source. In lossy mode a gap is counted instead, but a word may
+    // still never repeat or go backwards.
     bit          enable = 0;
     bit   [3:0]  allowed = 4'b0000;
     bit          lossy = 0;
@@ -25,6 +25,10 @@ module client_sink #(
     int unsigned forbid_low [4];
     int unsigned forbid_high [4];
     bit   [3:0]  resume_check = 4'b0000;
+    int unsigned resume_other [4];
+    bit   [3:0]  whole_cells = 4'b0000;
+    bit   [3:0]  mark = 4'b0000;
+    int unsigned first_marked [4];
     longint      received = 0;
     longint      received_from [4];
     longint      lost = 0;
@@ -38,6 +42,8 @@ module client_sink #(
             cell_phase[i] = 0;
             forbid_low[i] = 0;
             forbid_high[i] = 0;
+            resume_other[i] = 0;
+            first_marked[i] = 0;
             received_from[i] = 0;
         end
     end
@@ -79,18 +85,29 @@ module client_sink #(
                 if (!lossy || number < last[source] + 1)
                     note($sformatf("word %0d from port %0d follows word %0d",
                                    number, source, last[source]));
-                else if (cell_start[source] && int'(number % 16) != cell_phase[source])
+                else if ((cell_start[source] || whole_cells[source])
+                         && int'(number % 16) != cell_phase[source])
                     note($sformatf("output resumed inside a cell at word %0d of port %0d",
                                    number, source));
-                else if (resume_check[source] && number != forbid_high[source])
-                    note($sformatf("port %0d resumed at word %0d, expected %0d, the first offered out of reset",
-                                   source, number, forbid_high[source]));
+                else if (whole_cells[source] && int'((last[source] + 1) % 16) != cell_phase[source])
+                    note($sformatf("output stopped inside a cell after word %0d of port %0d",
+                                   last[source], source));
+                else if (resume_check[source] && number != forbid_high[source]
+                         && number != resume_other[source])
+                    note($sformatf("port %0d resumed at word %0d, expected %0d or %0d, the first taken out of reset",
+                                   source, number, forbid_high[source], resume_other[source]));
+                if (resume_check[source])
+                    $display("%t sink %0d: port %0d resumed at word %0d", $realtime, PORT, source, number);
                 resume_check[source] = 0;
                 lost += number - last[source] - 1;
             end
             if (allowed[source] && number >= forbid_low[source] && number < forbid_high[source])
-                note($sformatf("word %0d from port %0d was offered while its line side was in reset",
+                note($sformatf("word %0d from port %0d was offered before its port took words again",
                                number, source));
+            if (allowed[source] && mark[source]) begin
+                first_marked[source] = number;
+                mark[source] = 0;
+            end
             if (allowed[source]) begin
                 cell_start[source] = 0;
                 last[source] = number;

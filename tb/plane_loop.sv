@@ -18,6 +18,7 @@ module plane_loop (
     realtime      period_ns = 7.142;
     int           delay = 20;
     logic [143:0] line [DEPTH];
+    bit           line_head [DEPTH];
     longint       written = 0;
     logic [7:0]   code_table [256];
 
@@ -31,6 +32,12 @@ module plane_loop (
     int           header_budget = 0;
     int           parity_budget = 0;
     bit           parity_pending = 0;
+
+    // Beats on the receive pins that pass the header rule for a frame marker:
+    // data beats whose parity sideband looks like one, and true markers that
+    // happen to equal their own parity
+    longint       parity_markers = 0;
+    longint       true_markers_like_parity = 0;
 
     initial begin
         rx_clk = 0;
@@ -93,13 +100,28 @@ module plane_loop (
         end
 
         line[written % DEPTH] = {side, data};
+        line_head[written % DEPTH] = slot == 0 && beat == 0;
         written++;
     end
 
+    function automatic logic [15:0] parity(input logic [127:0] data);
+        logic [15:0] side;
+        for (int i = 0; i < 16; i++)
+            side[i] = ^data[8 * i +: 8];
+        return side;
+    endfunction
+
     always @(posedge rx_clk) begin
         #1;
-        if (written >= delay)
+        if (written >= delay) begin
             {rx_side, rx_data} = line[(written - delay) % DEPTH];
+            if (rx_side[14] && rx_side[7:0] == code_table[rx_side[15:8]] && rx_side == parity(rx_data)) begin
+                if (line_head[(written - delay) % DEPTH])
+                    true_markers_like_parity++;
+                else
+                    parity_markers++;
+            end
+        end
     end
 
 endmodule

@@ -442,6 +442,87 @@ module sar_slice_tb;
         endcase
     endtask
 
+    // A resumed stream must start at one of two words, a and b, after a gap
+    task automatic sink_resume(input int port, input int source, input int unsigned a, input int unsigned b);
+        case (port)
+            0: begin u_sink0.resume_check[source] = 1; u_sink0.forbid_high[source] = a; u_sink0.resume_other[source] = b; end
+            1: begin u_sink1.resume_check[source] = 1; u_sink1.forbid_high[source] = a; u_sink1.resume_other[source] = b; end
+            2: begin u_sink2.resume_check[source] = 1; u_sink2.forbid_high[source] = a; u_sink2.resume_other[source] = b; end
+            default: begin u_sink3.resume_check[source] = 1; u_sink3.forbid_high[source] = a; u_sink3.resume_other[source] = b; end
+        endcase
+    endtask
+
+    // The next word of a source to arrive is kept for a later check
+    task automatic sink_mark(input int port, input int source);
+        case (port)
+            0: u_sink0.mark[source] = 1;
+            1: u_sink1.mark[source] = 1;
+            2: u_sink2.mark[source] = 1;
+            default: u_sink3.mark[source] = 1;
+        endcase
+    endtask
+
+    task automatic sink_marked(input int port, input int source, output bit pending, output int unsigned number);
+        case (port)
+            0: begin pending = u_sink0.mark[source]; number = u_sink0.first_marked[source]; end
+            1: begin pending = u_sink1.mark[source]; number = u_sink1.first_marked[source]; end
+            2: begin pending = u_sink2.mark[source]; number = u_sink2.first_marked[source]; end
+            default: begin pending = u_sink3.mark[source]; number = u_sink3.first_marked[source]; end
+        endcase
+    endtask
+
+    // In lossy mode every gap must fall between two whole cells
+    task automatic sink_whole_cells(input int port, input bit whole);
+        for (int source = 0; source < 4; source++)
+            case (port)
+                0: begin u_sink0.whole_cells[source] = whole; u_sink0.cell_phase[source] = u_tx.cell_phase[source]; end
+                1: begin u_sink1.whole_cells[source] = whole; u_sink1.cell_phase[source] = u_tx.cell_phase[source]; end
+                2: begin u_sink2.whole_cells[source] = whole; u_sink2.cell_phase[source] = u_tx.cell_phase[source]; end
+                default: begin u_sink3.whole_cells[source] = whole; u_sink3.cell_phase[source] = u_tx.cell_phase[source]; end
+            endcase
+    endtask
+
+    task automatic all_whole_cells(input bit whole);
+        for (int port = 0; port < 4; port++)
+            sink_whole_cells(port, whole);
+    endtask
+
+    // Called at a line_clk edge: the number of the word sampled there, or of
+    // the next one offered when the port is idle
+    function automatic int unsigned word_at_edge(input int port);
+        return line_in_valid[port] ? next_sequence(port) - 1 : next_sequence(port);
+    endfunction
+
+    function automatic longint now_cycle();
+        return longint'(ref_frame) * 1024 + longint'(ref_cycle);
+    endfunction
+
+    task automatic wait_until(input longint cycle);
+        while (now_cycle() < cycle)
+            tick();
+    endtask
+
+    // First word of the first cell of a source whose word 0 is read from the
+    // deskew SRAMs in or after the given cycle. Word 0 of the cell in slot s is
+    // written Lw cycles after beat 0 leaves the FIFO, (delta - 5) after it left
+    // the pins, and read in the next local cycle D + 16 * (s / 4).
+    function automatic longint first_cell_read_from(input int source, input longint from_cycle,
+                                                    input int delta, input int offset);
+        longint lag;
+        lag = longint'((delta - 5 + 1024) % 1024);
+        for (int i = 0; i < u_tx.log_word[source].size(); i++) begin
+            longint write;
+            longint target;
+            longint read;
+            write = u_tx.log_cycle[source][i] + lag + 4;
+            target = longint'((offset + 16 * (u_tx.log_slot[source][i] / 4)) % 1024);
+            read = write + (target - write % 1024 + 1024) % 1024;
+            if (read >= from_cycle)
+                return longint'(u_tx.log_word[source][i]);
+        end
+        return -1;
+    endfunction
+
     function automatic longint received(input int port);
         case (port)
             0: return u_sink0.received;

@@ -312,6 +312,10 @@ task automatic run_swap();
     check_lost_unchanged();
 endtask
 
+// Realignments measured in the window run
+int realign_count = 0;
+longint realign_parity_markers = 0;
+
 // Deskew window edges on plane A, with plane B carrying traffic meanwhile
 task automatic run_window();
     logic [31:0] status;
@@ -365,6 +369,149 @@ task automatic run_window();
     stop_clients();
     check_drained(3);
     check_port_counters(1);
+
+    // cut cells at both edges, plane A selected
+    for (int port = 0; port < 4; port++)
+        source_start(port, 1, 1);
+    write_register(REG_LOSS_FRAMES, 32'd255);
+    cut_cells(13, 119);
+    cut_cells(255, 120);
+    cut_more(0, '{106});
+    cut_more(1, '{147, 146});
+    wait_frames(1, 300);
+    all_lossy(0);
+    all_whole_cells(0);
+    write_register(REG_MON_CONTROL, 32'h300);
+    write_register(REG_LOSS_FRAMES, 32'd4);
+    check_plane_errors_zero();
+    stop_clients();
+    wait_frames(3, 300);
+    check_tails();
+    check_port_counters(1);
+    $display("realignment: %0d resets, %0d data beats passed the header rule for a marker while hunting",
+             realign_count, realign_parity_markers);
+endtask
+
+// Plane A's reset is released so that beat 0 of the given slot is cut short at
+// a different beat for each shift. A cut cell must never be delivered, so
+// every gap in the sinks lies between whole cells and no word repeats.
+task automatic cut_cells(input int position, input int slot);
+    int delta;
+    bit in_window;
+    bit locked;
+    place_planes(position, 134, 0);
+    write_register(REG_MON_CONTROL, 32'h1);
+    wait_frames(1, 300);
+    read_expect(REG_MON_STATUS, 32'h8, 32'h9);
+    all_lossy(1);
+    all_whole_cells(1);
+    for (int shift = 0; shift < 4; shift++) begin
+        plane_status(0, delta, in_window, locked);
+        if (window_position(delta) != position) begin
+            $display("%t plane A came back at X = %0d, moved to %0d again", $realtime, window_position(delta), position);
+            place_planes(position, 134, 0);
+            plane_status(0, delta, in_window, locked);
+        end
+        cut_and_realign(0, delta, slot, shift, position == 255 && shift == 3);
+    end
+endtask
+
+// One cut on the selected plane for each given slot, each in another
+// partition or position
+task automatic cut_more(input int plane, input int slots [$]);
+    int delta;
+    bit in_window;
+    bit locked;
+    write_register(REG_MON_CONTROL, 32'h1 | (32'(plane) << 1));
+    wait_frames(1, 300);
+    read_expect(REG_MON_STATUS, 32'(plane), 32'h1);
+    foreach (slots[i]) begin
+        plane_status(plane, delta, in_window, locked);
+        cut_and_realign(plane, delta, slots[i], 2, 0);
+    end
+endtask
+
+function automatic bit sent_in_slot(input int port, input int slot);
+    for (int i = u_tx.log_slot[port].size() - 1; i >= 0; i--) begin
+        if (u_tx.log_cycle[port][i] < now_cycle() - 1024)
+            break;
+        if (u_tx.log_slot[port][i] == slot)
+            return 1;
+    end
+    return 0;
+endfunction
+
+task automatic set_plane_reset(input int plane, input bit level);
+    if (plane == 0)
+        rst_rx_a_n = level;
+    else
+        rst_rx_b_n = level;
+endtask
+
+function automatic longint plane_markers(input int plane, input bit true_ones);
+    if (plane == 0)
+        return true_ones ? u_loop_a.true_markers_like_parity : u_loop_a.parity_markers;
+    return true_ones ? u_loop_b.true_markers_like_parity : u_loop_b.parity_markers;
+endfunction
+
+// With random payload in the cells, only the true frame markers qualify in
+// HUNT, so the plane is in SYNC after the first marker that leaves the
+// restarted FIFO and ALIGNED one frame later. When the second marker is
+// missing the plane hunts again, and the two markers after it align the
+// plane two frames late.
+task automatic cut_and_realign(input int plane, input int delta, input int slot, input int shift,
+                               input bit break_second);
+    realtime when;
+    longint released;
+    longint marker;
+    longint parity_markers;
+    longint true_like_parity;
+    logic [31:0] status;
+    string name;
+    name = plane == 0 ? "A" : "B";
+
+    // wait for a frame in which the slot carries client words
+    for (int frame = 0; frame < 8; frame++) begin
+        wait_cycle((delta + 4 * slot - 4 + shift + 1024) % 1024);
+        if (sent_in_slot(int'(cal[slot][1:0]), slot))
+            break;
+    end
+    release_at_next_gap(when);
+    set_plane_reset(plane, 0);
+    wait_cycles(3);
+    release_at_next_gap(when);
+    set_plane_reset(plane, 1);
+    tick();
+    released = now_cycle();
+    parity_markers = plane_markers(plane, 0);
+    true_like_parity = plane_markers(plane, 1);
+    marker = released + 16 + longint'((delta - int'((released + 16) % 1024) + 1024) % 1024);
+    if (break_second)
+        u_loop_a.break_marker[int'((marker + 1024 - longint'((delta - 5 + 1024) % 1024)) / 1024)] = 1;
+
+    wait_until(marker + 100);
+    read_register(plane == 0 ? REG_PLANE_A_STATUS : REG_PLANE_B_STATUS, status);
+    parity_markers = plane_markers(plane, 0) - parity_markers;
+    if (plane_markers(plane, 1) != true_like_parity)
+        $display("%t plane %s: the first marker after the reset equals its parity", $realtime, name);
+    else if (status[17])
+        fail($sformatf("plane %s at X = %0d aligned at its first marker after a reset", name, window_position(delta)));
+    if (break_second) begin
+        wait_until(marker + 2148);
+        read_register(REG_PLANE_A_STATUS, status);
+        if (status[17])
+            fail($sformatf("plane A at X = %0d aligned without its second marker", window_position(delta)));
+        marker += 2048;
+    end
+    wait_until(marker + 1124);
+    read_register(plane == 0 ? REG_PLANE_A_STATUS : REG_PLANE_B_STATUS, status);
+    if (plane_markers(plane, 1) == true_like_parity && !status[17])
+        fail($sformatf("plane %s at X = %0d not aligned at its second marker after a reset, status 0x%05x",
+                       name, window_position(delta), status));
+    $display("%t plane %s at X = %0d, slot %0d, reset shift %0d: aligned %.2f frames after the release, %0d data beats passed the header rule",
+             $realtime, name, window_position(delta), slot, shift, real'(marker + 1024 - released) / 1024.0, parity_markers);
+    realign_count++;
+    realign_parity_markers += parity_markers;
 endtask
 
 // The tail of every stream arrives once the clients stop
@@ -387,6 +534,11 @@ task automatic reset_axi_alone();
     logic [1:0] response;
     wait_cycle(400);
 
+    // a refused write raises an event, and irq must fall with the AXI reset
+    write_expect(page_entry(0, 7), cal[7], 4'hF, SLVERR);
+    write_register(REG_EVENT_ENABLE, 32'h80);
+    check_irq(1, "with a refused calendar write enabled");
+
     // a read in flight is abandoned, then a new one waits out the reset
     fork
         u_host.read(page_entry(0, 7), data, response);
@@ -395,6 +547,9 @@ task automatic reset_axi_alone();
             #(core_period / 2 + 1.0);
             rst_axi_n = 0;
             u_host.abort = 1;
+            #1;
+            if (irq !== 1'b0)
+                fail("irq stays high while rst_axi_n is asserted");
         end
     join
     u_host.abort = 0;
@@ -410,7 +565,31 @@ task automatic reset_axi_alone();
     expect_equal("LOSS_FRAMES across the AXI reset", data[7:0], 40);
     read_expect(page_entry(0, 7), cal[7], 32'hFFFF_FFFF);
     read_expect(REG_CAL_STATUS, 32'h550, 32'hFFF);
+    check_irq(1, "after the AXI reset, which resets no register");
+    write_register(REG_EVENT_STATUS, 32'h80);
     write_register(REG_EVENT_ENABLE, 32'h0);
+endtask
+
+// The output stays quiet up to the tenth line_clk edge after the release
+task automatic check_output_quiet(input int port);
+    for (int edge_count = 1; edge_count < 10; edge_count++) begin
+        @(posedge line_clk[port]);
+        #4;
+        if (line_out_valid[port] !== 1'b0)
+            fail($sformatf("line%0d_out_valid is %b after edge %0d of the line reset release",
+                           port, line_out_valid[port], edge_count));
+    end
+endtask
+
+// The core side sees the line side start two or three core_clk edges after
+// the third line_clk edge
+task automatic note_line_start_seen(input int port, output longint early, output longint late);
+    repeat (3) @(posedge line_clk[port]);
+    repeat (2) @(posedge core_clk);
+    #1;
+    early = now_cycle();
+    tick();
+    late = now_cycle();
 endtask
 
 task automatic reset_line_alone(input int port);
@@ -418,9 +597,20 @@ task automatic reset_line_alone(input int port);
     int upstream;
     int unsigned first_in_reset;
     int unsigned first_after;
+    int delta;
+    bit in_window;
+    bit locked;
+    longint seen_early;
+    longint seen_late;
+    longint resume_early;
+    longint resume_late;
+    bit pending;
+    int unsigned resumed;
     for (int p = 0; p < 4; p++)
         if (route[p] == port)
             upstream = p;
+    read_register(REG_MON_STATUS, data);
+    plane_status(int'(data[0]), delta, in_window, locked);
     wait_cycle(400);
     sink_lossy(route[port], 1);
     sink_lossy(port, 1);
@@ -440,14 +630,26 @@ task automatic reset_line_alone(input int port);
     // sampled on the third edge after release is the first one taken.
     first_after = next_sequence(port) + 1;
     sink_forbid(route[port], port, first_in_reset, first_after);
-    case (route[port])
-        0: u_sink0.resume_check[port] = 1;
-        1: u_sink1.resume_check[port] = 1;
-        2: u_sink2.resume_check[port] = 1;
-        default: u_sink3.resume_check[port] = 1;
-    endcase
+    sink_resume(route[port], port, first_after, first_after);
     sink_cell_start(port, upstream);
+    sink_mark(port, upstream);
+    fork
+        check_output_quiet(port);
+        note_line_start_seen(port, seen_early, seen_late);
+    join
     wait_frames(3, 300);
+
+    // the port's own output resumes with the first cell read after that
+    resume_early = first_cell_read_from(upstream, seen_early, delta, READ_OFFSET_RESET);
+    resume_late = first_cell_read_from(upstream, seen_late, delta, READ_OFFSET_RESET);
+    sink_marked(port, upstream, pending, resumed);
+    $display("%t port %0d output resumed at word %0d of port %0d (first cells read after the start: %0d, %0d)",
+             $realtime, port, resumed, upstream, resume_early, resume_late);
+    if (pending)
+        fail($sformatf("port %0d delivered nothing after its line reset", port));
+    else if (longint'(resumed) != resume_early && longint'(resumed) != resume_late)
+        fail($sformatf("port %0d output resumed at word %0d of port %0d, expected %0d or %0d",
+                       port, resumed, upstream, resume_early, resume_late));
     read_expect(port_register(port, PORT_STATUS), 32'h0, 32'h103);
     read_expect(port_register(port, IN_LOST), 32'h0, 32'hFFFF);
     read_expect(port_register(port, OUT_LOST), 32'h0, 32'hFFFF);
@@ -463,6 +665,7 @@ task automatic reset_rx_alone(input int plane);
     if (status[0] == plane[0])
         for (int port = 0; port < 4; port++)
             sink_lossy(port, 1);
+    all_whole_cells(1);
     pulse_plane_reset(plane, 10);
     read_register(REG_MON_STATUS, status);
     expect_equal($sformatf("aligned %s right after its reset", plane == 0 ? "A" : "B"), status[3 + plane], 0);
@@ -471,12 +674,40 @@ task automatic reset_rx_alone(input int plane);
     wait_frames(1, 300);
     for (int port = 0; port < 4; port++)
         sink_lossy(port, 0);
+    all_whole_cells(0);
     check_plane_errors_zero();
 endtask
 
-task automatic forbid_all(input int unsigned first [4], input int unsigned last [4]);
+// After a core reset each line side takes the words offered from its second
+// line_clk edge after the edge at which the partition FIFOs start, or from its
+// third. Nothing older may arrive once the FIFOs start.
+localparam int FIFO_START_EDGE = 14;
+
+task automatic restart_edges(input int port, output int unsigned early, output int unsigned late);
+    repeat (2) @(posedge line_clk[port]);
+    early = word_at_edge(port);
+    @(posedge line_clk[port]);
+    late = word_at_edge(port);
+endtask
+
+task automatic watch_core_restart();
+    int unsigned early [4];
+    int unsigned late [4];
+    @(posedge rst_core_n);
+    repeat (FIFO_START_EDGE) @(posedge core_clk);
     for (int port = 0; port < 4; port++)
-        sink_forbid(route[port], port, first[port], last[port]);
+        sink_forbid(route[port], port, 0, 32'hFFFF_FFFF);
+    fork
+        restart_edges(0, early[0], late[0]);
+        restart_edges(1, early[1], late[1]);
+        restart_edges(2, early[2], late[2]);
+        restart_edges(3, early[3], late[3]);
+    join
+    for (int port = 0; port < 4; port++) begin
+        $display("%t port %0d takes words again from %0d or %0d", $realtime, port, early[port], late[port]);
+        sink_forbid(route[port], port, 0, early[port]);
+        sink_resume(route[port], port, early[port], late[port]);
+    end
 endtask
 
 // After a core reset the host programs the slice again. The clients pause
@@ -523,19 +754,15 @@ endtask
 task automatic reset_core_alone();
     logic [31:0] data;
     logic [1:0] response;
-    int unsigned first [4];
-    int unsigned last [4];
     wait_cycle(400);
     all_lossy(1);
     u_tx.owner_check = 0;
     u_tx.slice_check = 0;
-    for (int port = 0; port < 4; port++)
-        first[port] = next_sequence(port);
     data = 32'd40;
-    core_reset_with_access(1, REG_LOSS_FRAMES, data, response);
-    for (int port = 0; port < 4; port++)
-        last[port] = next_sequence(port);
-    forbid_all(first, last);
+    fork
+        core_reset_with_access(1, REG_LOSS_FRAMES, data, response);
+        watch_core_restart();
+    join
 
     expect_equal("response to the write across the core reset", response, OKAY);
     read_expect(REG_LOSS_FRAMES, 32'd40, 32'hFFFF_FFFF);
@@ -552,14 +779,10 @@ task automatic reset_everything();
     logic [31:0] data;
     logic [1:0] response;
     realtime when;
-    int unsigned first [4];
-    int unsigned last [4];
     wait_cycle(400);
     all_lossy(1);
     u_tx.owner_check = 0;
     u_tx.slice_check = 0;
-    for (int port = 0; port < 4; port++)
-        first[port] = next_sequence(port);
     release_at_next_gap(when);
     rst_core_n = 0;
     rst_axi_n = 0;
@@ -579,11 +802,9 @@ task automatic reset_everything();
             rst_line_n = 4'hF;
             rst_rx_a_n = 1;
             rst_rx_b_n = 1;
-            for (int port = 0; port < 4; port++)
-                last[port] = next_sequence(port) + 1;
         end
+        watch_core_restart();
     join
-    forbid_all(first, last);
     expect_equal("response to the access across all resets", response, OKAY);
     expect_equal("ID after all resets", data, DESIGN_ID);
     recover_after_core_reset();
@@ -802,7 +1023,11 @@ task automatic run_errors();
     read_expect(port_register(3, PORT_STATUS), 32'h3, 32'h3);
     read_expect(REG_EVENT_STATUS, 32'h100, 32'h1FF);
 
-    // header and parity faults on plane B, which is not selected
+    // header and parity faults on plane B, which is not selected. A window of
+    // 0 acts as 1, so three errors a frame stay below a limit of 4.
+    write_register(REG_ERR_WINDOW, 32'h0);
+    read_expect(REG_ERR_WINDOW, 32'h0, 32'hF);
+    write_register(REG_ERR_LIMIT, 32'd4);
     for (int frame = 1; frame <= 2; frame++) begin
         u_loop_b.header_faults[ref_frame + frame] = 3;
         u_loop_b.parity_faults[ref_frame + frame] = 2;
@@ -815,6 +1040,24 @@ task automatic run_errors();
     write_register(REG_PLANE_B_ERRORS, 32'h0);
     read_expect(REG_PLANE_B_ERRORS, 32'h0, 32'hFFFF_FFFF);
     read_expect(REG_MON_STATUS, 32'h18, 32'h1F);
+    write_register(REG_ERR_WINDOW, 32'd8);
+    write_register(REG_ERR_LIMIT, 32'd16);
+
+    // parity faults on plane A while plane B is forced, so the cells that
+    // carry them are counted but not delivered
+    write_register(REG_MON_CONTROL, 32'h3);
+    wait_frames(1, 300);
+    u_loop_a.parity_faults[ref_frame + 1] = 2;
+    wait_frames(2, 300);
+    expect_equal("parity faults made on plane A", u_loop_a.parity_faults_done, 2);
+    read_expect(REG_PLANE_A_ERRORS, 32'h0002_0000, 32'hFFFF_FFFF);
+    write_register(REG_PLANE_A_ERRORS, 32'h0);
+    write_register(REG_MON_CONTROL, 32'h1);
+    wait_frames(1, 300);
+    write_register(REG_MON_CONTROL, 32'h0);
+    read_expect(REG_MON_STATUS, 32'h18, 32'h1F);
+    read_expect(REG_EVENT_STATUS, 32'h40, 32'h40);
+    write_register(REG_EVENT_STATUS, 32'h40);
     check_irq(0, "with the port event disabled");
     write_register(REG_EVENT_ENABLE, 32'h100);
     check_irq(1, "with the port event enabled");

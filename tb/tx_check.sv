@@ -38,6 +38,12 @@ module tx_check (
     longint      last_grant [4];
     longint      absolute_slot = 0;
 
+    // Every occupied cell of a port: its first word number, its slot and the
+    // reference cycle in which its beat 0 is on the pins
+    int unsigned log_word [4][$];
+    int          log_slot [4][$];
+    longint      log_cycle [4][$];
+
     bit          frame_page = 0;
     bit          frame_page_known = 0;
     bit          swap_frame = 0;
@@ -45,6 +51,7 @@ module tx_check (
     bit          occupied = 0;
     int          cell_port = 0;
     int          cell_slot = 0;
+    longint      cell_cycle = 0;
     logic [31:0] words [16];
     logic [143:0] beats [4];
 
@@ -121,6 +128,9 @@ module tx_check (
             return;
         end
         cells_sent[cell_port]++;
+        log_word[cell_port].push_back(number_of(words[0]));
+        log_slot[cell_port].push_back(cell_slot);
+        log_cycle[cell_port].push_back(cell_cycle);
         if (first_cell_check && !first_cell_seen[cell_port]) begin
             first_cell_seen[cell_port] = 1;
             for (int b = 0; b < 4; b++) begin
@@ -189,6 +199,7 @@ module tx_check (
                 occupied = tx_a_side[15];
                 cell_port = int'(tx_a_side[10:9]);
                 cell_slot = slot;
+                cell_cycle = longint'(frame) * 1024 + longint'(cycle);
             end else if (in_cell && tx_a_side !== parity(tx_a_data)) begin
                 note($sformatf("slot %0d beat %0d sideband 0x%04x, parity 0x%04x",
                                slot, beat, tx_a_side, parity(tx_a_data)));

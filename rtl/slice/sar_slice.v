@@ -119,6 +119,27 @@ module sar_slice #(
         .rx_b_reset_n    (rx_b_reset_n)
     );
 
+    // Partition core resets
+    // Retimed beside each partition on the partitions' clock branch, so that the
+    // run up the spine ends in a recovery check here and not behind the
+    // partition's own reset tree. In test the tester's reset passes directly.
+    reg  [3:0] port_reset_stage;
+    wire [3:0] port_reset_n;
+
+    genvar port;
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : g_port_reset
+            always @(posedge core_clk_ports or negedge core_reset_n) begin
+                if (!core_reset_n)
+                    port_reset_stage[port] <= 1'b0;
+                else
+                    port_reset_stage[port] <= 1'b1;
+            end
+        end
+    endgenerate
+
+    assign port_reset_n = scan_mode ? {4{core_reset_n}} : port_reset_stage;
+
     // Host registers
     wire [2:0]  slice_id;
     wire        cal_page_request;
@@ -502,7 +523,7 @@ module sar_slice #(
     sar_port u_port0 (
         .core_clk        (core_clk_ports),
         .line_clk        (line_clk_tree[0]),
-        .rst_core_n      (core_reset_n),
+        .rst_core_n      (port_reset_n[0]),
         .rst_line_n      (line_reset_n[0]),
         .scan_mode       (scan_mode),
         .scan_en         (scan_en),
@@ -541,7 +562,7 @@ module sar_slice #(
     sar_port u_port1 (
         .core_clk        (core_clk_ports),
         .line_clk        (line_clk_tree[1]),
-        .rst_core_n      (core_reset_n),
+        .rst_core_n      (port_reset_n[1]),
         .rst_line_n      (line_reset_n[1]),
         .scan_mode       (scan_mode),
         .scan_en         (scan_en),
@@ -580,7 +601,7 @@ module sar_slice #(
     sar_port u_port2 (
         .core_clk        (core_clk_ports),
         .line_clk        (line_clk_tree[2]),
-        .rst_core_n      (core_reset_n),
+        .rst_core_n      (port_reset_n[2]),
         .rst_line_n      (line_reset_n[2]),
         .scan_mode       (scan_mode),
         .scan_en         (scan_en),
@@ -619,7 +640,7 @@ module sar_slice #(
     sar_port u_port3 (
         .core_clk        (core_clk_ports),
         .line_clk        (line_clk_tree[3]),
-        .rst_core_n      (core_reset_n),
+        .rst_core_n      (port_reset_n[3]),
         .rst_line_n      (line_reset_n[3]),
         .scan_mode       (scan_mode),
         .scan_en         (scan_en),

@@ -6,7 +6,8 @@ by working concrete cases through it and recomputing its budgets. Each row
 below is a fault shown with its failing case, and the plan was changed to fix
 it. Rows 1 to 16 come from that review, and rows 17 to 19 from a second reading
 of the plan once its page rules were written out. No requirement was eased by a
-fix. Nothing has been run yet, so every row is still planned.
+fix. A row whose test has run names the commit at which it passed, and the
+rest are still planned.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ fix. Nothing has been run yet, so every row is still planned.
      - Two 16-word cell registers filled a word at a time bring the ingress
        store to 288 words. The output buffer's pointers count words, because
        its worst case is about 252 of 256.
-     - planned: ``+test=odu1``
+     - ``+test=odu1``, passing at 1aa65d9
    * - 2
      - Clients at exactly the ODU1 rate can never show 2,499 Mb/s, a rate
        averaged over the whole run includes the fill latency, and the 48-slot
@@ -37,7 +38,7 @@ fix. Nothing has been run yet, so every row is still planned.
        word and every owned slot on both planes, and measures ``port_mbps``
        over whole frames after the first delivered cell, against at least
        2,499.
-     - planned: ``+test=workload`` and the sign-off goal on
+     - ``+test=workload`` (``port_mbps`` 2,559.8 at 1aa65d9) and the sign-off goal on
        ``bench_port_mbps``
    * - 3
      - The FIFO reader lags the writer by up to three ``rx_clk`` cycles, so at
@@ -46,7 +47,7 @@ fix. Nothing has been run yet, so every row is still planned.
        depth also breaks a cyclic Gray pointer.
      - serious
      - ``FIFO_DEPTH`` is 4, 6 or 8, chosen among these by size.
-     - planned: ``+test=phase``
+     - ``+test=phase``, passing at 1aa65d9
    * - 4
      - Plane A arrives 100 cycles and plane B 300 cycles after the local
        boundary, and a swap reaches the core at F+50. Ingress changes at
@@ -58,7 +59,7 @@ fix. Nothing has been run yet, so every row is still planned.
      - Every cell carries its sender's page, egress looks up both pages and
        uses the cell's, writes to a page in use are refused with SLVERR, and
        ``CAL_STATUS`` shows the pages in use.
-     - planned: ``+test=swap``
+     - ``+test=swap``, passing at 1aa65d9
    * - 5
      - A core reset alone while the host is halfway through the standby page
        resets the active-page bit, and the grid grants from the half-written
@@ -70,7 +71,7 @@ fix. Nothing has been run yet, so every row is still planned.
        the slice sends idle cells and egress neither writes deskew nor counts
        errors for that page. A swap goes only to a valid page, and the grid
        starts at the first pulse after reset.
-     - planned: ``+test=resets``
+     - ``+test=resets``, passing at 1aa65d9
    * - 6
      - With A selected, B fails, then A fails while B is still failed, then the
        host clears B. A switch triggered by the selected plane's failure never
@@ -81,7 +82,7 @@ fix. Nothing has been run yet, so every row is still planned.
      - The switch rule is a level evaluated at every read-side frame boundary.
        It switches when the selected plane is failed or unaligned and the
        other is aligned and not failed.
-     - planned: ``make model`` and ``+test=failover``
+     - ``make model`` (e262f36) and ``+test=failover``, passing at 1aa65d9
    * - 7
      - With every test mux in the south band, ``rx_clk_a`` runs about 5.9 mm
        from its north pin and back. Its insertion delay reaches 2.8 to 3.8 ns
@@ -118,7 +119,8 @@ fix. Nothing has been run yet, so every row is still planned.
      - The top's units are spread along the spine by data flow, with a
        register stage beside each partition row and the calendar lookups,
        grid timer and plane monitor at its middle.
-     - planned: the floorplan check in CI and the top's layout after placement
+     - the floorplan check, passing on slice-place-1 (efa67ad), and the
+       placed layout in ``runs/sar_slice_place.png``
    * - 11
      - A position holding slot 4p+3 is rewritten by slot 4p+64 244 cycles
        later. A plane placed 245 cycles ahead of the other loses one cell and
@@ -126,7 +128,8 @@ fix. Nothing has been run yet, so every row is still planned.
      - minor
      - The window is exactly ``(D - delta - 4) mod 1024`` in [13, 255], 243
        values, and the aligned state uses it.
-     - planned: ``+test=swap``, with the planes at both edges of the window
+     - ``+test=swap`` and ``+test=window``, with the planes at both edges
+       of the window, passing at 1aa65d9
    * - 12
      - At realistic slew and load the two-port SRAM's clock-to-output is 5.34
        to 5.39 ns, which leaves about 1.0 ns and not 1.3. Its input hold
@@ -158,7 +161,8 @@ fix. Nothing has been run yet, so every row is still planned.
      - minor
      - The synchronized receive reset also flushes the read side and marks the
        plane unaligned.
-     - planned: ``+test=resets``, with ``rst_rx_a_n`` alone in mid-traffic
+     - ``+test=resets``, with ``rst_rx_a_n`` alone in mid-traffic, passing
+       at 1aa65d9
    * - 16
      - With only ``scan_clk`` defined in ``shift``, functional paths into
        unscanned synchronizer flip-flops become timed paths between trees
@@ -174,7 +178,7 @@ fix. Nothing has been run yet, so every row is still planned.
      - serious
      - Only a valid page can be in use. Reset clears every valid bit, so every
        page can be written after it.
-     - planned: ``+test=swap`` and ``+test=resets``
+     - ``+test=swap`` and ``+test=resets``, passing at 1aa65d9
    * - 18
      - A port owning slot 255 on the old page and slot 0 on the new one sends
        two cells 4 cycles apart. A port whose last old slot is 25 and whose
@@ -184,11 +188,12 @@ fix. Nothing has been run yet, so every row is still planned.
      - Slots 0 to 2 of the first frame under a new page carry idle cells, and
        the specification limits the gap across a swap to 116 slots, the largest
        gap inside a legal page.
-     - planned: ``+test=swap`` and ``+test=errors``
+     - ``+test=swap`` and ``+test=errors``, passing at 1aa65d9
    * - 19
      - A page stays valid while the host rewrites it, so a swap or a cell
        carrying that page uses a mix of old and new entries.
      - serious
      - Any accepted write clears the page's valid bit. The page is valid again
        only after all 256 entries are written in ascending order.
-     - planned: ``+test=swap``, with a page rewritten while another slice swaps
+     - ``+test=swap``, with a page rewritten while another slice swaps,
+       passing at 1aa65d9

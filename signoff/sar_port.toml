@@ -17,6 +17,10 @@ sdc = ["constraints/sar_port.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The partition is tested where it stands, so its bench also simulates the calendar SRAMs of the top
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Port budgets, derived from the top's spine register stage and line port budgets
 [timing]
 max_fanout = 8

@@ -197,3 +197,81 @@ rest are still planned.
        only after all 256 entries are written in ascending order.
      - ``+test=swap``, with a page rewritten while another slice swaps,
        passing at 1aa65d9
+
+Rows 20 to 22 come from the same kind of review of four later changes to the
+architecture: the complete flag of each deskew position, the FIFO restart after
+a core or line reset alone, the parity condition on markers in HUNT, and the
+core reset retimed beside each partition (Basilica-SAR slice plan, Deskew
+window, Alignment, FIFO restart and Resets). The FIFO restart and the retimed
+reset were reviewed with no fault found. For the restart we tried line and
+core resets of one and two cycles, a reset in the cycle in which a Gray
+pointer moves on either side, a start flag whose synchronizer resolves late,
+the first word offered at the third line edge, and the output reader's first
+pointer sample against the core side's late clear. For the retimed reset we
+tried a reset shorter than one cycle, the cycle in which only the top has left
+reset, a host access in the first cycle that the AXI port allows after a core
+reset (it reaches the partition about ten edges after the partition leaves
+reset), the recovery path from the south band, and scan shift, in which the
+tester's reset reaches the partitions directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 20
+     - ``READ_OFFSET`` moves from 144 to 130 in traffic, with the planes looped
+       back (``delta`` 11) and a port that owns slots 252 and 60 on plane A.
+       The readers jump to group 0 after reading words 0 and 1 of group 63, so
+       the complete flag of position 15 is never sampled and stays set. The
+       slot-60 cell then fills position 15 and is cut after beat 1 by
+       ``rst_rx_a_n``. Its new occupied flag and the old complete flag send it
+       to the client, with words 8 to 15 taken from the slot-252 cell still in
+       the staging registers. Every position skipped when the offset moves
+       earlier behaves the same.
+     - minor
+     - The writer writes the complete flag of a position at word 2 of every
+       cell, set for a cell whose four beats came in a row and cleared for a
+       cut one, instead of only setting it. This is the cycle in which the
+       flag is set now, so the window is unchanged.
+     - planned: ``+test=resets``, with this offset move and receive reset and
+       every word checked
+   * - 21
+     - A client repeats a pattern whose period divides 16 words, so beat 0 of
+       every cell from its port carries the same data. Slice 7 sends port 2's
+       cells on page 1 in slot 0, with header 0xFDFD, and the client
+       alternates 0x01010001 and 0x01010101, which gives a beat-0 byte parity
+       of 0xFDFD when a cell starts on the first word. Every true marker then
+       equals its parity, so after a receive or core reset neither plane
+       leaves HUNT while the pattern lasts. A pattern that repeats every four
+       words can match any header. The figure of one cell in 65,536 holds only
+       for payload that changes from frame to frame.
+     - serious
+     - HUNT takes any beat with a valid marker header whatever its parity,
+       and SYNC checks each following header position (correct check code,
+       marker only in slot 0) and returns to HUNT at the first that fails. A
+       false start on a data beat then costs a few beats, because a data
+       sideband passes the check code one time in 256, and no client pattern
+       can hide the marker.
+     - planned: ``+test=resets``, with ``SLICE_ID`` 7, port 2 owning slot 0
+       on page 1 and this client pattern, where each plane must align within
+       two frames after its own receive reset
+   * - 22
+     - SYNC also applies the parity condition to the marker at the frame
+       position. A true marker that equals its parity there sends the plane
+       back to HUNT, so it aligns two frames late and not one. After a core
+       reset the plane is then unaligned at four or five boundaries, and even
+       the reset value of 4 for ``LOSS_FRAMES`` fails it at bring-up. A miss
+       in HUNT alone already defeats the stated minimum of 3.
+     - minor
+     - The fix of row 21 removes it. If the parity condition stays in HUNT,
+       SYNC accepts a plain marker at the frame position as ALIGNED does, and
+       the stated minimum of ``LOSS_FRAMES`` becomes 4, because a miss in HUNT
+       still costs a frame.
+     - planned: ``+test=failover``, with the client pattern of row 21 in the
+       slot-0 cell of the second marker's frame after a receive reset and
+       ``LOSS_FRAMES`` at its stated minimum

@@ -102,7 +102,8 @@
  "spec": "doc/plan.rst",
  "model": "model/sar_model.py",
  "macros": [
-  "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
+  "RM_IHPSG13_1P_256x32_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

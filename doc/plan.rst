@@ -277,23 +277,33 @@ between the monitor's decision in cycle ``D - 3`` and the read start in cycle
 following read start.
 
 Occupied flags, one per position and plane, are set when word 0 of a cell is
-written and are sampled and cleared when word 0 of the group is read. Complete
-flags are kept in the same way. One is set when beat 3 of a cell is staged in
-the cycle after beat 2, which is the cycle in which word 2 is written, and it is
-sampled and cleared when word 2 of the group is read. When the selected plane's
-occupied flag was set, the position is read, and its 16 words go to the output
-buffer only if its complete flag was set as well. Word 0 reaches the output
-buffer in the cycle after word 2 is read, so no word of a cell cut short is
-written. Such a cell arises when a plane is reset or its stream stops while the
-cell arrives, and its position would otherwise be read with words of an older
-cell that are still in the staging registers.
+written and are sampled and cleared when word 0 of the group is read. Each
+position also has a complete flag, which the writer writes at word 2 of every
+cell, the cycle in which beat 3 is staged. It is set when the cell's four beats
+arrived in consecutive cycles and cleared when the cell was cut short. The
+reader samples and clears it when word 2 of the group is read. When
+the selected plane's occupied flag was set, the position is read, and its 16
+words go to the output buffer only if its complete flag was set as well. Word 0
+reaches the output buffer in the cycle after word 2 is read, so no word of a
+cell cut short is written. Such a cell arises when a plane is reset or its
+stream stops while the cell arrives, and its position would otherwise be read
+with words of an older cell that are still in the staging registers.
+
+The flag is written for every cell, and not only set, because a read can be
+skipped. For example, when ``READ_OFFSET`` moves from 144 to 130 with
+``delta`` of 11, the readers jump to group 0 after words 0 and 1 of group 63,
+and the complete flag of position 15 is never sampled. The next cell there
+(slot 60) writes the flag at its word 2, so if that cell is cut after beat 1 it
+is dropped rather than read with words 8 to 15 of an older cell.
 
 The window above also covers the complete flag. For the cell in slot
 ``s = 4g + j``, beat 3 is staged in cycle ``delta + Lw + 4s + 2`` and the flag
 shows from the next cycle, while word 2 is read in cycle ``D + 16g + 2``. At
 the early edge (``j`` = 3, ``X`` = 13) the flag shows in exactly the cycle in
 which it is sampled. At the late edge (``X`` = 255) the cell that reuses the
-position sets the flag one cycle after it was sampled.
+position writes the flag one cycle after it was sampled. The reader's clear and
+a write of the same flag fall in one cycle only when ``X`` mod 256 is 0 to 3,
+which is outside the window. The write wins there.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
@@ -457,11 +467,12 @@ the reset asserted.
 After a core reset the core side needs a round trip. A line side sees the reset
 at its second or third edge, clears its pointer at the next one and moves the
 Gray copy an edge later, at most 62.5 ns after the reset asserted. The core
-uses a sample two edges after taking it and leaves reset at least one period
-after the reset asserted. So it must wait at least (62.5 - 7.1) / 7.142 + 2 =
-9.8 edges before it reads the line side's pointer. We wait 11, which leaves
-about 9 ns for skew between the clock trees and for a slower line clock. A wait
-of 10 would leave 1.7 ns.
+uses a sample two edges after taking it. The top leaves reset at least one
+period after the reset asserted, and the partitions, whose retimed reset is
+released one edge later, at least two periods after it. So a partition must
+wait at least (62.5 - 14.3) / 7.142 + 2 = 8.75 edges before it reads the line
+side's pointer. We wait 11, which leaves about 16 ns for skew between the clock
+trees and for a slower line clock. A wait of 10 would leave about 8.9 ns.
 
 Sizes and margins
 -----------------

@@ -2,7 +2,8 @@
 // {group, word}. The four beats are held in staging registers behind per-beat clock
 // gates, and the words leave one per cycle, word 0 one cycle after the input register
 // holds beat 0. Per position we keep an occupied flag, set when word 0 is written, and
-// a complete flag, set when beat 3 arrives right after beats 0 to 2 of the same cell.
+// a complete flag, written at word 2 of every cell to say whether beat 3 arrived right
+// after beats 0 to 2 of the same cell.
 module deskew_writer (
     input  wire         core_clk,
     input  wire         rst_core_n,
@@ -139,18 +140,21 @@ module deskew_writer (
     end
 
     // Complete flags. A cell whose strobe stops early keeps the words of an
-    // older cell in its staging registers, so only a cell with all four beats
-    // in a row is marked. The mark is made as beat 3 is staged, while word 2 is
-    // written, because the reader samples it at word 2 of the group.
+    // older cell in its staging registers, so the flag of its position must
+    // read clear even when an earlier cell there was never read (a read offset
+    // moved earlier skips a read). We therefore write the flag at word 2 of
+    // every cell, the cycle in which beat 3 is staged, rather than only set it.
+    wire        flag_write = write_enable & (write_address[3:0] == 4'd2);
     wire        cell_whole = beat_run[2] & beat_load[3];
-    wire [15:0] whole_mask = cell_whole ? (16'd1 << write_address[7:4]) : 16'd0;
+    wire [15:0] write_mask = flag_write ? (16'd1 << write_address[7:4]) : 16'd0;
+    wire [15:0] whole_mask = cell_whole ? write_mask : 16'd0;
     wire [15:0] complete_clear_mask = complete_clear ? (16'd1 << flag_position) : 16'd0;
 
     always @(posedge core_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             complete <= 16'd0;
         end else begin
-            complete <= whole_mask | (complete & ~complete_clear_mask);
+            complete <= whole_mask | (complete & ~write_mask & ~complete_clear_mask);
         end
     end
 
@@ -165,18 +169,28 @@ module deskew_writer (
         .read_data     (read_data)
     );
 
-    // Latency check: word 0 is written one cycle after the input register
-    // holds beat 0, at the cell's group
+    // Latency checks: word 0 is written one cycle after the input register
+    // holds beat 0, at the cell's group, and beat 3 of a whole cell is staged
+    // while its word 2 is written
     reg       check_beat0;
     reg [3:0] check_group;
+    reg       check_write;
+    reg       check_whole;
+    reg [3:0] check_position;
 
     always @(posedge core_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             check_beat0 <= 1'b0;
             check_group <= 4'd0;
+            check_write <= 1'b0;
+            check_whole <= 1'b0;
+            check_position <= 4'd0;
         end else begin
             check_beat0 <= beat_load[0];
             check_group <= rx_group;
+            check_write <= flag_write;
+            check_whole <= cell_whole;
+            check_position <= write_address[7:4];
         end
     end
 
@@ -188,7 +202,10 @@ module deskew_writer (
             assert (check_beat0);
         end
         if (cell_whole) begin
-            assert (write_enable && write_address[3:0] == 4'd2);
+            assert (flag_write);
+        end
+        if (check_write) begin
+            assert (complete[check_position] == check_whole);
         end
     end
 

@@ -190,24 +190,36 @@ register.
 Alignment
 ~~~~~~~~~
 
-The aligner of each plane has three states. In HUNT, a beat is taken as beat 0
-of slot 0 when its sideband is a header with a correct check code and the marker
-set, and that sideband differs from the byte parity of the beat's own data. The
-plane then goes to SYNC, and a second such beat exactly 1,024 beats later takes
-it to ALIGNED.
+The aligner of each plane has three states. In HUNT, any beat whose sideband is
+a header with a correct check code and the marker set is taken as beat 0 of
+slot 0, and the plane goes to SYNC. From there every fourth beat is a header
+position. Each must have a correct check code, with the marker set at frame
+position 0 (1,024 beats after the candidate) and clear everywhere else. The
+marker at frame position 0 takes the plane to ALIGNED, and its cell is checked
+and written like any aligned cell. The first header position that fails sends
+the plane back to HUNT at once. If the failing beat is itself a marker header,
+SYNC restarts from that beat instead, because HUNT would take it anyway.
 
-The parity condition keeps data beats out, because their sideband always equals
-their byte parity. Without it, random payload passes as a marker header in about
-one data beat in 512, and each false start costs a frame in SYNC. A true marker
-header equals its beat's parity in about one cell in 65,536, and the plane is
-then found one frame later.
+Data beats do pass as markers, but a false start is cheap. The sideband of a
+data beat is its byte parity, which has a correct check code in one beat in 256,
+so a false start normally ends at the next occupied cell, a few beats later.
+Idle cells do not end it, because their all-zero beats read as headers without
+a marker. The data of the true marker beat is not looked at, so the marker is
+taken whatever its parity.
 
-In ALIGNED only header positions are examined, so a marker there is any header
-with a correct check code and the marker set, whatever the parity. A header at
-position 0 without a marker, or a marker header at any other header position,
-sends the plane back to HUNT. The parity condition is not applied here, because
-it would make a true marker that happens to match its parity look missing and
-drop an aligned plane.
+After a reset the plane waits for the first marker to leave the FIFO (up to one
+frame, half a frame on average) and is aligned by the next one, a frame later.
+A false start that is still running when the true marker arrives hides it, and
+the plane then aligns one frame later. With random payload this happens when
+one of the three data beats of the last occupied cell before slot 0 reads as a
+marker header (one beat in 512), so in about 0.6 % of resets. A client pattern
+whose data beats all read as marker headers hides the marker in every frame in
+which its port sends the last occupied cell before slot 0, for example when it
+owns slot 255 or only idle cells follow its last slot.
+
+In ALIGNED only header positions are examined. A header at position 0 without a
+marker, or a marker header at any other header position, sends the plane back to
+HUNT.
 
 The arrival offset ``delta`` of a plane is the local cycle in which beat 0 of its
 slot 0 leaves the FIFO. It is captured at every slot-0 header and shown in
@@ -389,8 +401,10 @@ us settle a few points that the rule alone leaves open.
   aligned header, and its cell is written to deskew. A plane writes deskew only
   while its aligned output is high.
 * After a core reset a plane needs two markers before it is aligned, so it is
-  unaligned at two or three local frame boundaries. ``LOSS_FRAMES`` must be at
-  least 3, or both planes fail at every bring-up and the host has to clear them.
+  unaligned at two or three local frame boundaries, and at one more when a false
+  start hides its first marker (see Alignment). ``LOSS_FRAMES`` must be at least
+  4, its reset value, or a plane can fail at bring-up and the host has to clear
+  it.
 
 Resets
 ------

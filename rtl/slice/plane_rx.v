@@ -1,9 +1,9 @@
 // Receive plane: elastic FIFO, frame aligner, header check and the receive spine
 //
 // Beats leave the elastic FIFO in fifo_out and are counted from the frame marker.
-// Two markers 1,024 beats apart align the plane, and while hunting a marker only
-// counts if its sideband also differs from the byte parity of its own data. A marker
-// out of place or missing takes the plane back to hunting. Each header is checked in
+// Any beat that reads as a marker header starts a sync, which then needs a valid
+// header at every fourth beat and the next marker exactly 1,024 beats on, so a data
+// beat taken for a marker is dropped within a few beats. Each header is checked in
 // the cycle after fifo_out against the egress entry of the cell's page, and a good
 // cell from a plane inside its deskew window goes to its destination partition on
 // the next edge, followed by its other three beats.
@@ -78,7 +78,7 @@ module plane_rx #(
     wire [127:0] fifo_data = fifo_out[127:0];
     wire [15:0]  fifo_side = fifo_out[143:128];
 
-    // Byte parity, used by the aligner and the parity check
+    // Byte parity of beats 1 to 3
     wire [15:0] byte_parity;
 
     genvar index;
@@ -105,18 +105,11 @@ module plane_rx #(
     wire marker = fifo_valid & code_good & fifo_side[14];
     wire header_beat = fifo_valid & (position[1:0] == 2'd0);
     wire frame_beat = header_beat & (position[9:2] == 8'd0);
-
-    // Random payload passes as a marker header in about one data beat in 512, and
-    // every such beat would cost a frame in SYNC. A true marker header that happens
-    // to equal its own parity (one cell in 65,536) is only found a frame later.
-    wire candidate = marker & ~parity_good;
-
-    // Once aligned, only header beats are looked at, so the plain marker is used
     wire misaligned = header_beat & (frame_beat ^ marker);
-    wire slot_zero = locked ? frame_beat & marker : candidate & ((state == HUNT) | header_beat);
+    wire slot_zero = marker & (locked ? frame_beat : (state == HUNT) | header_beat);
 
     // The header whose marker completes SYNC is checked as an aligned header
-    wire checked_header = header_beat & (locked | (state == SYNC) & frame_beat & candidate);
+    wire checked_header = header_beat & (locked | (state == SYNC) & frame_beat & marker);
 
     assign locked = (state == ALIGNED);
     assign aligned = locked & in_window;
@@ -131,18 +124,27 @@ module plane_rx #(
             position <= position + 10'd1;
             case (state)
                 HUNT: begin
-                    if (candidate) begin
+                    if (marker) begin
                         state <= SYNC;
                         position <= 10'd1;
                     end
                 end
+
+                // A marker at any other header position fails the sync but is
+                // itself a candidate, so the sync restarts from it and does not
+                // lose it by going through HUNT.
                 SYNC: begin
-                    if (frame_beat) begin
-                        state <= candidate ? ALIGNED : HUNT;
-                    end else if (header_beat && candidate) begin
-                        position <= 10'd1;
+                    if (header_beat) begin
+                        if (marker && frame_beat) begin
+                            state <= ALIGNED;
+                        end else if (marker) begin
+                            position <= 10'd1;
+                        end else if (frame_beat || !code_good) begin
+                            state <= HUNT;
+                        end
                     end
                 end
+
                 default: begin
                     if (misaligned) begin
                         state <= HUNT;

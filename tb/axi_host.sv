@@ -59,9 +59,19 @@ module axi_host (
         #(period_ns * 0.75 - 1.0);
     endtask
 
+    // A transaction starts 1 ns after an edge, at once when the previous one
+    // has just ended there
+    realtime aligned_at = -1.0;
+
     task automatic next_cycle();
         @(posedge clk);
         #1;
+        aligned_at = $realtime;
+    endtask
+
+    task automatic start_cycle();
+        if ($realtime != aligned_at)
+            next_cycle();
     endtask
 
     task automatic write(input logic [15:0] address, input logic [31:0] data,
@@ -73,7 +83,7 @@ module axi_host (
         bit data_taken;
         int waited = 0;
         response = 2'bxx;
-        next_cycle();
+        start_cycle();
         awaddr = address;
         awvalid = 1;
         wdata = data;
@@ -122,7 +132,7 @@ module axi_host (
         int waited = 0;
         response = 2'bxx;
         data = 'x;
-        next_cycle();
+        start_cycle();
         araddr = address;
         arvalid = 1;
         rready = 1;

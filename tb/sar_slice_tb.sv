@@ -53,6 +53,7 @@ module sar_slice_tb;
     logic        rst_rx_a_n = 0;
     logic        rst_rx_b_n = 0;
     logic        frame_pulse = 0;
+    logic        scan_mode = 0;
 
     logic [127:0] rx_a_data;
     logic [15:0]  rx_a_side;
@@ -210,7 +211,7 @@ module sar_slice_tb;
         .s_axi_rvalid    (s_axi_rvalid),
         .s_axi_rready    (s_axi_rready),
         .irq             (irq),
-        .scan_mode       (1'b0),
+        .scan_mode       (scan_mode),
         .scan_en         (1'b0),
         .scan_in         (12'd0),
         .scan_out        (scan_out)
@@ -768,21 +769,6 @@ module sar_slice_tb;
         delta = int'(data[9:0]);
         in_window = data[16];
         locked = data[17];
-    endtask
-
-    task automatic pulse_plane_reset(input int plane, input int cycles);
-        realtime when;
-        release_at_next_gap(when);
-        if (plane == 0)
-            rst_rx_a_n = 0;
-        else
-            rst_rx_b_n = 0;
-        wait_cycles(cycles);
-        release_at_next_gap(when);
-        if (plane == 0)
-            rst_rx_a_n = 1;
-        else
-            rst_rx_b_n = 1;
     endtask
 
     task automatic set_plane(input int plane, input int delay, input realtime phase);

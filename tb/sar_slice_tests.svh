@@ -112,6 +112,42 @@ task automatic run_phase();
     stop_clients();
     check_drained(3);
     check_port_counters(1);
+    check_test_mode_holds();
+endtask
+
+function automatic logic [333:0] output_pins();
+    return {tx_a_data, tx_a_side, tx_b_data, tx_b_side, line_out_valid, irq,
+            s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp,
+            s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+endfunction
+
+// In test mode every clock tree runs on scan_clk, which the bench holds low,
+// so no output may move while the functional clocks run on. Test mode starts
+// just after the edge that puts a slot header on the planes, so one more
+// functional edge anywhere on the transmit path would change them. Entering
+// test mode only makes the trees fall, and the run ends in it.
+task automatic check_test_mode_holds();
+    logic [333:0] held;
+    logic [31:0] words [4];
+    u_tx.enable = 0;
+    u_sink0.enable = 0;
+    u_sink1.enable = 0;
+    u_sink2.enable = 0;
+    u_sink3.enable = 0;
+    tick();
+    while (ref_cycle[1:0] != 2'd1)
+        tick();
+    scan_mode = 1;
+    held = output_pins();
+    words = line_out_data;
+    for (int cycle = 0; cycle < 12; cycle++) begin
+        @(negedge core_clk);
+        if (output_pins() !== held)
+            fail($sformatf("outputs moved in test mode with scan_clk held, %0d core cycles in", cycle + 1));
+        for (int port = 0; port < 4; port++)
+            if (line_out_valid[port] && line_out_data[port] !== words[port])
+                fail($sformatf("line%0d_out_data moved in test mode with scan_clk held", port));
+    end
 endtask
 
 // Calendar swaps with the planes at both edges of the deskew window
@@ -658,15 +694,23 @@ task automatic reset_line_alone(input int port);
     u_tx.lossy[port] = 0;
 endtask
 
+// The plane is held in reset over two frame boundaries, so that only the
+// other plane can keep egress page 0 in use
 task automatic reset_rx_alone(input int plane);
     logic [31:0] status;
+    realtime when;
     read_register(REG_MON_STATUS, status);
     wait_cycle(400);
     if (status[0] == plane[0])
         for (int port = 0; port < 4; port++)
             sink_lossy(port, 1);
     all_whole_cells(1);
-    pulse_plane_reset(plane, 10);
+    release_at_next_gap(when);
+    set_plane_reset(plane, 0);
+    wait_frames(2, 300);
+    read_expect(REG_CAL_STATUS, 32'h550, 32'hFFF);
+    release_at_next_gap(when);
+    set_plane_reset(plane, 1);
     read_register(REG_MON_STATUS, status);
     expect_equal($sformatf("aligned %s right after its reset", plane == 0 ? "A" : "B"), status[3 + plane], 0);
     wait_aligned(12);
@@ -950,6 +994,7 @@ task automatic run_errors();
     logic [31:0] data;
     longint in_lost [4];
     longint out_lost;
+    longint missing;
     set_plane(0, 20, 2.4);
     set_plane(1, 29, 5.1);
     bring_up("errors");
@@ -997,14 +1042,16 @@ task automatic run_errors();
     write_expect(page_entry(2, 0), 32'h8000_0001, 4'h3, SLVERR);
     read_expect(REG_EVENT_STATUS, 32'h0, 32'hFF);
 
-    // overflows in both directions
+    // overflows in both directions. Ports 1 and 2 own 32 slots (512 words a
+    // frame) against about 585 offered, so their ingress buffers fill after
+    // about four frames and are judged at the end.
     load_page(2);
     load_page(3);
     load_page(1);
     load_page(0);
     wait_cycle(5);
     u_tx.owner_check = 1;
-    u_tx.lossy = 4'b1001;
+    u_tx.lossy = 4'b1111;
     route = '{1, 3, 3, 0};
     sink_enable(1, 4'b0001);
     sink_enable(3, 4'b0110);
@@ -1012,14 +1059,12 @@ task automatic run_errors();
     sink_lossy(1, 1);
     sink_lossy(3, 1);
     sink_lossy(0, 1);
-    source_start(0, 1, 1);
-    source_start(3, 1, 1);
-    source_start(1, 3, 5);
-    source_start(2, 3, 5);
+    for (int port = 0; port < 4; port++)
+        source_start(port, 1, 1);
     wait_frames(4, 300);
     read_expect(port_register(0, PORT_STATUS), 32'h1, 32'h3);
-    read_expect(port_register(1, PORT_STATUS), 32'h0, 32'h3);
-    read_expect(port_register(2, PORT_STATUS), 32'h0, 32'h3);
+    read_expect(port_register(1, PORT_STATUS), 32'h0, 32'h2);
+    read_expect(port_register(2, PORT_STATUS), 32'h0, 32'h2);
     read_expect(port_register(3, PORT_STATUS), 32'h3, 32'h3);
     read_expect(REG_EVENT_STATUS, 32'h100, 32'h1FF);
 
@@ -1068,29 +1113,37 @@ task automatic run_errors();
     read_expect(REG_CAL_STATUS, 32'h1, 32'h3);
     read_expect(REG_EVENT_STATUS, 32'h10C, 32'h1FF);
 
-    // every word is delivered or counted
+    // every word is delivered or counted. A source stops on the cell phase
+    // that the planes last showed, and drops move the cell boundaries, so up
+    // to 15 words of a port can stay behind in its ingress buffer.
     stop_clients();
     wait_frames(3, 300);
+    read_expect(port_register(1, PORT_STATUS), 32'h1, 32'h3);
+    read_expect(port_register(2, PORT_STATUS), 32'h1, 32'h3);
     for (int port = 0; port < 4; port++) begin
         read_register(port_register(port, IN_LOST), data);
         in_lost[port] = longint'(data[15:0]);
+        if (in_lost[port] == 0)
+            fail($sformatf("IN_LOST of port %0d is 0 after its ingress overflowed", port));
     end
     read_register(port_register(3, OUT_LOST), data);
     out_lost = longint'(data[15:0]);
-    if (in_lost[0] == 0 || in_lost[3] == 0 || out_lost == 0)
-        fail($sformatf("IN_LOST %0d and %0d, OUT_LOST %0d, expected all above 0", in_lost[0], in_lost[3], out_lost));
-    expect_equal("IN_LOST of port 1", in_lost[1], 0);
-    expect_equal("IN_LOST of port 2", in_lost[2], 0);
+    if (out_lost == 0)
+        fail("OUT_LOST of port 3 is 0 after its output buffer overflowed");
     if (offered(0) - received_from(1, 0) - in_lost[0] < 0 || offered(0) - received_from(1, 0) - in_lost[0] > 15)
         fail($sformatf("port 0 offered %0d words, %0d arrived and %0d were counted lost",
                        offered(0), received_from(1, 0), in_lost[0]));
-    expect_equal("words of ports 1 and 2 delivered or counted at port 3",
-                 received_from(3, 1) + received_from(3, 2) + out_lost, offered(1) + offered(2));
+    missing = offered(1) + offered(2) - in_lost[1] - in_lost[2]
+              - received_from(3, 1) - received_from(3, 2) - out_lost;
+    if (missing < 0 || missing > 30)
+        fail($sformatf("ports 1 and 2 offered %0d words, %0d arrived, %0d and %0d were lost on ingress and %0d at port 3",
+                       offered(1) + offered(2), received_from(3, 1) + received_from(3, 2),
+                       in_lost[1], in_lost[2], out_lost));
 
-    write_register(port_register(0, PORT_CLEAR), 32'h3);
-    write_register(port_register(3, PORT_CLEAR), 32'h3);
-    read_expect(port_register(0, PORT_STATUS), 32'h0, 32'h3);
-    read_expect(port_register(3, PORT_STATUS), 32'h0, 32'h3);
+    for (int port = 0; port < 4; port++)
+        write_register(port_register(port, PORT_CLEAR), 32'h3);
+    for (int port = 0; port < 4; port++)
+        read_expect(port_register(port, PORT_STATUS), 32'h0, 32'h3);
     read_expect(REG_EVENT_STATUS, 32'h00C, 32'h1FF);
     check_irq(0, "after the overflows were cleared");
     write_register(REG_EVENT_ENABLE, 32'h8);

@@ -190,41 +190,62 @@ register.
 Alignment
 ~~~~~~~~~
 
-The aligner of each plane has three states. In HUNT, any beat whose sideband is
-a header with a correct check code and the marker set is taken as beat 0 of
-slot 0, and the plane goes to SYNC. From there every fourth beat is a header
+Each plane searches for its frame marker in the four beat phases separately.
+The phase of a beat is its position modulo 4 in the stream that leaves the
+FIFO, and every phase has a tracker of its own, with a state (HUNT or SYNC) and
+a 10-bit beat count. A tracker in HUNT takes any beat of its phase whose
+sideband is a header with a correct check code and the marker set as beat 0 of
+slot 0, and goes to SYNC. From there every beat of its phase is a header
 position. Each must have a correct check code, with the marker set at frame
 position 0 (1,024 beats after the candidate) and clear everywhere else. The
-marker at frame position 0 takes the plane to ALIGNED, and its cell is checked
-and written like any aligned cell. The first header position that fails sends
-the plane back to HUNT at once. If the failing beat is itself a marker header,
-SYNC restarts from that beat instead, because HUNT would take it anyway.
+first header position that fails sends the tracker back to HUNT. If the failing
+beat is itself a marker header, the tracker restarts from that beat instead,
+because HUNT would take it anyway.
 
-Data beats do pass as markers, but a false start is cheap. The sideband of a
-data beat is its byte parity, which has a correct check code in one beat in 256,
-so a false start normally ends at the next occupied cell, a few beats later.
-Idle cells do not end it, because their all-zero beats read as headers without
-a marker. The data of the true marker beat is not looked at, so the marker is
-taken whatever its parity.
+The first tracker that finds the marker at its frame position takes the plane
+to ALIGNED, with that tracker's phase and position. The header of that marker is
+checked and its cell written like any aligned cell. While the plane is in
+ALIGNED the trackers are idle and only header positions are examined. A header
+at position 0 without a marker, or a marker header at any other header
+position, takes the plane out of ALIGNED, and all four trackers start again in
+HUNT.
+
+We need four trackers because other beats also read as headers. The sideband of
+a data beat is its byte parity, which has a correct check code in one beat in
+256 and reads as a marker header in one in 512. The all-zero beats of an idle
+cell read as headers without a marker (slice 0, page 0). A false start can
+therefore run for a long time, and a client pattern can repeat it in every
+frame. With a single search, the true marker would then pass in a beat that is
+not a header position of the false start and go unseen. With one tracker per
+phase, a false start holds only the tracker of its own phase. In the phase of
+the true headers every marker header is a true marker, so that tracker takes the
+first marker it sees and is confirmed by the next one.
+
+For example, let slice 7 send the cells of port 2 on page 1 in slot 255 while
+the client alternates 0x01010001 and 0x01010101. Every data beat of that cell
+then has the byte parity 0xFDFD, which is the marker header of that port with a
+correct check code. Beats 1 to 3 of slot 255 therefore read as markers one to
+three beats ahead of the true marker in every frame. A single search takes one
+of them and misses slot 0, so the plane never aligns. Here the trackers of the
+three data phases take them, and the tracker of the header phase takes the
+marker of slot 0 as usual.
 
 After a reset the plane waits for the first marker to leave the FIFO (up to one
 frame, half a frame on average) and is aligned by the next one, a frame later.
-A false start that is still running when the true marker arrives hides it, and
-the plane then aligns one frame later. With random payload this happens when
-one of the three data beats of the last occupied cell before slot 0 reads as a
-marker header (one beat in 512), so in about 0.6 % of resets. A client pattern
-whose data beats all read as marker headers hides the marker in every frame in
-which its port sends the last occupied cell before slot 0, for example when it
-owns slot 255 or only idle cells follow its last slot.
-
-In ALIGNED only header positions are examined. A header at position 0 without a
-marker, or a marker header at any other header position, sends the plane back to
-HUNT.
+No payload can delay this. A false start can still be confirmed when its marker
+header comes back at the same place in every frame and every other beat of its
+phase reads as a header without a marker, for example with a client alone in
+slot 0 and idle cells everywhere else. The true marker comes earlier in the frame and wins, unless
+the first beat out of the FIFO falls inside that cell after its header. The
+plane then aligns to the wrong phase and stays there while the pattern lasts.
 
 The arrival offset ``delta`` of a plane is the local cycle in which beat 0 of its
-slot 0 leaves the FIFO. It is captured at every slot-0 header and shown in
-``PLANE_x_STATUS``. A plane counts as aligned for the monitor when its aligner
-is in ALIGNED and its offset is inside the deskew window below.
+slot 0 leaves the FIFO. It is captured at every slot-0 header in ALIGNED, and at
+every marker header while the plane searches, and shown in ``PLANE_x_STATUS``. A
+plane counts as aligned for the monitor when it is in ALIGNED and its offset is
+inside the deskew window below. Because a marker in another phase can move the
+offset during the search, the aligning header takes its window from the cycle in
+which it leaves the FIFO, which is also the offset it captures.
 
 Header check
 ~~~~~~~~~~~~
@@ -401,10 +422,9 @@ us settle a few points that the rule alone leaves open.
   aligned header, and its cell is written to deskew. A plane writes deskew only
   while its aligned output is high.
 * After a core reset a plane needs two markers before it is aligned, so it is
-  unaligned at two or three local frame boundaries, and at one more when a false
-  start hides its first marker (see Alignment). ``LOSS_FRAMES`` must be at least
-  4, its reset value, or a plane can fail at bring-up and the host has to clear
-  it.
+  unaligned at two or three local frame boundaries. ``LOSS_FRAMES`` must be at
+  least 3, or a plane can fail at bring-up and the host has to clear it. The
+  reset value of 4 leaves one boundary to spare.
 
 Resets
 ------

@@ -1,12 +1,12 @@
 // Receive plane: elastic FIFO, frame aligner, header check and the receive spine
 //
-// Beats leave the elastic FIFO in fifo_out and are counted from the frame marker.
-// Any beat that reads as a marker header starts a sync, which then needs a valid
-// header at every fourth beat and the next marker exactly 1,024 beats on, so a data
-// beat taken for a marker is dropped within a few beats. Each header is checked in
-// the cycle after fifo_out against the egress entry of the cell's page, and a good
-// cell from a plane inside its deskew window goes to its destination partition on
-// the next edge, followed by its other three beats.
+// Beats leave the elastic FIFO in fifo_out. We search for the frame marker in each
+// of the four beat phases on its own, so a false start in one phase never hides the
+// true marker in another, and the first candidate confirmed by a marker 1,024 beats
+// later aligns the plane. Each header is then checked in the cycle after fifo_out
+// against the egress entry of the cell's page, and a good cell from a plane inside
+// its deskew window goes to its destination partition on the next edge, followed
+// by its other three beats.
 module plane_rx #(
     parameter FIFO_DEPTH = 4
 ) (
@@ -34,7 +34,7 @@ module plane_rx #(
     // Status and events
     output reg  [9:0]   offset,
     output reg          in_window,
-    output wire         locked,
+    output reg          locked,
     output wire         aligned,
     output reg  [15:0]  header_errors,
     output reg  [15:0]  parity_errors,
@@ -50,10 +50,6 @@ module plane_rx #(
     output reg  [3:0]   south_group,
     output reg  [3:0]   cell_write
 );
-
-    localparam [1:0] HUNT = 2'd0;
-    localparam [1:0] SYNC = 2'd1;
-    localparam [1:0] ALIGNED = 2'd2;
 
     // Write latency from fifo_out to the deskew write of word 0
     localparam [9:0] WRITE_LATENCY = 10'd4;
@@ -90,10 +86,7 @@ module plane_rx #(
 
     wire parity_good = (byte_parity == fifo_side);
 
-    // Aligner
-    reg [1:0] state;
-    reg [9:0] position;
-
+    // Marker search
     wire [7:0] fifo_code;
 
     header_code u_fifo_code (
@@ -103,59 +96,93 @@ module plane_rx #(
 
     wire code_good = (fifo_code == fifo_side[7:0]);
     wire marker = fifo_valid & code_good & fifo_side[14];
-    wire header_beat = fifo_valid & (position[1:0] == 2'd0);
+
+    reg  [1:0] beat_phase;
+    wire [3:0] syncing;
+    wire [3:0] confirmed;
+    wire       confirm = |confirmed;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            beat_phase <= 2'd0;
+        end else if (fifo_valid) begin
+            beat_phase <= beat_phase + 2'd1;
+        end
+    end
+
+    // One tracker per beat phase, each in HUNT or SYNC. The count is the beat
+    // position from the tracker's candidate, so its header positions fall on its
+    // own phase. A marker at any other header position fails the sync but is
+    // itself a candidate, so the tracker restarts from it.
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : g_tracker
+            reg       sync;
+            reg [9:0] count;
+
+            wire own_beat = fifo_valid & (beat_phase == index);
+            wire frame_end = (count == 10'd0);
+
+            assign syncing[index] = sync;
+            assign confirmed[index] = own_beat & sync & frame_end & marker;
+
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    sync <= 1'b0;
+                    count <= 10'd0;
+                end else if (!fifo_valid || locked) begin
+                    sync <= 1'b0;
+                end else begin
+                    count <= count + 10'd1;
+                    if (own_beat) begin
+                        if (marker && !(sync && frame_end)) begin
+                            sync <= 1'b1;
+                            count <= 10'd1;
+                        end else if (sync && (marker || frame_end || !code_good)) begin
+                            sync <= 1'b0;
+                        end
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // Aligned position, 0 while searching
+    reg [9:0] position;
+
+    wire header_beat = fifo_valid & locked & (position[1:0] == 2'd0);
     wire frame_beat = header_beat & (position[9:2] == 8'd0);
     wire misaligned = header_beat & (frame_beat ^ marker);
-    wire slot_zero = marker & (locked ? frame_beat : (state == HUNT) | header_beat);
+    wire slot_zero = marker & (frame_beat | ~locked);
 
-    // The header whose marker completes SYNC is checked as an aligned header
-    wire checked_header = header_beat & (locked | (state == SYNC) & frame_beat & marker);
+    // The header whose marker confirms a candidate is checked as an aligned header
+    wire checked_header = header_beat | confirm;
 
-    assign locked = (state == ALIGNED);
     assign aligned = locked & in_window;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            state <= HUNT;
+            locked <= 1'b0;
             position <= 10'd0;
-        end else if (!fifo_valid) begin
-            state <= HUNT;
-        end else begin
+        end else if (!fifo_valid || misaligned) begin
+            locked <= 1'b0;
+            position <= 10'd0;
+        end else if (locked) begin
             position <= position + 10'd1;
-            case (state)
-                HUNT: begin
-                    if (marker) begin
-                        state <= SYNC;
-                        position <= 10'd1;
-                    end
-                end
-
-                // A marker at any other header position fails the sync but is
-                // itself a candidate, so the sync restarts from it and does not
-                // lose it by going through HUNT.
-                SYNC: begin
-                    if (header_beat) begin
-                        if (marker && frame_beat) begin
-                            state <= ALIGNED;
-                        end else if (marker) begin
-                            position <= 10'd1;
-                        end else if (frame_beat || !code_good) begin
-                            state <= HUNT;
-                        end
-                    end
-                end
-
-                default: begin
-                    if (misaligned) begin
-                        state <= HUNT;
-                    end
-                end
-            endcase
+        end else if (confirm) begin
+            locked <= 1'b1;
+            position <= 10'd1;
         end
     end
 
     // Arrival offset and window
     wire [9:0] margin = read_offset - offset - WRITE_LATENCY;
+    wire       margin_inside = (margin >= 10'd13) & (margin <= 10'd255);
+
+    // A marker in another phase can move the offset while we search, so the
+    // aligning header takes its window from its own cycle, which is the offset
+    // it captures.
+    wire [9:0] arrival_margin = read_offset - cycle - WRITE_LATENCY;
+    wire       arrival_inside = (arrival_margin >= 10'd13) & (arrival_margin <= 10'd255);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -165,18 +192,20 @@ module plane_rx #(
             if (slot_zero) begin
                 offset <= cycle;
             end
-            in_window <= (margin >= 10'd13) & (margin <= 10'd255);
+            in_window <= confirm ? arrival_inside : margin_inside;
         end
     end
 
-    // Lookup two slots ahead of the beat in fifo_out
+    // Lookup two slots ahead of the aligned beat. While searching we look up
+    // slots 0 to 3 in turn, four cycles each, so the entries for the first cells
+    // after alignment are in place whichever phase aligns.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             lookup_request <= 1'b0;
             lookup_slot <= 8'd0;
         end else begin
-            lookup_request <= fifo_valid & (state != HUNT);
-            lookup_slot <= position[9:2] + 8'd2;
+            lookup_request <= fifo_valid;
+            lookup_slot <= locked ? position[9:2] + 8'd2 : {6'd0, cycle[3:2]};
         end
     end
 
@@ -218,9 +247,9 @@ module plane_rx #(
             check_window <= 1'b0;
         end else begin
             check_header <= checked_header;
-            check_body <= fifo_valid & ~header_beat & (state == ALIGNED);
-            check_window <= in_window;
-            check_seen <= header_beat & (state != HUNT);
+            check_body <= fifo_valid & locked & ~header_beat;
+            check_window <= confirm ? arrival_inside : in_window;
+            check_seen <= header_beat | fifo_valid & syncing[beat_phase];
             check_leaving <= misaligned;
         end
     end

@@ -47,11 +47,11 @@ module sar_slice_tb;
     logic [3:0]  line_clk = 0;
     logic        rx_clk_a;
     logic        rx_clk_b;
-    logic        rst_core_n = 0;
-    logic        rst_axi_n = 0;
-    logic [3:0]  rst_line_n = 0;
-    logic        rst_rx_a_n = 0;
-    logic        rst_rx_b_n = 0;
+    logic        rst_core_n = 1;
+    logic        rst_axi_n = 1;
+    logic [3:0]  rst_line_n = 4'hF;
+    logic        rst_rx_a_n = 1;
+    logic        rst_rx_b_n = 1;
     logic        frame_pulse = 0;
     logic        scan_mode = 0;
 
@@ -67,6 +67,19 @@ module sar_slice_tb;
     logic [3:0]   line_in_valid;
     logic [31:0]  line_out_data [4];
     logic [3:0]   line_out_valid;
+
+    // Power-on reset
+    // The resets fall 1 ns in, before the first clock edge, so that every
+    // asynchronous clear acts on a falling edge whatever state the flip-flops
+    // start in; a reset that is low from time 0 has no edge.
+    initial begin
+        #1;
+        rst_core_n = 0;
+        rst_axi_n = 0;
+        rst_line_n = 4'h0;
+        rst_rx_a_n = 0;
+        rst_rx_b_n = 0;
+    end
 
     logic [15:0] s_axi_awaddr;
     logic [2:0]  s_axi_awprot;

@@ -2,7 +2,8 @@ SHELL := /bin/bash
 
 include flow/common.mk
 
-.PHONY: all port synth-port floorplan-port scan-port pdn-port place-port abstract-port early-port model
+.PHONY: all port synth-port floorplan-port scan-port pdn-port place-port cts-port global-route-port route-port \
+	final-port gds-port clock-report-port abstract-port early-port model
 all: port
 
 # sar_port partition
@@ -19,7 +20,7 @@ port_stage = mkdir -p $(PORT_BUILD)/logs && \
 	PORT_BUILD=$(PORT_BUILD) PORT_FLOW=$(PORT_FLOW) $(OPENROAD) $(PORT_FLOW)/$(1).tcl \
 	2>&1 | tee $(PORT_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
-port: place-port
+port: gds-port
 
 synth-port: $(PORT_BUILD)/1_synth.odb
 $(PORT_BUILD)/1_synth.odb: $(PORT_RTL) constraints/sar_port.func.sdc $(PORT_FLOW)/config.mk flow/common.mk
@@ -45,15 +46,62 @@ place-port: $(PORT_BUILD)/3_place.odb
 $(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/2_3_pdn.odb $(PORT_FLOW)/place.tcl $(PORT_STAGE_INPUTS)
 	$(call port_stage,place)
 
-# Views of the placed partition, one corner a session, so that no corner borrows another's delays. The slow
-# session also writes the LEF.
+cts-port: $(PORT_BUILD)/4_cts.odb
+$(PORT_BUILD)/4_cts.odb: $(PORT_BUILD)/3_place.odb $(PORT_FLOW)/cts.tcl $(PORT_FLOW)/legalize.tcl $(PORT_STAGE_INPUTS)
+	$(call port_stage,cts)
+
+global-route-port: $(PORT_BUILD)/5_1_grt.odb
+$(PORT_BUILD)/5_1_grt.odb: $(PORT_BUILD)/4_cts.odb $(PORT_FLOW)/global_route.tcl $(PORT_STAGE_INPUTS)
+	$(call port_stage,global_route)
+
+route-port: $(PORT_BUILD)/5_2_route.odb
+$(PORT_BUILD)/5_2_route.odb: $(PORT_BUILD)/5_1_grt.odb $(PORT_FLOW)/detail_route.tcl $(PORT_STAGE_INPUTS)
+	$(call port_stage,detail_route)
+
+final-port: $(PORT_BUILD)/6_final.odb
+$(PORT_BUILD)/6_final.def: $(PORT_BUILD)/6_final.odb
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/5_2_route.odb $(PORT_FLOW)/finish.tcl $(PORT_STAGE_INPUTS)
+	$(call port_stage,finish)
+
+# GDS, streamed by KLayout as the stock flow does. The technology file is a run-time copy of the platform's whose
+# LEF paths count from the DEF's folder, since KLayout drops the vias of LEFs that it can't find.
+PORT_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_2P).gds
+gds-port: $(PORT_BUILD)/6_final.gds
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(PORT_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_2P_LEF) \
+		--reference-dir $(PORT_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+		klayout -zz -rd design_name=sar_port -rd in_def=$(PORT_BUILD)/6_final.def -rd in_files="$(PORT_GDS_CELLS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Insertion delay, skew and hold-buffer area of the routed partition in both modes. The placed database has no
+# tree, and the report must refuse it.
+PORT_CLOCK_REPORT := REPORT_MODES="func constraints/sar_port.func.sdc shift constraints/sar_port.shift.sdc" \
+	REPORT_LIBS="slow {$(STDCELL_SLOW_LIB) $(SRAM_2P_SLOW_LIB)} typ {$(STDCELL_TYP_LIB) $(SRAM_2P_TYP_LIB)} \
+	fast {$(STDCELL_FAST_LIB) $(SRAM_2P_FAST_LIB)}" REPORT_TARGETS="core_clk {2.55 2.70}"
+clock-report-port: $(PORT_BUILD)/6_final.odb scripts/clock_report.tcl
+	mkdir -p $(PORT_BUILD)/reports
+	! $(PORT_CLOCK_REPORT) REPORT_DB=$(PORT_BUILD)/3_place.odb REPORT_OUT=$(PORT_BUILD)/reports/clock_report_placed.txt \
+		openroad -no_init -exit scripts/clock_report.tcl > $(PORT_BUILD)/logs/clock_report_placed.log 2>&1
+	grep -q 'no clock tree' $(PORT_BUILD)/reports/clock_report_placed.txt
+	$(PORT_CLOCK_REPORT) REPORT_DB=$< REPORT_OUT=$(PORT_BUILD)/reports/clock_report.txt \
+		openroad -no_init -exit scripts/clock_report.tcl
+
+# Views of the routed partition for the top, one corner a session, so that no corner borrows another's delays. The
+# slow session also writes the LEF, and the top streams the partition's GDS from the views folder.
 PORT_VIEWS := $(PORT_BUILD)/views
-abstract-port: $(foreach corner,slow typ fast,$(PORT_VIEWS)/sar_port_$(corner).lib) $(PORT_VIEWS)/sar_port.lef
+abstract-port: $(foreach corner,slow typ fast,$(PORT_VIEWS)/sar_port_$(corner).lib) $(PORT_VIEWS)/sar_port.lef \
+	$(PORT_VIEWS)/sar_port.gds
 $(PORT_VIEWS)/sar_port.lef: $(PORT_VIEWS)/sar_port_slow.lib
-$(PORT_VIEWS)/sar_port_%.lib: $(PORT_BUILD)/3_place.odb $(PORT_FLOW)/abstract.tcl $(PORT_STAGE_INPUTS)
+$(PORT_VIEWS)/sar_port_%.lib: $(PORT_BUILD)/6_final.odb $(PORT_FLOW)/abstract.tcl $(PORT_STAGE_INPUTS)
 	mkdir -p $(PORT_BUILD)/logs && ABSTRACT_CORNER=$* PORT_BUILD=$(PORT_BUILD) PORT_FLOW=$(PORT_FLOW) \
 		$(OPENROAD) $(PORT_FLOW)/abstract.tcl 2>&1 | tee $(PORT_BUILD)/logs/abstract_$*.log; \
 		test $${PIPESTATUS[0]} -eq 0
+$(PORT_VIEWS)/sar_port.gds: $(PORT_BUILD)/6_final.gds
+	mkdir -p $(PORT_VIEWS)
+	cp $< $@
 
 # Constraints and placement of the partition as sign-off reads them
 early-port: $(PORT_BUILD)/3_place.odb
@@ -68,12 +116,15 @@ model:
 # Continuous integration: function of both levels, the partition and top placed,
 # each level's constraints as sign-off reads them, and the floorplan checks
 CI := build/ci
+# The mutant runs repeat the bench many times, so they take every core the runner has
+CI_CORES := $(shell nproc)
 .PHONY: ci
 ci:
 	mkdir -p $(CI)
-	signoff run signoff/sar_port.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI)/sar_port_function
-	signoff run signoff/sar_slice.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI)/sar_slice_function
+	signoff run signoff/sar_port.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI)/sar_port_function
+	signoff run signoff/sar_slice.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI)/sar_slice_function
 	$(MAKE) place-port abstract-port
+	$(MAKE) check-floorplan-port
 	signoff run signoff/sar_port.toml -j $(NUM_CORES) --early build/sar_port/3_place.odb --out $(CI)/sar_port_early
 	$(MAKE) place-slice
 	signoff run signoff/sar_slice.toml -j $(NUM_CORES) --early build/sar_slice/3_place.odb --out $(CI)/sar_slice_early
@@ -96,3 +147,34 @@ scan-shift-port: build/sar_port/3_place.odb
 scan-shift-slice: build/sar_port/3_place.odb build/sar_slice/3_place.odb
 	mkdir -p build/checks
 	scripts/scan_shift.sh slice
+
+# Floorplan and scan check of the placed partition, and the damaged copy that must fail
+.PHONY: check-floorplan-port
+check-floorplan-port: $(PORT_BUILD)/3_place.odb
+	FLOORPLAN_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan_port.tcl
+	FLOORPLAN_DB=$< FLOORPLAN_CASE=tests/cases/floorplan_port_bad.tcl openroad -no_init -no_splash -exit \
+		scripts/check_floorplan_port.tcl > $(PORT_BUILD)/logs/check_floorplan_port_bad.log 2>&1; test $$? -eq 1
+	grep -q '^floorplan check: [0-9]* failed$$' $(PORT_BUILD)/logs/check_floorplan_port_bad.log
+
+# Flat timing across the hierarchy and clock figures, and the tightened core_clk that must fail
+.PHONY: flat-timing
+flat-timing: build/sar_port/6_final.odb build/sar_slice/6_final.odb scripts/flat_timing.tcl scripts/flat_timing.sh
+	scripts/flat_timing.sh
+	FLAT_OUT=build/flat/case FLAT_MODES=func FLAT_CORNERS=slow FLAT_CASE=tests/cases/flat_core_clk_tight.sdc \
+		scripts/flat_timing.sh > build/flat/case.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL setup func slow' build/flat/case/flat_timing.txt
+
+# Sign-off of every level from a clean checkout: both levels to GDS, the
+# partition's views for the top, the sign-off command on each level and the
+# project's own checks. It takes hours, so it runs outside CI.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) port abstract-port
+	$(MAKE) slice
+	status=0; \
+	signoff run signoff/sar_port.toml -j $(CI_CORES) --out $(SIGNOFF_OUT)/sar_port || status=1; \
+	signoff run signoff/sar_slice.toml -j $(CI_CORES) --out $(SIGNOFF_OUT)/sar_slice || status=1; \
+	$(MAKE) -k xcheck scan-shift-port scan-shift-slice check-floorplan-port check-floorplan-slice \
+		clock-report-port flat-timing || status=1; \
+	exit $$status

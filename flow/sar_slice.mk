@@ -1,4 +1,4 @@
-# sar_slice top level: ORFS synthesis, then the own floorplan, scan, grid and placement stages
+# sar_slice top level: ORFS synthesis, then the own stages from floorplan to GDS
 
 SLICE_BUILD ?= build/sar_slice
 SLICE_ORFS_HOME = $(abspath $(SLICE_BUILD))/orfs
@@ -10,21 +10,33 @@ SLICE_STAGES = flow/sar_slice/load.tcl $(SLICE_FLOW_SDC) constraints/sar_slice.f
 PORT_LEF ?= build/sar_port/views/sar_port.lef
 PORT_LIB_SLOW ?= build/sar_port/views/sar_port_slow.lib
 PORT_LIB_FAST ?= build/sar_port/views/sar_port_fast.lib
+PORT_GDS ?= build/sar_port/6_final.gds
 
 SLICE_ENV = SLICE_BUILD=$(SLICE_BUILD) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_FLOW_SDC) \
 	PORT_LEF=$(PORT_LEF) PORT_LIB_SLOW=$(PORT_LIB_SLOW) PORT_LIB_FAST=$(PORT_LIB_FAST) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 SLICE_OPENROAD = $(SLICE_ENV) openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: synth-slice floorplan-slice place-slice slice check-floorplan-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice slice \
+	check-floorplan-slice
 
-slice: place-slice
+slice: gds-slice
 
 synth-slice: $(SLICE_NETLIST)
 
 floorplan-slice: $(SLICE_BUILD)/2_3_pdn.odb
 
 place-slice: $(SLICE_BUILD)/3_place.odb
+
+cts-slice: $(SLICE_BUILD)/4_cts.odb
+
+global-route-slice: $(SLICE_BUILD)/5_1_grt.odb
+
+route-slice: $(SLICE_BUILD)/5_2_route.odb
+
+final-slice: $(SLICE_BUILD)/6_final.odb
+
+gds-slice: $(SLICE_BUILD)/6_final.gds
 
 # synthesis
 $(SLICE_NETLIST): $(wildcard rtl/slice/*.v rtl/common/*.v rtl/port/*.v) flow/sar_slice/config.mk flow/sar_slice/synth_keep.tcl constraints/sar_slice.func.sdc
@@ -47,8 +59,47 @@ $(SLICE_BUILD)/2_3_pdn.odb: $(SLICE_BUILD)/2_2_scan.odb flow/sar_slice/pdn.tcl $
 	$(SLICE_OPENROAD) flow/sar_slice/pdn.tcl > $(SLICE_BUILD)/logs/2_3_pdn.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/2_3_pdn.log; exit 1)
 
 # placement
-$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_3_pdn.odb flow/sar_slice/place.tcl flow/sar_slice/scan.tcl $(SLICE_STAGES)
+$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_3_pdn.odb flow/sar_slice/place.tcl flow/sar_slice/scan.tcl \
+		flow/sar_slice/fences.tcl $(SLICE_STAGES)
 	$(SLICE_OPENROAD) flow/sar_slice/place.tcl > $(SLICE_BUILD)/logs/3_place.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/3_place.log; exit 1)
+
+# clock trees, then hold repair once more under the shift constraints
+SLICE_LATE_STAGES = flow/sar_slice/fences.tcl flow/sar_slice/clocks.tcl $(SLICE_STAGES)
+$(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_place.odb flow/sar_slice/cts.tcl $(SLICE_LATE_STAGES)
+	$(SLICE_OPENROAD) flow/sar_slice/cts.tcl > $(SLICE_BUILD)/logs/4_1_cts.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/4_1_cts.log; exit 1)
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/4_1_cts.odb flow/sar_slice/shift_hold.tcl constraints/sar_slice.shift.sdc \
+		$(SLICE_LATE_STAGES)
+	$(SLICE_ENV) SLICE_SDC=constraints/sar_slice.shift.sdc openroad -no_init -no_splash -exit -threads 4 \
+		flow/sar_slice/shift_hold.tcl > $(SLICE_BUILD)/logs/4_2_shift_hold.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/4_2_shift_hold.log; exit 1)
+
+# routing
+$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_cts.odb flow/sar_slice/global_route.tcl $(SLICE_LATE_STAGES)
+	$(SLICE_OPENROAD) flow/sar_slice/global_route.tcl > $(SLICE_BUILD)/logs/5_1_grt.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_1_grt.log; exit 1)
+
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/sar_slice/detail_route.tcl $(SLICE_STAGES)
+	$(SLICE_OPENROAD) flow/sar_slice/detail_route.tcl > $(SLICE_BUILD)/logs/5_2_route.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_2_route.log; exit 1)
+
+# antennas, fill and the final database
+$(SLICE_BUILD)/6_final.def: $(SLICE_BUILD)/6_final.odb
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_2_route.odb flow/sar_slice/finish.tcl $(SLICE_STAGES)
+	$(SLICE_OPENROAD) flow/sar_slice/finish.tcl > $(SLICE_BUILD)/logs/6_finish.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_finish.log; exit 1)
+
+# GDS, streamed by KLayout with the partitions' and the calendar SRAMs' layouts merged in. The technology file is a
+# run-time copy of the platform's whose LEF paths count from the DEF's folder, since KLayout drops the vias of LEFs
+# that it can't find.
+SLICE_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLICE_GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(SLICE_SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(abspath $(PORT_GDS))
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(PORT_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(SLICE_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) \
+		$(SLICE_SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(abspath $(PORT_LEF)) \
+		--reference-dir $(SLICE_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+		klayout -zz -rd design_name=sar_slice -rd in_def=$(SLICE_BUILD)/6_final.def -rd in_files="$(SLICE_GDS_CELLS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(SLICE_BUILD)/logs/6_gds.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_gds.log; exit 1)
 
 # floorplan check
 # The placed database must pass, and the damaged copy in tests/cases must fail.
@@ -59,3 +110,14 @@ check-floorplan-slice: $(SLICE_BUILD)/3_place.odb
 	FLOORPLAN_DB=$< FLOORPLAN_CASE=tests/cases/floorplan_slice_scan_bad.tcl openroad -no_init -no_splash -exit \
 		scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_scan_bad.log 2>&1; test $$? -eq 1
 	grep -q '^floorplan check: [0-9]* failed$$' $(SLICE_BUILD)/logs/check_floorplan_scan_bad.log
+
+# power feeds
+# The [power] table of the sign-off configuration is read again from the grid
+# whenever the outline changes.
+.PHONY: power-sources-slice
+power-sources-slice: $(SLICE_BUILD)/2_3_pdn.odb flow/sar_slice/power_sources.tcl
+	POWER_DB=$< POWER_OUT=$(SLICE_BUILD)/power_sources.toml openroad -no_init -no_splash -exit \
+		flow/sar_slice/power_sources.tcl > $(SLICE_BUILD)/logs/power_sources.log 2>&1 || \
+		(tail -20 $(SLICE_BUILD)/logs/power_sources.log; exit 1)
+	sed -i '/^# Power feeds$$/,$$d' signoff/sar_slice.toml
+	cat $(SLICE_BUILD)/power_sources.toml >> signoff/sar_slice.toml

@@ -1,6 +1,9 @@
 include = "signoff/sar_slice.limits.toml"
 design = "design.json"
 
+# The decks take long on a 7 mm2 die.
+patience = 4
+
 # axi_clk is core_clk divided by two at the source, edge-aligned with it
 related_clocks = [["core_clk", "axi_clk"]]
 
@@ -101,67 +104,130 @@ reason = "scan flip-flops are swapped in before the power grid, and the top's fo
 
 # Power feeds
 # The chip grid meets the slice at both ends of every TopMetal2 strap, on the
-# west and east die edges. Straps are 8 um wide, 100 um apart for each net.
+# west and east die edges. The points are read from the grid by
+# flow/sar_slice/power_sources.tcl.
 [power]
 sources.VDD = [
-    ["TopMetal2", 1.0, 96.32], ["TopMetal2", 2367.32, 96.32],
-    ["TopMetal2", 1.0, 196.32], ["TopMetal2", 2367.32, 196.32],
-    ["TopMetal2", 1.0, 296.32], ["TopMetal2", 2367.32, 296.32],
-    ["TopMetal2", 1.0, 396.32], ["TopMetal2", 2367.32, 396.32],
-    ["TopMetal2", 1.0, 496.32], ["TopMetal2", 2367.32, 496.32],
-    ["TopMetal2", 1.0, 596.32], ["TopMetal2", 2367.32, 596.32],
-    ["TopMetal2", 1.0, 696.32], ["TopMetal2", 2367.32, 696.32],
-    ["TopMetal2", 1.0, 796.32], ["TopMetal2", 2367.32, 796.32],
-    ["TopMetal2", 1.0, 896.32], ["TopMetal2", 2367.32, 896.32],
-    ["TopMetal2", 1.0, 996.32], ["TopMetal2", 2367.32, 996.32],
-    ["TopMetal2", 1.0, 1096.32], ["TopMetal2", 2367.32, 1096.32],
-    ["TopMetal2", 1.0, 1196.32], ["TopMetal2", 2367.32, 1196.32],
-    ["TopMetal2", 1.0, 1296.32], ["TopMetal2", 2367.32, 1296.32],
-    ["TopMetal2", 1.0, 1396.32], ["TopMetal2", 2367.32, 1396.32],
-    ["TopMetal2", 1.0, 1496.32], ["TopMetal2", 2367.32, 1496.32],
-    ["TopMetal2", 1.0, 1596.32], ["TopMetal2", 2367.32, 1596.32],
-    ["TopMetal2", 1.0, 1696.32], ["TopMetal2", 2367.32, 1696.32],
-    ["TopMetal2", 1.0, 1796.32], ["TopMetal2", 2367.32, 1796.32],
-    ["TopMetal2", 1.0, 1896.32], ["TopMetal2", 2367.32, 1896.32],
-    ["TopMetal2", 1.0, 1996.32], ["TopMetal2", 2367.32, 1996.32],
-    ["TopMetal2", 1.0, 2096.32], ["TopMetal2", 2367.32, 2096.32],
-    ["TopMetal2", 1.0, 2196.32], ["TopMetal2", 2367.32, 2196.32],
-    ["TopMetal2", 1.0, 2296.32], ["TopMetal2", 2367.32, 2296.32],
-    ["TopMetal2", 1.0, 2396.32], ["TopMetal2", 2367.32, 2396.32],
-    ["TopMetal2", 1.0, 2496.32], ["TopMetal2", 2367.32, 2496.32],
-    ["TopMetal2", 1.0, 2596.32], ["TopMetal2", 2367.32, 2596.32],
-    ["TopMetal2", 1.0, 2696.32], ["TopMetal2", 2367.32, 2696.32],
-    ["TopMetal2", 1.0, 2796.32], ["TopMetal2", 2367.32, 2796.32],
-    ["TopMetal2", 1.0, 2896.32], ["TopMetal2", 2367.32, 2896.32],
+    ["TopMetal2", 1.00, 49.24],
+    ["TopMetal2", 2407.64, 49.24],
+    ["TopMetal2", 1.00, 149.24],
+    ["TopMetal2", 2407.64, 149.24],
+    ["TopMetal2", 1.00, 249.24],
+    ["TopMetal2", 2407.64, 249.24],
+    ["TopMetal2", 1.00, 349.24],
+    ["TopMetal2", 2407.64, 349.24],
+    ["TopMetal2", 1.00, 449.24],
+    ["TopMetal2", 2407.64, 449.24],
+    ["TopMetal2", 1.00, 549.24],
+    ["TopMetal2", 2407.64, 549.24],
+    ["TopMetal2", 1.00, 649.24],
+    ["TopMetal2", 2407.64, 649.24],
+    ["TopMetal2", 1.00, 749.24],
+    ["TopMetal2", 2407.64, 749.24],
+    ["TopMetal2", 1.00, 849.24],
+    ["TopMetal2", 2407.64, 849.24],
+    ["TopMetal2", 1.00, 949.24],
+    ["TopMetal2", 2407.64, 949.24],
+    ["TopMetal2", 1.00, 1049.24],
+    ["TopMetal2", 2407.64, 1049.24],
+    ["TopMetal2", 1.00, 1149.24],
+    ["TopMetal2", 2407.64, 1149.24],
+    ["TopMetal2", 1.00, 1249.24],
+    ["TopMetal2", 2407.64, 1249.24],
+    ["TopMetal2", 1.00, 1349.24],
+    ["TopMetal2", 2407.64, 1349.24],
+    ["TopMetal2", 1.00, 1449.24],
+    ["TopMetal2", 2407.64, 1449.24],
+    ["TopMetal2", 1.00, 1549.24],
+    ["TopMetal2", 2407.64, 1549.24],
+    ["TopMetal2", 1.00, 1649.24],
+    ["TopMetal2", 2407.64, 1649.24],
+    ["TopMetal2", 1.00, 1749.24],
+    ["TopMetal2", 2407.64, 1749.24],
+    ["TopMetal2", 1.00, 1849.24],
+    ["TopMetal2", 2407.64, 1849.24],
+    ["TopMetal2", 1.00, 1949.24],
+    ["TopMetal2", 2407.64, 1949.24],
+    ["TopMetal2", 1.00, 2049.24],
+    ["TopMetal2", 2407.64, 2049.24],
+    ["TopMetal2", 1.00, 2149.24],
+    ["TopMetal2", 2407.64, 2149.24],
+    ["TopMetal2", 1.00, 2249.24],
+    ["TopMetal2", 2407.64, 2249.24],
+    ["TopMetal2", 1.00, 2349.24],
+    ["TopMetal2", 2407.64, 2349.24],
+    ["TopMetal2", 1.00, 2449.24],
+    ["TopMetal2", 2407.64, 2449.24],
+    ["TopMetal2", 1.00, 2549.24],
+    ["TopMetal2", 2407.64, 2549.24],
+    ["TopMetal2", 1.00, 2649.24],
+    ["TopMetal2", 2407.64, 2649.24],
+    ["TopMetal2", 1.00, 2749.24],
+    ["TopMetal2", 2407.64, 2749.24],
+    ["TopMetal2", 1.00, 2849.24],
+    ["TopMetal2", 2407.64, 2849.24],
+    ["TopMetal2", 1.00, 2949.24],
+    ["TopMetal2", 2407.64, 2949.24],
 ]
 sources.VSS = [
-    ["TopMetal2", 1.0, 84.32], ["TopMetal2", 2367.32, 84.32],
-    ["TopMetal2", 1.0, 184.32], ["TopMetal2", 2367.32, 184.32],
-    ["TopMetal2", 1.0, 284.32], ["TopMetal2", 2367.32, 284.32],
-    ["TopMetal2", 1.0, 384.32], ["TopMetal2", 2367.32, 384.32],
-    ["TopMetal2", 1.0, 484.32], ["TopMetal2", 2367.32, 484.32],
-    ["TopMetal2", 1.0, 584.32], ["TopMetal2", 2367.32, 584.32],
-    ["TopMetal2", 1.0, 684.32], ["TopMetal2", 2367.32, 684.32],
-    ["TopMetal2", 1.0, 784.32], ["TopMetal2", 2367.32, 784.32],
-    ["TopMetal2", 1.0, 884.32], ["TopMetal2", 2367.32, 884.32],
-    ["TopMetal2", 1.0, 984.32], ["TopMetal2", 2367.32, 984.32],
-    ["TopMetal2", 1.0, 1084.32], ["TopMetal2", 2367.32, 1084.32],
-    ["TopMetal2", 1.0, 1184.32], ["TopMetal2", 2367.32, 1184.32],
-    ["TopMetal2", 1.0, 1284.32], ["TopMetal2", 2367.32, 1284.32],
-    ["TopMetal2", 1.0, 1384.32], ["TopMetal2", 2367.32, 1384.32],
-    ["TopMetal2", 1.0, 1484.32], ["TopMetal2", 2367.32, 1484.32],
-    ["TopMetal2", 1.0, 1584.32], ["TopMetal2", 2367.32, 1584.32],
-    ["TopMetal2", 1.0, 1684.32], ["TopMetal2", 2367.32, 1684.32],
-    ["TopMetal2", 1.0, 1784.32], ["TopMetal2", 2367.32, 1784.32],
-    ["TopMetal2", 1.0, 1884.32], ["TopMetal2", 2367.32, 1884.32],
-    ["TopMetal2", 1.0, 1984.32], ["TopMetal2", 2367.32, 1984.32],
-    ["TopMetal2", 1.0, 2084.32], ["TopMetal2", 2367.32, 2084.32],
-    ["TopMetal2", 1.0, 2184.32], ["TopMetal2", 2367.32, 2184.32],
-    ["TopMetal2", 1.0, 2284.32], ["TopMetal2", 2367.32, 2284.32],
-    ["TopMetal2", 1.0, 2384.32], ["TopMetal2", 2367.32, 2384.32],
-    ["TopMetal2", 1.0, 2484.32], ["TopMetal2", 2367.32, 2484.32],
-    ["TopMetal2", 1.0, 2584.32], ["TopMetal2", 2367.32, 2584.32],
-    ["TopMetal2", 1.0, 2684.32], ["TopMetal2", 2367.32, 2684.32],
-    ["TopMetal2", 1.0, 2784.32], ["TopMetal2", 2367.32, 2784.32],
-    ["TopMetal2", 1.0, 2884.32], ["TopMetal2", 2367.32, 2884.32],
+    ["TopMetal2", 1.00, 37.24],
+    ["TopMetal2", 2407.64, 37.24],
+    ["TopMetal2", 1.00, 137.24],
+    ["TopMetal2", 2407.64, 137.24],
+    ["TopMetal2", 1.00, 237.24],
+    ["TopMetal2", 2407.64, 237.24],
+    ["TopMetal2", 1.00, 337.24],
+    ["TopMetal2", 2407.64, 337.24],
+    ["TopMetal2", 1.00, 437.24],
+    ["TopMetal2", 2407.64, 437.24],
+    ["TopMetal2", 1.00, 537.24],
+    ["TopMetal2", 2407.64, 537.24],
+    ["TopMetal2", 1.00, 637.24],
+    ["TopMetal2", 2407.64, 637.24],
+    ["TopMetal2", 1.00, 737.24],
+    ["TopMetal2", 2407.64, 737.24],
+    ["TopMetal2", 1.00, 837.24],
+    ["TopMetal2", 2407.64, 837.24],
+    ["TopMetal2", 1.00, 937.24],
+    ["TopMetal2", 2407.64, 937.24],
+    ["TopMetal2", 1.00, 1037.24],
+    ["TopMetal2", 2407.64, 1037.24],
+    ["TopMetal2", 1.00, 1137.24],
+    ["TopMetal2", 2407.64, 1137.24],
+    ["TopMetal2", 1.00, 1237.24],
+    ["TopMetal2", 2407.64, 1237.24],
+    ["TopMetal2", 1.00, 1337.24],
+    ["TopMetal2", 2407.64, 1337.24],
+    ["TopMetal2", 1.00, 1437.24],
+    ["TopMetal2", 2407.64, 1437.24],
+    ["TopMetal2", 1.00, 1537.24],
+    ["TopMetal2", 2407.64, 1537.24],
+    ["TopMetal2", 1.00, 1637.24],
+    ["TopMetal2", 2407.64, 1637.24],
+    ["TopMetal2", 1.00, 1737.24],
+    ["TopMetal2", 2407.64, 1737.24],
+    ["TopMetal2", 1.00, 1837.24],
+    ["TopMetal2", 2407.64, 1837.24],
+    ["TopMetal2", 1.00, 1937.24],
+    ["TopMetal2", 2407.64, 1937.24],
+    ["TopMetal2", 1.00, 2037.24],
+    ["TopMetal2", 2407.64, 2037.24],
+    ["TopMetal2", 1.00, 2137.24],
+    ["TopMetal2", 2407.64, 2137.24],
+    ["TopMetal2", 1.00, 2237.24],
+    ["TopMetal2", 2407.64, 2237.24],
+    ["TopMetal2", 1.00, 2337.24],
+    ["TopMetal2", 2407.64, 2337.24],
+    ["TopMetal2", 1.00, 2437.24],
+    ["TopMetal2", 2407.64, 2437.24],
+    ["TopMetal2", 1.00, 2537.24],
+    ["TopMetal2", 2407.64, 2537.24],
+    ["TopMetal2", 1.00, 2637.24],
+    ["TopMetal2", 2407.64, 2637.24],
+    ["TopMetal2", 1.00, 2737.24],
+    ["TopMetal2", 2407.64, 2737.24],
+    ["TopMetal2", 1.00, 2837.24],
+    ["TopMetal2", 2407.64, 2837.24],
+    ["TopMetal2", 1.00, 2937.24],
+    ["TopMetal2", 2407.64, 2937.24],
 ]

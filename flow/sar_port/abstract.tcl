@@ -1,6 +1,7 @@
-# Abstract views of the placed partition for the top: one Liberty corner a session, and the LEF
+# Abstract views of the routed partition for the top: one Liberty corner a session, and the LEF
 
 set corners [list $::env(ABSTRACT_CORNER)]
+set ::clock_tree_built 1
 source [file join $::env(PORT_FLOW) setup.tcl]
 
 # write_timing_model counts the clock pins' driving cell into every arc, so the clock ports keep no driving cell in
@@ -16,10 +17,15 @@ proc set_driving_cell {args} {
     }
     set_driving_cell_all {*}[lrange $args 0 end-1] $data_ports
 }
-read_stage 3_place.odb sar_port.func.sdc
-estimate_parasitics -placement
+read_stage 6_final.odb sar_port.func.sdc
 
+# Parasitics of the routed wires
+set spef [file join $build views sar_port_$::env(ABSTRACT_CORNER).spef]
 file mkdir [file join $build views]
+extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+write_spef $spef
+read_spef $spef
+
 write_timing_model -library_name sar_port_$::env(ABSTRACT_CORNER) -cell_name sar_port \
     [file join $build views sar_port_$::env(ABSTRACT_CORNER).lib]
 if {$::env(ABSTRACT_CORNER) eq "slow"} {

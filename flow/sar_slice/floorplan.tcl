@@ -26,7 +26,10 @@ set site_width 0.48
 set row_height 3.78
 set spine_width 420.0
 set column_channel 30.0
-set edge_strip 20.0
+# Each edge strip takes the port buffers of a partition's 67 line pins,
+# which the partition packs into 30 um of its edge, and their routes into
+# the pins. At 20 um the strips overflowed in global routing.
+set edge_strip 40.0
 set north_strip 20.0
 set die_width [snap [expr {2 * $port_width + $spine_width + 2 * $edge_strip}] $site_width]
 set die_height [snap [expr {1.25 * $die_width}] $row_height]
@@ -162,11 +165,14 @@ foreach port {0 1 2 3} {
 # unit fences
 # The spine is cut into bands from north to south by data flow: the plane
 # interfaces under their pins, a register stage beside each partition row for
-# the receive beats going down and the transmit beats coming up, and the grid
+# the receive beats going down, the transmit beats coming up and the
+# partitions' core reset, and the grid
 # timer, plane monitor and calendar results at the middle, level with the
 # channel between the rows. The calendar itself, the host interface and
 # clocking sit in the south band by the SRAMs and at the spine's foot. The
-# first rule that matches an instance's name decides its fence.
+# line clock muxes and line reset synchronizers stand at the middle, where the
+# channel between the rows leads to the partitions' line pins on the far
+# edges. The first rule that matches an instance's name decides its fence.
 set fence_rules {
     u_plane_rx_a/north_*            upper
     u_plane_rx_b/north_*            upper
@@ -174,6 +180,8 @@ set fence_rules {
     u_plane_rx_a/south_*            lower
     u_plane_rx_b/south_*            lower
     u_plane_tx/south_*              lower
+    {port_reset_stage\\\[[02]\\\]*}  upper
+    {port_reset_stage\\\[[13]\\\]*}  lower
     u_calendar/grant*               middle
     u_calendar/slot_strobe*         middle
     u_calendar/entry_a_*            middle
@@ -187,6 +195,8 @@ set fence_rules {
     u_clocking/u_rx_a_*             north
     u_clocking/u_rx_b_*             north
     u_clocking/u_core_mux_north/*   north
+    u_clocking/u_line_mux*          middle
+    u_clocking/u_line_reset*        middle
     u_calendar/*                    south
     u_host_if/*                     south
     u_clocking/*                    south

@@ -34,7 +34,12 @@ set channel_top [microns [[[$block findInst u_port0] getBBox] yMin]]
 set across_pitch 100.0
 set channel_pair [expr {($channel_bottom + $channel_top) / 2 - 10.0}]
 set across_offset [expr {fmod($channel_pair - $core_bottom, $across_pitch)}]
-puts [format "TopMetal2 pitch %.2f um from %.2f um" $across_pitch $across_offset]
+# Only whole pairs (20 um) that fit under the core's top edge are drawn. A
+# pair cut by that edge was also cut short of the east edge, where the chip
+# grid could not feed it.
+set core_top [microns [$core yMax]]
+set across_count [expr {int(floor(($core_top - $core_bottom - $across_offset - 20.0) / $across_pitch)) + 1}]
+puts [format "TopMetal2 pitch %.2f um from %.2f um, %d pairs" $across_pitch $across_offset $across_count]
 
 # top grid
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
@@ -45,7 +50,7 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -o
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -offset $east_offset -number_of_straps 1 \
     -starts_with POWER
 add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 4.0 -pitch $across_pitch -offset $across_offset \
-    -extend_to_boundary
+    -number_of_straps $across_count -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
@@ -64,6 +69,24 @@ add_pdn_connect -grid calendar_srams -layers {Metal4 Metal5}
 add_pdn_connect -grid calendar_srams -layers {Metal5 TopMetal1}
 
 pdngen
+
+# pdngen also lays a 2 um TopMetal2 piece above the last pair, cut short of
+# the east edge. Only whole straps may carry the chip grid's feeds, so the
+# pieces are removed.
+set pieces {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" && [$box getDY] < [ord::microns_to_dbu 8]} {
+                lappend pieces $box
+            }
+        }
+    }
+}
+foreach box $pieces {
+    odb::dbSBox_destroy $box
+}
+puts "removed [llength $pieces] TopMetal2 pieces"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net

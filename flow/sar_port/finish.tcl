@@ -1,0 +1,40 @@
+# sar_port antenna repair, fill and the final database
+
+set ::clock_tree_built 1
+source [file join $::env(PORT_FLOW) setup.tcl]
+read_stage 5_2_route.odb
+set block [ord::get_db_block]
+set reports [file join $build reports]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Antennas
+# Each round adds diodes and routes again. Three rounds are allowed, and a violation left after them stops the
+# stage.
+set rounds 0
+while {[check_antennas -report_file [file join $reports antenna_$rounds.rpt]]} {
+    if {$rounds == 3} {
+        error "antenna violations remain after $rounds rounds of repair"
+    }
+    repair_antennas -iterations 5 -ratio_margin 20
+    detailed_route -output_drc [file join $reports route_drc_antenna.rpt] -verbose 1
+    incr rounds
+}
+if {$rounds} {
+    set file [open [file join $reports route_drc_antenna.rpt]]
+    puts "antenna repair: $rounds rounds, [regexp -all -line {^\s*violation type} [read $file]] router violations after"
+    close $file
+}
+
+# Fill
+# Plain fill cells only: the kit's decap cells break Metal1 spacing next to routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Final database
+if {![design_is_routed]} {
+    error "some nets are not routed"
+}
+report_design_area
+write_stage 6_final.odb
+write_def [file join $build 6_final.def]

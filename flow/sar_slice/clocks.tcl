@@ -1,0 +1,138 @@
+# Clock arrivals of the sar_slice trees, shared by the stages after placement
+
+# Arrival of a rising clock edge at a pin, as the mean of its early and late
+# arrivals, so that the derates cancel
+proc arrival {pin clock {corner slow}} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        error "$clock does not reach $pin at $corner"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
+}
+
+proc is_clock_repeater {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] ||
+        [$inst findITerm GCLK] ne "NULL"}]
+}
+
+# Clock pins of the registers, SRAMs and partitions that a net reaches through
+# buffers, inverters and clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                if {[is_clock_repeater $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } else {
+                    lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $sinks
+}
+
+# Least, mean and greatest arrival over a list of pins
+proc spread {pins clock {corner slow}} {
+    set times {}
+    foreach pin $pins {
+        if {[catch {arrival $pin $clock $corner} time]} {
+            puts "$clock does not reach $pin at $corner"
+            continue
+        }
+        lappend times $time
+    }
+    if {![llength $times]} {
+        return {0 0 0}
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+# Internal insertion delay of a hardened block's clock pin, as the mean of the
+# rising min and max clock tree paths in its Liberty view
+proc view_latency {liberty pin} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "$liberty has no pin $pin"
+    }
+    set values {}
+    foreach kind {min max} {
+        set arc [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+        if {![regexp -start $arc {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+            error "$liberty gives no $kind clock tree path for $pin"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Insertion delay and skew of every tree at both corners, over the top's own
+# registers. The calendar SRAMs are early on purpose and are left out. The
+# partitions' branch is shown at their pins and at their registers, through
+# the latency of their view.
+proc report_trees {} {
+    global port_latency
+    set block [ord::get_db_block]
+    report_worst_slack -max > /dev/null
+    foreach {net clock} {core_clk_ports core_clk core_clk_north core_clk core_clk_middle core_clk
+            core_clk_south core_clk axi_clk_tree axi_clk line_clk_tree[0] line_clk0 line_clk_tree[1] line_clk1
+            line_clk_tree[2] line_clk2 line_clk_tree[3] line_clk3 rx_clk_a_tree rx_clk_a rx_clk_b_tree rx_clk_b} {
+        set pins [lsearch -all -inline -not [clock_sinks [sta::sta_to_db_net [get_nets $net]]] */u_macro/A_CLK]
+        foreach corner {slow fast} {
+            lassign [spread $pins $clock $corner] least mean most
+            puts [format "tree %-16s %-9s %-4s %5d sinks: %.3f %.3f %.3f ns, skew %.3f ns" $net $clock $corner \
+                [llength $pins] $least $mean $most [expr {$most - $least}]]
+        }
+        if {$net eq "core_clk_ports"} {
+            set partitions [lsearch -all -inline $pins u_port*]
+            lassign [spread $partitions $clock slow] least mean most
+            puts [format "tree %-16s %-9s slow %5d partition pins %.3f %.3f %.3f ns, registers at %.3f ns" $net \
+                $clock [llength $partitions] $least $mean $most [expr {$mean + $port_latency}]]
+        }
+    }
+}
+
+# Hold repair names every buffer that it adds hold<n>.
+proc report_hold_buffers {} {
+    set cell_area 0.0
+    set hold_area 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+            set hold_area [expr {$hold_area + $area}]
+            incr count
+        }
+    }
+    puts [format "hold buffers: %d, %.0f um2 of %.0f um2 standard cells (%.2f%%)" $count $hold_area $cell_area \
+        [expr {100 * $hold_area / $cell_area}]]
+}

@@ -1,0 +1,448 @@
+# sar_slice clock trees, core_clk balance delays and timing repair
+set ::slice_stage cts
+set ::slice_input 3_place.odb
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/clocks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# sinks off the tree
+# The calendar SRAMs get early branches of their own. Each partition's core
+# reset stage stands beside the partition's clock pin and is clocked from the
+# same net. The line reset synchronizers get branches that match the arrival
+# at the partitions' line registers. All of them are taken off before the
+# trees are built and joined again afterwards.
+set sram_clocks {}
+set reset_stages {}
+set line_resets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+        set iterm [$inst findITerm A_CLK]
+        lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+        continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    if {[regexp {^port_reset_stage\\\[([0-3])\\\]} $name -> port]} {
+        lappend reset_stages [list $iterm $port]
+    } elseif {[regexp {^u_clocking/u_line_reset([0-3])/} $name -> port]} {
+        dict lappend line_resets $port [list $iterm [[$iterm getNet] getName]]
+    } else {
+        continue
+    }
+    $iterm disconnect
+}
+if {[llength $sram_clocks] != 4 || [llength $reset_stages] != 4 || [dict size $line_resets] != 4} {
+    error "expected four calendar SRAMs, four reset stages and four line reset synchronizers"
+}
+
+# clock trees
+# Leaves take at most 8 sinks, which is the Liberty fanout limit and binds the
+# tree too. Buffers stand 200 um apart on the long runs up the spine and round
+# the partitions. The test muxes and clock gates are held where placement put
+# them, since the tree builder would move them towards their sinks and away
+# from the scan clock.
+set before_tree [placement_snapshot]
+set clock_drivers {}
+foreach inst [$block getInsts] {
+    if {[string match {u_clocking/*/u_cell} [$inst getName]] || [$inst findITerm GCLK] ne "NULL"} {
+        $inst setPlacementStatus FIRM
+        lappend clock_drivers $inst
+    }
+}
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -repair_clock_nets
+foreach inst $clock_drivers {
+    $inst setPlacementStatus PLACED
+}
+
+set_propagated_clock [all_clocks]
+
+# fanout limit on the trees
+# The tree builder can leave a root or branch buffer above the fanout limit
+# of 8. Its loads are split over new buffers beside it, eight at most each.
+set splits 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    lassign [$inst getLocation] x y
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [lrange $loads $first [expr {$first + 7}]]] \
+            -buffer_name [$inst getName]_split$splits -net_name [$inst getName]_split${splits}_net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr splits
+    }
+}
+puts "clock drivers split for fanout: $splits new buffers"
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+
+# scan clock trunk
+# scan_clk reaches the trees only at the test muxes, which stand from the
+# spine's foot to its north end. A tree balanced over all of them would give
+# the partitions' mux the delay of the receive muxes at the far end, and the
+# partitions' scan latency would pass 4.6 ns. So scan_clk runs up the spine
+# as a line of repeaters 400 um apart, and every mux taps the stage level
+# with it. The buffers that placement's repair put on the net are removed
+# first, and the port buffer, which placement pulls up the spine towards the
+# muxes, goes back beside its pin.
+set scan_port_buffer [lindex [lmap iterm [[[$block findBTerm scan_clk] getNet] getITerms] {$iterm getInst}] 0]
+set scan_root [[$scan_port_buffer findITerm X] getNet]
+lassign [[$block findBTerm scan_clk] getFirstPinLocation] ok pin_x pin_y
+if {[$scan_port_buffer getGroup] ne "NULL"} {
+    [$scan_port_buffer getGroup] removeInst $scan_port_buffer
+}
+$scan_port_buffer setLocation $pin_x [expr {$pin_y + 10 * $dbu}]
+set scan_muxes {}
+set scan_buffers {}
+set frontier [list $scan_root]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT"} continue
+            if {[[$inst getMaster] getName] eq "sg13g2_mux2_2"} {
+                lappend scan_muxes $iterm
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend scan_buffers $inst
+                lappend next [[$inst findITerm X] getNet]
+            } else {
+                error "scan_clk reaches [$inst getName], which is neither a buffer nor a test mux"
+            }
+        }
+    }
+    set frontier $next
+}
+if {[llength $scan_muxes] < 11} {
+    error "scan_clk reaches only [llength $scan_muxes] test muxes"
+}
+foreach iterm $scan_muxes {
+    $iterm disconnect
+}
+foreach inst $scan_buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set trunk_x 0
+set trunk_top 0
+foreach iterm $scan_muxes {
+    lassign [[$iterm getInst] getLocation] x y
+    set trunk_top [expr {max($trunk_top, $y)}]
+}
+foreach name {ports north middle south} {
+    lassign [[[$block findInst u_clocking/u_core_mux_$name/u_cell] findITerm A1] getAvgXY] ok x y
+    set trunk_x [expr {$trunk_x + $x / 4}]
+}
+set trunk_pitch [expr {400 * $dbu}]
+set trunk_bottom [expr {30 * $dbu}]
+set stages [expr {int(ceil(($trunk_top - $trunk_bottom) / double($trunk_pitch) - 0.5)) + 1}]
+foreach iterm $scan_muxes {
+    lassign [[$iterm getInst] getLocation] x y
+    set stage [expr {min($stages - 1, max(0, round(($y - $trunk_bottom) / double($trunk_pitch))))}]
+    lappend taps($stage) $iterm
+}
+
+# Each stage drives the next and up to seven muxes. Muxes beyond that, such as
+# the line muxes and their copies at the foot, hang on a second buffer beside it.
+proc trunk_buffer {name input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $output
+    lappend ::trunk_nets $output
+    return $output
+}
+
+set trunk_nets {}
+set driver_net $scan_root
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {round($trunk_x)}]
+    set y [expr {$trunk_bottom + $stage * $trunk_pitch}]
+    set output [trunk_buffer scan_trunk_$stage $driver_net $x $y]
+    set loads [expr {[info exists taps($stage)] ? $taps($stage) : {}}]
+    foreach iterm [lrange $loads 0 6] {
+        $iterm connect $output
+    }
+    set extra 0
+    for {set first 7} {$first < [llength $loads]} {incr first 8} {
+        set tap [trunk_buffer scan_trunk_${stage}_tap$extra $driver_net $x [expr {$y + 4 * $dbu}]]
+        foreach iterm [lrange $loads $first [expr {$first + 7}]] {
+            $iterm connect $tap
+        }
+        incr extra
+    }
+    set driver_net $output
+}
+
+# Repair would take the trunk for an unclocked signal net in the functional
+# constraints, so it is kept out of reach.
+foreach net $trunk_nets {
+    $net setDoNotTouch 1
+}
+puts "scan_clk trunk: $stages stages"
+
+# legal places for the tree and the trunk
+legalize_changed $before_tree
+
+# core_clk branches
+# core_clk must reach every register 5.1 ns after its port, and the partitions'
+# registers through their own 2.7 ns or so, while scan_clk, which joins at the
+# test muxes, must stay under 2.7 ns to the top's registers. So the balance
+# delay goes in front of each test mux, on core_clk alone: a chain of buffers
+# beside the mux, long enough to bring the branch's mean arrival into its
+# window. Plain buffers follow the trees' own cells across corners.
+set core_target 5.1
+set port_latency [view_latency $::env(PORT_LIB_SLOW) core_clk]
+puts [format "partition core_clk latency from its view: %.3f ns" $port_latency]
+
+proc mean_arrival {pins clock} {
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    return [lindex [spread $pins $clock] 1]
+}
+
+# Each stage goes in ahead of the given clock pins, and the chain is
+# legalized at once so that its measured delay includes its wires.
+proc lengthen {name pins stages} {
+    lassign [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getAvgXY] ok x y
+    set before [placement_snapshot]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer ${name}_balance_$::balance_count($name)
+        set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4 * ($stage % 8)}]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -buffer_name $buffer \
+            -net_name ${buffer}_net -location $location
+        incr ::balance_count($name)
+    }
+    legalize_changed $before
+}
+
+# Buffers go in ahead of the load pins until the mean arrival at the
+# measured pins, plus an offset, comes within 50 ps below the target or above
+# it. A branch that the tree's own root already brings there gets no chain.
+# One stage is added and measured first, and the rest follow from its delay.
+proc balance {name load_pins measured_pins clock target offset} {
+    set ::balance_count($name) 0
+    set latency [expr {[mean_arrival $measured_pins $clock] + $offset}]
+    set start $latency
+    if {$latency < $target - 0.05} {
+        lengthen $name $load_pins 1
+        set step [expr {[mean_arrival $measured_pins $clock] + $offset - $latency}]
+        set latency [expr {$latency + $step}]
+        if {$target - 0.05 - $latency > $step} {
+            lengthen $name $load_pins [expr {int(($target - 0.05 - $latency) / $step)}]
+        }
+        while {[set latency [expr {[mean_arrival $measured_pins $clock] + $offset}]] < $target - 0.05} {
+            lengthen $name $load_pins 1
+            if {$::balance_count($name) > 80} {
+                error "the $name balance chain does not reach $target ns"
+            }
+        }
+    }
+    puts [format "%s %s: %.3f ns before, %d balance stages, %.3f ns against %.3f ns" $clock $name $start \
+        $::balance_count($name) $latency $target]
+}
+
+# axi_clk is brought up to just under its ceiling in the same way, which
+# takes 2 ns off the hold delay that every bridge path from axi_clk to
+# core_clk needs, and gives the same to the paths back.
+foreach {name mux clock target offset} [list \
+        ports u_clocking/u_core_mux_ports/u_cell core_clk $core_target $port_latency \
+        north u_clocking/u_core_mux_north/u_cell core_clk $core_target 0 \
+        middle u_clocking/u_core_mux_middle/u_cell core_clk $core_target 0 \
+        south u_clocking/u_core_mux_south/u_cell core_clk $core_target 0 \
+        axi u_clocking/u_axi_mux/u_cell axi_clk 2.6 0] {
+    set pins [clock_sinks [[sta::sta_to_db_pin [get_pins $mux/X]] getNet]]
+    if {![llength $pins]} {
+        error "$mux clocks nothing"
+    }
+    balance $name $mux/A0 $pins $clock $target $offset
+}
+
+# calendar SRAM branches
+# Each SRAM clock pin gets a buffer of its own, tapped from the tree net whose
+# arrival puts the pin about 0.3 ns ahead of the registers that launch its
+# inputs or capture its outputs. The early edge recovers the derate on the
+# read path and eases the input hold, and the strong buffer keeps the slew low,
+# since the SRAM's hold times grow with it.
+set sram_lead 0.3
+set before_branches [placement_snapshot]
+
+proc sram_neighbours {iterm} {
+    set name [[$iterm getInst] getName]
+    set clock_pins {}
+    foreach data [get_pins -quiet "$name/A_DOUT*"] {
+        foreach end [get_fanout -from $data -endpoints_only -flat] {
+            lappend clock_pins {*}[get_pins -of_objects [$end instance] -filter "is_register_clock == 1"]
+        }
+    }
+    foreach data [get_pins -quiet [list "$name/A_ADDR*" "$name/A_DIN*" "$name/A_MEN" "$name/A_WEN" "$name/A_REN"]] {
+        foreach start [get_fanin -to $data -startpoints_only -flat] {
+            if {[get_property $start is_register_clock]} {
+                lappend clock_pins $start
+            }
+        }
+    }
+    return [lsort -unique [lmap pin $clock_pins {get_full_name $pin}]]
+}
+
+proc tree_nets {root} {
+    set found {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend found [list $output $inst]
+                    lappend next $output
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+foreach entry $sram_clocks {
+    lassign $entry iterm root_name
+    set root [$block findNet $root_name]
+    set label "[[$iterm getInst] getName]/A_CLK"
+    set neighbours [sram_neighbours $iterm]
+    if {![llength $neighbours]} {
+        error "no register exchanges data with $label"
+    }
+    set target [expr {[lindex [spread $neighbours core_clk] 1] - $sram_lead}]
+
+    lassign [$iterm getAvgXY] ok sram_x sram_y
+    set name "sram_clock_[[$iterm getInst] getId]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    [$buffer findITerm X] connect $branch
+    $iterm connect $branch
+
+    # The branch buffer's own delay is guessed first and measured on the second pass.
+    set buffer_delay 0.15
+    foreach pass {1 2} {
+        set best {}
+        foreach candidate [tree_nets $root] {
+            lassign $candidate net driver
+            if {[$net getName] eq "${name}_net"} continue
+            set tap [expr {[arrival [$driver getName]/X core_clk] + $buffer_delay}]
+            lassign [[$driver findITerm X] getAvgXY] ok x y
+            set distance [expr {(abs($x - $sram_x) + abs($y - $sram_y)) / double($dbu)}]
+            # Every 100 um of wire counts as 20 ps of error.
+            set cost [expr {abs($tap - $target) + 0.0002 * $distance}]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $net $driver $x $y]
+            }
+        }
+        lassign $best cost net driver x y
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        report_worst_slack -max > /dev/null
+        set buffer_delay [expr {[arrival $label core_clk] - [arrival [$driver getName]/X core_clk]}]
+    }
+    puts [format "%s on %s: %.3f ns, %.3f ns ahead of %d registers" $label [$net getName] \
+        [arrival $label core_clk] [expr {$target + $sram_lead - [arrival $label core_clk]}] [llength $neighbours]]
+}
+
+# partition reset stages
+# Each shares the leaf net of its partition's clock pin, so that it launches
+# at the partition's own pin time.
+foreach entry $reset_stages {
+    lassign $entry iterm port
+    $iterm connect [[[$block findInst u_port$port] findITerm core_clk] getNet]
+}
+legalize_changed $before_branches
+
+# line reset branches
+# A synchronizer hangs on its line clock mux through a chain of buffers that
+# brings it to the mean arrival at the partition's line registers, its pin
+# time plus the latency of its view, so that rst_line_n leaves the top at the
+# partition's own clock time.
+set line_latency [view_latency $::env(PORT_LIB_SLOW) line_clk]
+dict for {port entries} $line_resets {
+    set pins {}
+    foreach entry $entries {
+        lassign $entry iterm root
+        $iterm connect [$block findNet $root]
+        lappend pins "[[$iterm getInst] getName]/CLK"
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    set target [expr {[arrival u_port$port/line_clk line_clk$port] + $line_latency}]
+    balance line$port $pins $pins line_clk$port $target 0
+}
+
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+
+# insertion delay after the tree
+report_trees
+
+# constraints on the finished trees
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again only once every register hangs on its tree. The
+# line ports, for one, time against the line reset synchronizers.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+# timing repair
+# Setup at the slow corner and hold at both, 50 ps in hand for the step from
+# estimated to extracted wires. The scan enable is held constant in both
+# signed-off modes, so its own hold checks would only put buffers in front of
+# every scan flip-flop, and they are dropped here. Chain links still get hold
+# buffers, because the flow constraints leave the enable free.
+set_false_path -hold -from [get_ports scan_en]
+foreach round {1 2} {
+    set before [placement_snapshot]
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+    legalize_changed $before
+    estimate_parasitics -placement
+}
+check_placement -verbose
+write_db $::env(SLICE_BUILD)/4_1_cts.odb
+
+# reports
+report_trees
+foreach corner {slow fast} {
+    puts [format "%s: setup worst %.3f ns, total %.3f ns; hold worst %.3f ns, total %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+report_hold_buffers
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format summary
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -format summary
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
+report_design_area

@@ -1,0 +1,27 @@
+# sar_slice detailed routing
+set ::clock_tree_built 1
+set ::slice_stage detail_route
+set ::slice_input 5_1_grt.odb
+source [file dirname [info script]]/load.tcl
+
+set reports [file join $::env(SLICE_BUILD) reports]
+file mkdir $reports
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc [file join $reports route_drc.rpt] -output_maze [file join $::env(SLICE_BUILD) maze.log] \
+    -drc_report_iter_step 5 -verbose 1
+
+if {![design_is_routed]} {
+    error "some nets are not routed"
+}
+set markers 0
+if {[file exists [file join $reports route_drc.rpt]]} {
+    set file [open [file join $reports route_drc.rpt]]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts "detailed route: $markers violations"
+report_design_area
+
+write_db $::env(SLICE_BUILD)/5_2_route.odb

@@ -1,0 +1,37 @@
+# sar_slice antenna repair, fill and the final database
+set ::clock_tree_built 1
+set ::slice_stage finish
+set ::slice_input 5_2_route.odb
+source [file dirname [info script]]/load.tcl
+
+set block [ord::get_db_block]
+set reports [file join $::env(SLICE_BUILD) reports]
+
+# antennas
+# Each round adds diodes and routes again. Three rounds are allowed, and a
+# violation left after them stops the stage.
+set rounds 0
+while {[check_antennas -report_file [file join $reports antenna_$rounds.rpt]]} {
+    if {$rounds == 3} {
+        error "antenna violations remain after $rounds rounds of repair"
+    }
+    repair_antennas -iterations 5 -ratio_margin 20
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+        -output_drc [file join $reports route_drc_antenna.rpt] -verbose 1
+    incr rounds
+}
+
+# fill
+# Plain fill cells only, since the kit's decap cells break Metal1 spacing
+# next to routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# final database
+if {![design_is_routed]} {
+    error "some nets are not routed"
+}
+report_design_area
+write_db $::env(SLICE_BUILD)/6_final.odb
+write_def $::env(SLICE_BUILD)/6_final.def

@@ -1,0 +1,136 @@
+# sar_slice antenna cells at the partitions, global routing and repair
+set ::clock_tree_built 1
+set ::slice_stage global_route
+set ::slice_input 4_cts.odb
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/clocks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set reports [file join $::env(SLICE_BUILD) reports]
+file mkdir $reports
+set port_latency [view_latency $::env(PORT_LIB_SLOW) core_clk]
+
+# The scan enable is held constant in both signed-off modes, so its own hold
+# checks would only add buffers.
+set_false_path -hold -from [get_ports scan_en]
+
+# antenna cells at the partitions
+# The partitions' abstracts carry no antenna values, so a net that crosses
+# their edge can break the rule in the GDS while check_antennas passes. Every
+# partition input gets an sg13g2_antennanp just outside its pin, and every
+# gate input that a partition output drives gets one beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc add_diode {net x y} {
+    global block diode_master diode_count
+    set diode [odb::dbInst_create $block $diode_master "partition_diode_$diode_count"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diode_count
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sar_port"} {
+        lappend partitions $inst
+    }
+}
+set before [placement_snapshot]
+foreach partition $partitions {
+    set box [$partition getBBox]
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm getIoType] eq "INPUT"} {
+            lassign [$iterm getAvgXY] ok x y
+            if {$x - [$box xMin] < [$box xMax] - $x} {
+                set x [expr {[$box xMin] - 3 * $dbu}]
+            } else {
+                set x [expr {[$box xMax] + $dbu}]
+            }
+            add_diode $net $x $y
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load getIoType] ne "INPUT" || [[$load getInst] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+puts "antenna cells at the partitions: $diode_count"
+global_connect
+legalize_changed $before
+
+# routing layers
+# Signals and clocks stay on Metal2 to Metal5. TopMetal1 and TopMetal2 carry
+# the grid. Metal2 holds the cells' pin access and is derated most. The
+# derating of a flat block (0.65 on Metal2, 0.5 on Metal3) overflows here,
+# because every bus of the slice runs up the 420 um spine on the two upright
+# layers. Where the north band meets the spine's middle, the receive beats
+# going down and the transmit beats coming up fill all 58 columns of the
+# spine, which overflowed at 0.3 on Metal2 and 0.05 on Metal4. Metal4 is left
+# whole.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
+
+# global routing
+global_route -congestion_iterations 30 -congestion_report_file [file join $reports congestion.rpt] -verbose
+
+# electrical and timing repair on the routed estimates
+estimate_parasitics -global_routing
+set before [placement_snapshot]
+# scan_mode is held at 0 by case analysis, and repair skips a constant net,
+# although this one runs the length of the spine to every test mux and reset
+# bypass. The constant is lifted while the net gets its buffers.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+global_route -start_incremental
+legalize_changed $before
+global_route -end_incremental -congestion_report_file [file join $reports congestion_repair_design.rpt]
+
+estimate_parasitics -global_routing
+set before [placement_snapshot]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+global_route -start_incremental
+legalize_changed $before
+global_route -end_incremental -congestion_report_file [file join $reports congestion_repair_timing.rpt]
+
+# antenna diodes on the top's own nets
+# The fences have done their work by now. The diodes that repair adds belong
+# to no fence, and the detailed placer finds no room for them beside pins
+# inside one, so the fences are dropped first.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# reports
+estimate_parasitics -global_routing
+report_worst_slack -max > /dev/null
+report_trees
+foreach corner {slow fast} {
+    puts [format "%s: setup worst %.3f ns, total %.3f ns; hold worst %.3f ns, total %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+report_hold_buffers
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format summary
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -format summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(SLICE_BUILD)/5_1_grt.odb

@@ -1,0 +1,73 @@
+# sar_slice hold repair in scan shift
+# This stage reads the shift constraints in place of the flow's, so that the
+# chain links see scan_clk through its own trunk and the test muxes.
+set ::clock_tree_built 1
+set ::slice_stage shift
+set ::slice_input 4_1_cts.odb
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/clocks.tcl
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set port_latency(core) [view_latency $::env(PORT_LIB_SLOW) core_clk]
+set port_latency(line) [view_latency $::env(PORT_LIB_SLOW) line_clk]
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+
+# scan_clk insertion delay
+# The top's registers must see scan_clk within 2.7 ns and the partitions'
+# registers within 4.6 ns, counted through the partitions' own trees.
+proc report_scan_trees {} {
+    global port_latency
+    foreach net {core_clk_ports core_clk_north core_clk_middle core_clk_south axi_clk_tree rx_clk_a_tree rx_clk_b_tree
+            line_clk_tree[0] line_clk_tree[1] line_clk_tree[2] line_clk_tree[3]} {
+        set pins [clock_sinks [sta::sta_to_db_net [get_nets $net]]]
+        set partitions [lsearch -all -inline $pins u_port*]
+        set own [lsearch -all -inline -not $pins u_port*]
+        foreach corner {slow fast} {
+            if {[llength $own]} {
+                lassign [spread $own scan_clk $corner] least mean most
+                puts [format "scan %-16s %-4s %5d registers: %.3f %.3f %.3f ns" $net $corner [llength $own] \
+                    $least $mean $most]
+            }
+            if {[llength $partitions]} {
+                lassign [spread $partitions scan_clk $corner] least mean most
+                puts [format "scan %-16s %-4s %5d partition pins: %.3f %.3f %.3f ns" $net $corner \
+                    [llength $partitions] $least $mean $most]
+            }
+        }
+        if {[llength $partitions]} {
+            lassign [spread $partitions scan_clk slow] least mean most
+            set latency $port_latency([expr {[string match line* $net] ? "line" : "core"}])
+            puts [format "scan %-16s slow partition registers at %.3f ns" $net [expr {$most + $latency}]]
+        }
+    }
+}
+report_scan_trees
+
+# hold repair
+# Setup in shift has 40 ns and needs no repair. Chain links between the top's
+# core_clk branches see the scan clock's own spread here, which the functional
+# constraints do not show.
+foreach corner {slow fast} {
+    puts [format "%s before: hold worst %.3f ns, total %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+set before [placement_snapshot]
+repair_timing -hold -hold_margin 0.05
+legalize_changed $before
+estimate_parasitics -placement
+check_placement -verbose
+
+# reports
+foreach corner {slow fast} {
+    puts [format "%s: setup worst %.3f ns, total %.3f ns; hold worst %.3f ns, total %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+        [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+report_hold_buffers
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -format summary
+report_design_area
+
+write_db $::env(SLICE_BUILD)/4_cts.odb

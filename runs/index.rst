@@ -55,6 +55,18 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - 416,655
      - Within the placed target. Worst path is the core reset to the
        north partitions, see :doc:`slice_place_fences`.
+   * - port-final-1
+     - sar_port
+     - RTL of 1aa65d9
+     - GDS, full sign-off
+     - -0.679
+     - -16.07
+     - -0.639 (shift, fast)
+     - 0
+     - 0
+     - 346,610
+     - DRC, LVS, routing, IR (0.09%) and clocks pass; setup, recovery and
+       hold miss, see :doc:`port_final_1`.
 
 Other runs that decided something:
 
@@ -79,6 +91,12 @@ Other runs that decided something:
      - ``make model``: the level switch rule holds with both skew orders
        (about 6.9 million states each), and both broken variants fail, see
        ``doc/model.rst``.
+
+The partition's clock and hold-buffer report for the hand-off is
+``sar_port_clock_report.txt``: core_clk 2.602 ns mean insertion delay at the
+slow corner against 2.7 ns, skew 0.491 ns against 0.6 ns, SRAM clock pins
+0.23 to 0.39 ns ahead of their registers, and hold buffers at 5.70% of the
+standard-cell area against 10%. The top's report is not made yet.
 
 Layout pictures after placement: ``sar_port_place.png`` and
 ``sar_slice_place.png``, drawn by ``scripts/layout_picture.py``.

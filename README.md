@@ -10,32 +10,40 @@ top, with 20 SRAMs in all.
 
 ![sar_slice after placement](runs/sar_slice_place.png)
 
-The design is **not signed off**. Both levels are placed; clock trees, routing
-and the full sign-off runs are in progress, and every open item is listed in
-`signoff/pending`.
+The design is **not signed off**. The partition has been taken to GDS and
+through a full sign-off run, which passed DRC, LVS, routing, antennas, the
+power grid, IR drop and the clock checks but missed setup and hold. The top
+is placed, its clock trees are built and its routing was running at this
+landing. Every open item is listed in `signoff/pending`. The RTL is not
+frozen yet: the routed partition is one RTL change behind (commit fda9eb0),
+and the top has not been routed.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.8 Mb/s | bench-1, 7218be0 | met in RTL simulation |
-| Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met (placement only) |
-| Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met (placement only) |
-| Partition utilization | 52% | 52.0% at floorplan, 53.4% placed | port-place-1, 7fb1d2d | met |
-| Partition aspect | 1.4 : 1 | 1.40 (core 934.08 x 1,307.88 um) | port-place-1, 7fb1d2d | met |
-| Top aspect | 1.25 : 1 | 1.250 (die 2,368.32 x 2,959.74 um) | slice-place-1, efa67ad | met |
-| Plain channel between partitions | under 40 um | 30.24 um | slice-place-1, efa67ad | met |
-| Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | estimate corrected for the partition |
-| Setup at slow, hold at slow and fast, both modes | no negative slack | not run | | open |
-| core_clk insertion delay | 5.1 ns from the top, 2.7 ns in a partition | not run | | open |
-| Other clocks' insertion delay | 2.7 ns per level, 4.6 ns in all | not run | | open |
-| Skew | 0.6 ns in a partition domain, 0.8 ns through the hierarchy | not run | | open |
-| Hold buffers | at most 10% of cell area per level | not run | | open |
-| Static IR drop | 2% partition, 1% top | not run | | open |
-| DRC, LVS | clean | not run | | open |
+| Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
+| Testbench, coverage | all runs pass; 90% lines and branches | 8 of 8 runs; top 99.2% lines, 98.6% branches; partition 100%, 99.4% | bench, 1aa65d9 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 17; top 24 and 16 | CI run, 2bb7e24 | open at the top |
+| Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
+| Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
+| Setup at slow, `sar_port`, routed | no negative slack | -0.679 ns (60 endpoints) | port-final-1, RTL of 1aa65d9 | open |
+| Hold at slow and fast, both modes, `sar_port` | no negative slack | -0.141 ns (func, slow), -0.639 ns (shift, fast) | port-final-1 | open |
+| core_clk insertion delay in a partition | 2.7 ns | 2.602 ns mean at slow | port-final-1 | met |
+| core_clk skew in a partition domain | 0.6 ns | 0.491 ns | port-final-1 | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.644 and 2.602 ns | port-final-1 | met |
+| Hold buffers, partition | at most 10% of cell area | 5.70% | port-final-1 | met |
+| Static IR drop, partition | 2% | 0.092% | port-final-1 | met |
+| DRC and LVS, partition | clean | 0 markers, LVS matched | port-final-1 | met |
+| core_clk 5.1 ns from the top, other clocks 4.6 ns in all, skew 0.8 ns through the hierarchy | | not measured on a routed top | | open |
+| Hold buffers, IR drop (1%), DRC and LVS at the top | | not run | | open |
+| Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
+| Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
+| Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |
 
-Figures from placement use ideal clocks and estimated wires. The SRAM timing
-comes from the kit's Liberty views. Run records are in `runs/`.
+Placed figures use ideal clocks and estimated wires. Every timing figure rests
+on the kit's Liberty views of the SRAMs. Power on the workload is 36.8 mW for
+one partition at the typical corner (port-final-1). Run records are in `runs/`.
 
 ## Tools
 
@@ -49,10 +57,12 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks (bench, mutants) of both levels, both levels placed, `signoff run --early` on each, and the floorplan and scan checks |
-| `make port` | `sar_port` from RTL through the project's own stages |
+| `make ci` | The test command, run by `.ci/run`: function checks (bench, mutants) of both levels, both levels placed, `signoff run --early` on each, and the floorplan and scan checks |
+| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks (hours; outside CI) |
+| `make port` | `sar_port` from RTL to GDS through the project's own stages |
 | `make abstract-port` | the partition's LEF and Liberty (slow, typical, fast, one corner per session) |
-| `make slice` | `sar_slice` from RTL through placement, with the partitions as blocks |
+| `make slice` | `sar_slice` from RTL to GDS, with the partitions as blocks |
+| `make clock-report-port`, `make flat-timing` | insertion delay, skew and hold-buffer share of the partition; flat timing and clock figures through the hierarchy |
 | `make xcheck` | four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift-port`, `make scan-shift-slice` | shift through every scan chain of the stitched netlists |
 | `make model` | the Murphi model of the plane switch rule (outside CI) |

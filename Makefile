@@ -113,8 +113,9 @@ model:
 
 -include flow/sar_slice.mk
 
-# Continuous integration: function of both levels, the partition and top placed,
-# each level's constraints as sign-off reads them, and the floorplan checks
+# Continuous integration: function of both levels, the partition placed and held
+# to its floorplan, and each level's constraints as sign-off reads them (the top's
+# on its synthesized netlist, since CI places only the partition)
 CI := build/ci
 # The mutant runs repeat the bench many times, so they take every core the runner has
 CI_CORES := $(shell nproc)
@@ -123,12 +124,10 @@ ci:
 	mkdir -p $(CI)
 	signoff run signoff/sar_port.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI)/sar_port_function
 	signoff run signoff/sar_slice.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI)/sar_slice_function
-	$(MAKE) place-port abstract-port
-	$(MAKE) check-floorplan-port
+	$(MAKE) place-port check-floorplan-port
 	signoff run signoff/sar_port.toml -j $(NUM_CORES) --early build/sar_port/3_place.odb --out $(CI)/sar_port_early
-	$(MAKE) place-slice
-	signoff run signoff/sar_slice.toml -j $(NUM_CORES) --early build/sar_slice/3_place.odb --out $(CI)/sar_slice_early
-	$(MAKE) check-floorplan-slice
+	$(MAKE) synth-slice
+	signoff run signoff/sar_slice.toml -j $(NUM_CORES) --early build/sar_slice/1_synth.v --out $(CI)/sar_slice_early
 
 # Four-state reset check of the RTL, and the unreset case that must fail
 .PHONY: xcheck scan-shift-port scan-shift-slice

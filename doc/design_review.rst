@@ -237,9 +237,10 @@ tester's reset reaches the partitions directly.
      - The writer writes the complete flag of a position at word 2 of every
        cell, set for a cell whose four beats came in a row and cleared for a
        cut one, instead of only setting it. This is the cycle in which the
-       flag is set now, so the window is unchanged.
-     - planned: ``+test=resets``, with this offset move and receive reset and
-       every word checked
+       flag is set now, so the window is unchanged. Done in fda9eb0.
+     - the partition's unit runs with this offset move (fail before fda9eb0,
+       pass after); planned in the testbench: ``+test=resets``, with this
+       offset move and receive reset and every word checked
    * - 21
      - A client repeats a pattern whose period divides 16 words, so beat 0 of
        every cell from its port carries the same data. Slice 7 sends port 2's
@@ -255,9 +256,14 @@ tester's reset reaches the partitions directly.
        and SYNC checks each following header position (correct check code,
        marker only in slot 0) and returns to HUNT at the first that fails. A
        false start on a data beat then costs a few beats, because a data
-       sideband passes the check code one time in 256, and no client pattern
-       can hide the marker.
-     - planned: ``+test=resets``, with ``SLICE_ID`` 7, port 2 owning slot 0
+       sideband passes the check code one time in 256. Done in 80e0f73. A
+       single search could still be held in the wrong beat phase, so 60d654d
+       runs one search for each of the four beat phases, and the first
+       confirmed one aligns the plane. A client alone in slot 0 with idle cells
+       elsewhere can still lock to a data phase (once in 200 resets), which the
+       plan states as a limit.
+     - a directed run of ``plane_rx`` with this pattern and two others, 200
+       resets each, all aligned at the second marker after 60d654d; planned: ``+test=resets``, with ``SLICE_ID`` 7, port 2 owning slot 0
        on page 1 and this client pattern, where each plane must align within
        two frames after its own receive reset
    * - 22
@@ -268,10 +274,9 @@ tester's reset reaches the partitions directly.
        the reset value of 4 for ``LOSS_FRAMES`` fails it at bring-up. A miss
        in HUNT alone already defeats the stated minimum of 3.
      - minor
-     - The fix of row 21 removes it. If the parity condition stays in HUNT,
-       SYNC accepts a plain marker at the frame position as ALIGNED does, and
-       the stated minimum of ``LOSS_FRAMES`` becomes 4, because a miss in HUNT
-       still costs a frame.
+     - The fix of row 21 removes it (80e0f73 and 60d654d), and the stated
+       minimum of ``LOSS_FRAMES`` is 3 again, with the reset value of 4
+       leaving one boundary to spare.
      - planned: ``+test=failover``, with the client pattern of row 21 in the
        slot-0 cell of the second marker's frame after a receive reset and
        ``LOSS_FRAMES`` at its stated minimum

@@ -55,6 +55,19 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - 416,655
      - Within the placed target. Worst path is the core reset to the
        north partitions, see :doc:`slice_place_fences`.
+   * - slice-cts-1
+     - sar_slice
+     - 1471e44
+     - clock trees, hold repair; routing started
+     - +0.035
+     - 0
+     - +0.051 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - Placed timing with built trees at the mission clocks, see
+       :doc:`slice_cts_1`. Detailed routing was still running at this
+       landing (17,758 markers at 60% of its first pass).
    * - port-final-1
      - sar_port
      - RTL of 1aa65d9

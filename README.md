@@ -35,7 +35,9 @@ and the top has not been routed.
 | Hold buffers, partition | at most 10% of cell area | 5.70% | port-final-1 | met |
 | Static IR drop, partition | 2% | 0.092% | port-final-1 | met |
 | DRC and LVS, partition | clean | 0 markers, LVS matched | port-final-1 | met |
-| core_clk 5.1 ns from the top, other clocks 4.6 ns in all, skew 0.8 ns through the hierarchy | | not measured on a routed top | | open |
+| core_clk insertion from the top's port | 5.1 ns | estimate after the top's trees: 5.26 to 5.38 ns to the top's registers, about 5.46 ns through the partitions | slice-cts-1, 1471e44 | open |
+| axi_clk insertion, top | at most 2.7 ns | estimate 2.729 ns mean, 2.751 ns latest | slice-cts-1, 1471e44 | open |
+| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | not measured on a routed top | | open |
 | Hold buffers, IR drop (1%), DRC and LVS at the top | | not run | | open |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |

@@ -68,6 +68,19 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - port-final-3
+     - sar_port
+     - this commit
+     - GDS, full sign-off OPEN
+     - -0.554
+     - -8.50
+     - -0.200 (slow)
+     - 0
+     - 0
+     - 347,000
+     - Current RTL. 26 checks pass; slack, electrical and record open.
+       The flow repairs on estimated wires, which read these paths up to
+       0.7 ns better than extraction; repair after routing is the next step.
    * - port-final-1
      - sar_port
      - RTL of 1aa65d9
@@ -106,10 +119,10 @@ Other runs that decided something:
        ``doc/model.rst``.
 
 The partition's clock and hold-buffer report for the hand-off is
-``sar_port_clock_report.txt``: core_clk 2.602 ns mean insertion delay at the
-slow corner against 2.7 ns, skew 0.491 ns against 0.6 ns, SRAM clock pins
-0.23 to 0.39 ns ahead of their registers, and hold buffers at 5.70% of the
-standard-cell area against 10%. The top's report is not made yet.
+``sar_port_clock_report.txt`` (port-final-3): core_clk 2.632 ns mean
+insertion delay at the slow corner against 2.7 ns, skew 0.517 ns against
+0.6 ns, SRAM clock pins 0.20 to 0.30 ns ahead of their registers, and hold
+buffers at 6.04% of the standard-cell area against 10%. The top's report is not made yet.
 
 Layout pictures after placement: ``sar_port_place.png`` and
 ``sar_slice_place.png``, drawn by ``scripts/layout_picture.py``.

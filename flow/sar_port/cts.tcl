@@ -115,10 +115,10 @@ proc place_near {inst x y} {
 # 2.7 ns, and the scan clock, which shares the tree, must not exceed 2.7 ns. The tree alone gives about half. The rest
 # is a chain of buffers between the pin and the tree, so that every sink gets the same added delay, and plain
 # buffers track the tree's own cells across corners better than delay cells do.
-# The chain stops between 2.54 and 2.64 ns, because the SRAM branches, timing repair and legalization add about
-# 50 ps to the mean.
-set latency_low 2.54e-9
-set latency_high 2.64e-9
+# The chain stops between 2.58 and 2.68 ns on estimated wires, which extraction after routing has put 20 to 30 ps
+# lower. A chain that stopped at 2.56 ns gave 2.53 ns routed.
+set latency_low 2.58e-9
+set latency_high 2.68e-9
 set root_port [$block findBTerm core_clk]
 set pin_x [[$root_port getBBox] xCenter]
 set pin_y [[$root_port getBBox] yCenter]

@@ -10,13 +10,12 @@ top, with 20 SRAMs in all.
 
 ![sar_slice after placement](runs/sar_slice_place.png)
 
-The design is **not signed off**. The partition has been taken to GDS and
-through a full sign-off run, which passed DRC, LVS, routing, antennas, the
-power grid, IR drop and the clock checks but missed setup and hold. The top
+The design is **not signed off**. The partition has been taken to GDS on the
+current RTL and through a full sign-off run that ends SIGNOFF OPEN: 26
+checks pass, and slack, electrical and record stay open. The top
 is placed, its clock trees are built and its routing was running at this
 landing. Every open item is listed in `signoff/pending`. The RTL is not
-frozen yet: the routed partition is one RTL change behind (commit fda9eb0),
-and the top has not been routed.
+frozen yet, and the top has not been routed.
 
 ## Targets and results
 
@@ -27,14 +26,14 @@ and the top has not been routed.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 17; top 24 and 16 | CI run, 2bb7e24 | open at the top |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
-| Setup at slow, `sar_port`, routed | no negative slack | -0.679 ns (60 endpoints) | port-final-1, RTL of 1aa65d9 | open |
-| Hold at slow and fast, both modes, `sar_port` | no negative slack | -0.141 ns (func, slow), -0.639 ns (shift, fast) | port-final-1 | open |
-| core_clk insertion delay in a partition | 2.7 ns | 2.602 ns mean at slow | port-final-1 | met |
-| core_clk skew in a partition domain | 0.6 ns | 0.491 ns | port-final-1 | met |
-| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.644 and 2.602 ns | port-final-1 | met |
-| Hold buffers, partition | at most 10% of cell area | 5.70% | port-final-1 | met |
-| Static IR drop, partition | 2% | 0.092% | port-final-1 | met |
-| DRC and LVS, partition | clean | 0 markers, LVS matched | port-final-1 | met |
+| Setup at slow, `sar_port`, routed | no negative slack | -0.554 ns (40 endpoints) | port-final-3 | open |
+| Hold at slow and fast, both modes, `sar_port` | no negative slack | -0.200 ns (slow), -0.089 ns (fast), deskew SRAM inputs | port-final-3 | open |
+| core_clk insertion delay in a partition | 2.7 ns | 2.632 ns mean at slow | port-final-3 | met |
+| core_clk skew in a partition domain | 0.6 ns | 0.517 ns | port-final-3 | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.704 and 2.632 ns | port-final-3 | met |
+| Hold buffers, partition | at most 10% of cell area | 6.04% | port-final-3 | met |
+| Static IR drop, partition | 2% | 0.08% | port-final-3 | met |
+| DRC and LVS, partition | clean | 0 markers, LVS matched | port-final-3 | met |
 | core_clk insertion from the top's port | 5.1 ns | estimate after the top's trees: 5.26 to 5.38 ns to the top's registers, about 5.46 ns through the partitions | slice-cts-1, 1471e44 | open |
 | axi_clk insertion, top | at most 2.7 ns | estimate 2.729 ns mean, 2.751 ns latest | slice-cts-1, 1471e44 | open |
 | Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | not measured on a routed top | | open |
@@ -44,8 +43,8 @@ and the top has not been routed.
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |
 
 Placed figures use ideal clocks and estimated wires. Every timing figure rests
-on the kit's Liberty views of the SRAMs. Power on the workload is 36.8 mW for
-one partition at the typical corner (port-final-1). Run records are in `runs/`.
+on the kit's Liberty views of the SRAMs. Power on the workload is 37.7 mW for
+one partition at the typical corner (port-final-3). Run records are in `runs/`.
 
 ## Tools
 

@@ -70,7 +70,7 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
        landing (17,758 markers at 60% of its first pass).
    * - port-final-3
      - sar_port
-     - this commit
+     - flow of a89c1c5
      - GDS, full sign-off OPEN
      - -0.554
      - -8.50

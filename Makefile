@@ -3,7 +3,7 @@ SHELL := /bin/bash
 include flow/common.mk
 
 .PHONY: all port synth-port floorplan-port scan-port pdn-port place-port cts-port global-route-port route-port \
-	final-port gds-port clock-report-port abstract-port early-port model
+	eco-port final-port gds-port clock-report-port abstract-port early-port model
 all: port
 
 # sar_port partition
@@ -58,9 +58,16 @@ route-port: $(PORT_BUILD)/5_2_route.odb
 $(PORT_BUILD)/5_2_route.odb: $(PORT_BUILD)/5_1_grt.odb $(PORT_FLOW)/detail_route.tcl $(PORT_STAGE_INPUTS)
 	$(call port_stage,detail_route)
 
+# Repair on extracted wires, and the new cells' routes
+eco-port: $(PORT_BUILD)/5_3_eco.odb
+$(PORT_BUILD)/eco/slow.spef: $(PORT_BUILD)/5_2_route.odb $(PORT_FLOW)/extract.tcl $(PORT_STAGE_INPUTS)
+	$(call port_stage,extract)
+$(PORT_BUILD)/5_3_eco.odb: $(PORT_BUILD)/eco/slow.spef $(PORT_FLOW)/eco.tcl $(PORT_FLOW)/legalize.tcl $(PORT_STAGE_INPUTS)
+	$(call port_stage,eco)
+
 final-port: $(PORT_BUILD)/6_final.odb
 $(PORT_BUILD)/6_final.def: $(PORT_BUILD)/6_final.odb
-$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/5_2_route.odb $(PORT_FLOW)/finish.tcl $(PORT_STAGE_INPUTS)
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/5_3_eco.odb $(PORT_FLOW)/finish.tcl $(PORT_STAGE_INPUTS)
 	$(call port_stage,finish)
 
 # GDS, streamed by KLayout as the stock flow does. The technology file is a run-time copy of the platform's whose

@@ -74,7 +74,7 @@ $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/5_3_eco.odb $(PORT_FLOW)/finish.tcl $(P
 # LEF paths count from the DEF's folder, since KLayout drops the vias of LEFs that it can't find.
 PORT_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_2P).gds
 gds-port: $(PORT_BUILD)/6_final.gds
-$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def $(PORT_BUILD)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(PORT_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_2P_LEF) \
 		--reference-dir $(PORT_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map

@@ -91,7 +91,7 @@ $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_2_route.odb flow/sar_slice/finish.t
 SLICE_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLICE_GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(SLICE_SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(abspath $(PORT_GDS))
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(PORT_GDS)
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.odb $(PORT_GDS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 		--output $(SLICE_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) \
 		$(SLICE_SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(abspath $(PORT_LEF)) \

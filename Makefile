@@ -19,6 +19,9 @@ PORT_ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/$(PORT_FLOW)/config.mk WORK_HOME=$(CUR
 port_stage = mkdir -p $(PORT_BUILD)/logs && \
 	PORT_BUILD=$(PORT_BUILD) PORT_FLOW=$(PORT_FLOW) $(OPENROAD) $(PORT_FLOW)/$(1).tcl \
 	2>&1 | tee $(PORT_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
+port_round = mkdir -p $(PORT_BUILD)/logs && \
+	ECO_ROUND=$(2) PORT_BUILD=$(PORT_BUILD) PORT_FLOW=$(PORT_FLOW) $(OPENROAD) $(PORT_FLOW)/$(1).tcl \
+	2>&1 | tee $(PORT_BUILD)/logs/$(1)_$(2).log; test $${PIPESTATUS[0]} -eq 0
 
 port: gds-port
 
@@ -58,16 +61,20 @@ route-port: $(PORT_BUILD)/5_2_route.odb
 $(PORT_BUILD)/5_2_route.odb: $(PORT_BUILD)/5_1_grt.odb $(PORT_FLOW)/detail_route.tcl $(PORT_STAGE_INPUTS)
 	$(call port_stage,detail_route)
 
-# Repair on extracted wires, and the new cells' routes
-eco-port: $(PORT_BUILD)/5_3_eco.odb
-$(PORT_BUILD)/eco/slow.spef: $(PORT_BUILD)/5_2_route.odb $(PORT_FLOW)/extract.tcl $(PORT_STAGE_INPUTS)
-	$(call port_stage,extract)
-$(PORT_BUILD)/5_3_eco.odb: $(PORT_BUILD)/eco/slow.spef $(PORT_FLOW)/eco.tcl $(PORT_FLOW)/legalize.tcl $(PORT_STAGE_INPUTS)
-	$(call port_stage,eco)
+# Two rounds of repair on extracted wires, each followed by the new cells' routes
+eco-port: $(PORT_BUILD)/5_4_eco.odb
+$(PORT_BUILD)/eco/slow_1.spef: $(PORT_BUILD)/5_2_route.odb $(PORT_FLOW)/extract.tcl $(PORT_STAGE_INPUTS)
+	$(call port_round,extract,1)
+$(PORT_BUILD)/5_3_eco.odb: $(PORT_BUILD)/eco/slow_1.spef $(PORT_FLOW)/eco.tcl $(PORT_FLOW)/legalize.tcl $(PORT_STAGE_INPUTS)
+	$(call port_round,eco,1)
+$(PORT_BUILD)/eco/slow_2.spef: $(PORT_BUILD)/5_3_eco.odb $(PORT_FLOW)/extract.tcl $(PORT_STAGE_INPUTS)
+	$(call port_round,extract,2)
+$(PORT_BUILD)/5_4_eco.odb: $(PORT_BUILD)/eco/slow_2.spef $(PORT_FLOW)/eco.tcl $(PORT_FLOW)/legalize.tcl $(PORT_STAGE_INPUTS)
+	$(call port_round,eco,2)
 
 final-port: $(PORT_BUILD)/6_final.odb
 $(PORT_BUILD)/6_final.def: $(PORT_BUILD)/6_final.odb
-$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/5_3_eco.odb $(PORT_FLOW)/finish.tcl $(PORT_STAGE_INPUTS)
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/5_4_eco.odb $(PORT_FLOW)/finish.tcl $(PORT_STAGE_INPUTS)
 	$(call port_stage,finish)
 
 # GDS, streamed by KLayout as the stock flow does. The technology file is a run-time copy of the platform's whose

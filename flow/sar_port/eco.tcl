@@ -1,8 +1,10 @@
 # sar_port repair on extracted parasitics, after detailed routing
+# Two rounds run, each on the routes of the one before.
 
 set ::clock_tree_built 1
 source [file join $::env(PORT_FLOW) setup.tcl]
-read_stage 5_2_route.odb
+set round $::env(ECO_ROUND)
+read_stage [dict get {1 5_2_route.odb 2 5_3_eco.odb} $round]
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -15,7 +17,7 @@ set_input_delay {*}[at_mean_arrival line_clk] -min -0.7 [get_ports {line_in_* sc
 
 # Extracted wires
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build eco $corner.spef]
+    read_spef -corner $corner [file join $build eco ${corner}_$round.spef]
 }
 
 proc report_corners {label} {
@@ -26,7 +28,7 @@ proc report_corners {label} {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-report_corners "routed"
+report_corners "round $round, routed"
 
 # Cell positions and sizes before the repair
 proc cell_snapshot {} {
@@ -38,15 +40,73 @@ proc cell_snapshot {} {
 }
 
 # Repair
-# Nets that the repair touches are estimated from their global routes, the rest keep their extracted wires. The
-# margins cover the estimate's error on the touched nets.
+# The extracted wires stay on every net that the repair leaves alone. A new net has no parasitics until it is
+# routed, so the margins cover the wires it will get.
 source [file join $::env(PORT_FLOW) legalize.tcl]
 set before [cell_snapshot]
 set masters_before [master_names]
 global_route -start_incremental
+
+# SRAM outputs
+# An SRAM output can't be sized, and repair_design leaves the pin over its 64 fF limit when the net's wire is the
+# load. Each output net above 48 fF at the slow corner gets a strong buffer at the pin, which then drives the wire.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set sta_net [get_nets [$net getName]]
+        if {[$sta_net capacitance [sta::find_scene slow] max] < 48e-15} {
+            continue
+        }
+        set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+        lassign [$iterm getAvgXY] ok x y
+        set name "sram_out_buffer_${round}_$sram_buffers"
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $name \
+            -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr sram_buffers
+    }
+}
+puts "SRAM outputs buffered: $sram_buffers"
+
+# SRAM inputs
+# The SRAM's inputs allow 0.595 ns of slew, against 2.5 ns at the cells. An input net whose slew at an SRAM pin
+# passes 0.54 ns gets a buffer beside the SRAM that drives only the SRAM's pins.
+set input_buffers 0
+set slow_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > 0.54} {
+            dict lappend slow_nets [$net getName] $pin
+        }
+    }
+}
+dict for {net_name pins} $slow_nets {
+    set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+    lassign [$iterm getAvgXY] ok x y
+    set name "sram_in_buffer_${round}_$input_buffers"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name $name -net_name ${name}_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr input_buffers
+}
+puts "SRAM input nets buffered: $input_buffers"
+
 repair_design -cap_margin 10 -slew_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 legalize_changed $masters_before
 
@@ -79,31 +139,22 @@ dict for {name net} $touched {
     }
 }
 puts "repair changed cells on [dict size $touched] nets, $removed cells removed"
-global_route -end_incremental -congestion_report_file [file join $reports congestion_eco.rpt]
+global_route -end_incremental -congestion_report_file [file join $reports congestion_eco_$round.rpt]
 check_placement -verbose
 
 # Detailed routing of the touched nets
-detailed_route -output_drc [file join $reports route_drc_eco.rpt] -verbose 1
+detailed_route -output_drc [file join $reports route_drc_eco_$round.rpt] -verbose 1
 if {![design_is_routed]} {
     error "some nets are not routed"
 }
 set markers 0
-if {[file exists [file join $reports route_drc_eco.rpt]]} {
-    set file [open [file join $reports route_drc_eco.rpt]]
+if {[file exists [file join $reports route_drc_eco_$round.rpt]]} {
+    set file [open [file join $reports route_drc_eco_$round.rpt]]
     set markers [regexp -all -line {^\s*violation type} [read $file]]
     close $file
 }
 puts "detailed route after repair: $markers violations"
 report_design_area
 
-write_stage 5_3_eco.odb
+write_stage [dict get {1 5_3_eco.odb 2 5_4_eco.odb} $round]
 
-# Timing on the new routes
-# Extraction drops the router's patches, so it comes after the database is written.
-foreach {corner factor} {slow 1.11 fast 0.89} {
-    extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef [file join $build eco ${corner}_repaired.spef]
-    read_spef -corner $corner [file join $build eco ${corner}_repaired.spef]
-}
-report_corners "repaired"

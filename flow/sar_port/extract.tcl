@@ -1,16 +1,17 @@
-# Extracted parasitics of the routed partition for the repair after routing
+# Extracted parasitics of the routed partition for a round of repair
 
 set ::clock_tree_built 1
 source [file join $::env(PORT_FLOW) setup.tcl]
-read_stage 5_2_route.odb
+set round $::env(ECO_ROUND)
+read_stage [dict get {1 5_2_route.odb 2 5_3_eco.odb} $round]
 set eco [file join $build eco]
 file mkdir $eco
 
-# The slow corner is timed with the largest wire RC and the fast one with the smallest, about 11% either side of the
-# platform's rules, as sign-off extracts them. The database is not written again, since extraction drops the
-# router's patches.
-foreach {corner factor} {slow 1.11 fast 0.89} {
+# The platform's rules are nominal. Sign-off times the slow corner with their capacitance times 1.12 and the fast one
+# with 0.88, resistance unchanged, and so does this stage. The database is not written again, since extraction drops
+# the router's patches.
+foreach {corner factor} {slow 1.12 fast 0.88} {
     extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef [file join $eco $corner.spef]
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    write_spef [file join $eco ${corner}_$round.spef]
 }

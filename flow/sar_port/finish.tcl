@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source [file join $::env(PORT_FLOW) setup.tcl]
-read_stage 5_3_eco.odb
+read_stage 5_4_eco.odb
 set block [ord::get_db_block]
 set reports [file join $build reports]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -68,21 +68,30 @@ SLICE_LATE_STAGES = flow/sar_slice/fences.tcl flow/sar_slice/clocks.tcl $(SLICE_
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_place.odb flow/sar_slice/cts.tcl $(SLICE_LATE_STAGES)
 	$(SLICE_OPENROAD) flow/sar_slice/cts.tcl > $(SLICE_BUILD)/logs/4_1_cts.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/4_1_cts.log; exit 1)
 
+SLICE_SHIFT_OPENROAD = $(SLICE_ENV) SLICE_SDC=constraints/sar_slice.shift.sdc openroad -no_init -no_splash -exit -threads 4
 $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/4_1_cts.odb flow/sar_slice/shift_hold.tcl constraints/sar_slice.shift.sdc \
 		$(SLICE_LATE_STAGES)
-	$(SLICE_ENV) SLICE_SDC=constraints/sar_slice.shift.sdc openroad -no_init -no_splash -exit -threads 4 \
-		flow/sar_slice/shift_hold.tcl > $(SLICE_BUILD)/logs/4_2_shift_hold.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/4_2_shift_hold.log; exit 1)
+	SHIFT_AFTER=cts $(SLICE_SHIFT_OPENROAD) flow/sar_slice/shift_hold.tcl > $(SLICE_BUILD)/logs/4_2_shift_hold.log 2>&1 || \
+		(tail -40 $(SLICE_BUILD)/logs/4_2_shift_hold.log; exit 1)
 
-# routing
-$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_cts.odb flow/sar_slice/global_route.tcl $(SLICE_LATE_STAGES)
-	$(SLICE_OPENROAD) flow/sar_slice/global_route.tcl > $(SLICE_BUILD)/logs/5_1_grt.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_1_grt.log; exit 1)
+# routing, with the shift hold repair again after global routing
+$(SLICE_BUILD)/5_0_grt.odb: $(SLICE_BUILD)/4_cts.odb flow/sar_slice/global_route.tcl flow/sar_slice/routing.tcl \
+		$(SLICE_LATE_STAGES)
+	$(SLICE_OPENROAD) flow/sar_slice/global_route.tcl > $(SLICE_BUILD)/logs/5_0_grt.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_0_grt.log; exit 1)
 
-$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/sar_slice/detail_route.tcl $(SLICE_STAGES)
-	$(SLICE_OPENROAD) flow/sar_slice/detail_route.tcl > $(SLICE_BUILD)/logs/5_2_route.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_2_route.log; exit 1)
+$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/5_0_grt.odb flow/sar_slice/shift_hold.tcl flow/sar_slice/routing.tcl \
+		constraints/sar_slice.shift.sdc $(SLICE_LATE_STAGES)
+	SHIFT_AFTER=global_route $(SLICE_SHIFT_OPENROAD) flow/sar_slice/shift_hold.tcl > $(SLICE_BUILD)/logs/5_1_shift_hold.log 2>&1 || \
+		(tail -40 $(SLICE_BUILD)/logs/5_1_shift_hold.log; exit 1)
+
+# Detailed routing is most of the top's run time, so it takes eight threads. The count is fixed because the router's
+# result depends on it.
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/sar_slice/detail_route.tcl flow/sar_slice/routing.tcl $(SLICE_STAGES)
+	$(SLICE_ENV) SLICE_THREADS=8 openroad -no_init -no_splash -exit -threads 8 flow/sar_slice/detail_route.tcl > $(SLICE_BUILD)/logs/5_2_route.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_2_route.log; exit 1)
 
 # antennas, fill and the final database
 $(SLICE_BUILD)/6_final.def: $(SLICE_BUILD)/6_final.odb
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_2_route.odb flow/sar_slice/finish.tcl $(SLICE_STAGES)
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_2_route.odb flow/sar_slice/finish.tcl flow/sar_slice/routing.tcl $(SLICE_STAGES)
 	$(SLICE_OPENROAD) flow/sar_slice/finish.tcl > $(SLICE_BUILD)/logs/6_finish.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_finish.log; exit 1)
 
 # GDS, streamed by KLayout with the partitions' and the calendar SRAMs' layouts merged in. The technology file is a

@@ -109,125 +109,125 @@ reason = "scan flip-flops are swapped in before the power grid, and the top's fo
 [power]
 sources.VDD = [
     ["TopMetal2", 1.00, 49.24],
-    ["TopMetal2", 2407.64, 49.24],
+    ["TopMetal2", 2414.36, 49.24],
     ["TopMetal2", 1.00, 149.24],
-    ["TopMetal2", 2407.64, 149.24],
+    ["TopMetal2", 2414.36, 149.24],
     ["TopMetal2", 1.00, 249.24],
-    ["TopMetal2", 2407.64, 249.24],
+    ["TopMetal2", 2414.36, 249.24],
     ["TopMetal2", 1.00, 349.24],
-    ["TopMetal2", 2407.64, 349.24],
+    ["TopMetal2", 2414.36, 349.24],
     ["TopMetal2", 1.00, 449.24],
-    ["TopMetal2", 2407.64, 449.24],
+    ["TopMetal2", 2414.36, 449.24],
     ["TopMetal2", 1.00, 549.24],
-    ["TopMetal2", 2407.64, 549.24],
+    ["TopMetal2", 2414.36, 549.24],
     ["TopMetal2", 1.00, 649.24],
-    ["TopMetal2", 2407.64, 649.24],
+    ["TopMetal2", 2414.36, 649.24],
     ["TopMetal2", 1.00, 749.24],
-    ["TopMetal2", 2407.64, 749.24],
+    ["TopMetal2", 2414.36, 749.24],
     ["TopMetal2", 1.00, 849.24],
-    ["TopMetal2", 2407.64, 849.24],
+    ["TopMetal2", 2414.36, 849.24],
     ["TopMetal2", 1.00, 949.24],
-    ["TopMetal2", 2407.64, 949.24],
+    ["TopMetal2", 2414.36, 949.24],
     ["TopMetal2", 1.00, 1049.24],
-    ["TopMetal2", 2407.64, 1049.24],
+    ["TopMetal2", 2414.36, 1049.24],
     ["TopMetal2", 1.00, 1149.24],
-    ["TopMetal2", 2407.64, 1149.24],
+    ["TopMetal2", 2414.36, 1149.24],
     ["TopMetal2", 1.00, 1249.24],
-    ["TopMetal2", 2407.64, 1249.24],
+    ["TopMetal2", 2414.36, 1249.24],
     ["TopMetal2", 1.00, 1349.24],
-    ["TopMetal2", 2407.64, 1349.24],
+    ["TopMetal2", 2414.36, 1349.24],
     ["TopMetal2", 1.00, 1449.24],
-    ["TopMetal2", 2407.64, 1449.24],
+    ["TopMetal2", 2414.36, 1449.24],
     ["TopMetal2", 1.00, 1549.24],
-    ["TopMetal2", 2407.64, 1549.24],
+    ["TopMetal2", 2414.36, 1549.24],
     ["TopMetal2", 1.00, 1649.24],
-    ["TopMetal2", 2407.64, 1649.24],
+    ["TopMetal2", 2414.36, 1649.24],
     ["TopMetal2", 1.00, 1749.24],
-    ["TopMetal2", 2407.64, 1749.24],
+    ["TopMetal2", 2414.36, 1749.24],
     ["TopMetal2", 1.00, 1849.24],
-    ["TopMetal2", 2407.64, 1849.24],
+    ["TopMetal2", 2414.36, 1849.24],
     ["TopMetal2", 1.00, 1949.24],
-    ["TopMetal2", 2407.64, 1949.24],
+    ["TopMetal2", 2414.36, 1949.24],
     ["TopMetal2", 1.00, 2049.24],
-    ["TopMetal2", 2407.64, 2049.24],
+    ["TopMetal2", 2414.36, 2049.24],
     ["TopMetal2", 1.00, 2149.24],
-    ["TopMetal2", 2407.64, 2149.24],
+    ["TopMetal2", 2414.36, 2149.24],
     ["TopMetal2", 1.00, 2249.24],
-    ["TopMetal2", 2407.64, 2249.24],
+    ["TopMetal2", 2414.36, 2249.24],
     ["TopMetal2", 1.00, 2349.24],
-    ["TopMetal2", 2407.64, 2349.24],
+    ["TopMetal2", 2414.36, 2349.24],
     ["TopMetal2", 1.00, 2449.24],
-    ["TopMetal2", 2407.64, 2449.24],
+    ["TopMetal2", 2414.36, 2449.24],
     ["TopMetal2", 1.00, 2549.24],
-    ["TopMetal2", 2407.64, 2549.24],
+    ["TopMetal2", 2414.36, 2549.24],
     ["TopMetal2", 1.00, 2649.24],
-    ["TopMetal2", 2407.64, 2649.24],
+    ["TopMetal2", 2414.36, 2649.24],
     ["TopMetal2", 1.00, 2749.24],
-    ["TopMetal2", 2407.64, 2749.24],
+    ["TopMetal2", 2414.36, 2749.24],
     ["TopMetal2", 1.00, 2849.24],
-    ["TopMetal2", 2407.64, 2849.24],
+    ["TopMetal2", 2414.36, 2849.24],
     ["TopMetal2", 1.00, 2949.24],
-    ["TopMetal2", 2407.64, 2949.24],
+    ["TopMetal2", 2414.36, 2949.24],
 ]
 sources.VSS = [
     ["TopMetal2", 1.00, 37.24],
-    ["TopMetal2", 2407.64, 37.24],
+    ["TopMetal2", 2414.36, 37.24],
     ["TopMetal2", 1.00, 137.24],
-    ["TopMetal2", 2407.64, 137.24],
+    ["TopMetal2", 2414.36, 137.24],
     ["TopMetal2", 1.00, 237.24],
-    ["TopMetal2", 2407.64, 237.24],
+    ["TopMetal2", 2414.36, 237.24],
     ["TopMetal2", 1.00, 337.24],
-    ["TopMetal2", 2407.64, 337.24],
+    ["TopMetal2", 2414.36, 337.24],
     ["TopMetal2", 1.00, 437.24],
-    ["TopMetal2", 2407.64, 437.24],
+    ["TopMetal2", 2414.36, 437.24],
     ["TopMetal2", 1.00, 537.24],
-    ["TopMetal2", 2407.64, 537.24],
+    ["TopMetal2", 2414.36, 537.24],
     ["TopMetal2", 1.00, 637.24],
-    ["TopMetal2", 2407.64, 637.24],
+    ["TopMetal2", 2414.36, 637.24],
     ["TopMetal2", 1.00, 737.24],
-    ["TopMetal2", 2407.64, 737.24],
+    ["TopMetal2", 2414.36, 737.24],
     ["TopMetal2", 1.00, 837.24],
-    ["TopMetal2", 2407.64, 837.24],
+    ["TopMetal2", 2414.36, 837.24],
     ["TopMetal2", 1.00, 937.24],
-    ["TopMetal2", 2407.64, 937.24],
+    ["TopMetal2", 2414.36, 937.24],
     ["TopMetal2", 1.00, 1037.24],
-    ["TopMetal2", 2407.64, 1037.24],
+    ["TopMetal2", 2414.36, 1037.24],
     ["TopMetal2", 1.00, 1137.24],
-    ["TopMetal2", 2407.64, 1137.24],
+    ["TopMetal2", 2414.36, 1137.24],
     ["TopMetal2", 1.00, 1237.24],
-    ["TopMetal2", 2407.64, 1237.24],
+    ["TopMetal2", 2414.36, 1237.24],
     ["TopMetal2", 1.00, 1337.24],
-    ["TopMetal2", 2407.64, 1337.24],
+    ["TopMetal2", 2414.36, 1337.24],
     ["TopMetal2", 1.00, 1437.24],
-    ["TopMetal2", 2407.64, 1437.24],
+    ["TopMetal2", 2414.36, 1437.24],
     ["TopMetal2", 1.00, 1537.24],
-    ["TopMetal2", 2407.64, 1537.24],
+    ["TopMetal2", 2414.36, 1537.24],
     ["TopMetal2", 1.00, 1637.24],
-    ["TopMetal2", 2407.64, 1637.24],
+    ["TopMetal2", 2414.36, 1637.24],
     ["TopMetal2", 1.00, 1737.24],
-    ["TopMetal2", 2407.64, 1737.24],
+    ["TopMetal2", 2414.36, 1737.24],
     ["TopMetal2", 1.00, 1837.24],
-    ["TopMetal2", 2407.64, 1837.24],
+    ["TopMetal2", 2414.36, 1837.24],
     ["TopMetal2", 1.00, 1937.24],
-    ["TopMetal2", 2407.64, 1937.24],
+    ["TopMetal2", 2414.36, 1937.24],
     ["TopMetal2", 1.00, 2037.24],
-    ["TopMetal2", 2407.64, 2037.24],
+    ["TopMetal2", 2414.36, 2037.24],
     ["TopMetal2", 1.00, 2137.24],
-    ["TopMetal2", 2407.64, 2137.24],
+    ["TopMetal2", 2414.36, 2137.24],
     ["TopMetal2", 1.00, 2237.24],
-    ["TopMetal2", 2407.64, 2237.24],
+    ["TopMetal2", 2414.36, 2237.24],
     ["TopMetal2", 1.00, 2337.24],
-    ["TopMetal2", 2407.64, 2337.24],
+    ["TopMetal2", 2414.36, 2337.24],
     ["TopMetal2", 1.00, 2437.24],
-    ["TopMetal2", 2407.64, 2437.24],
+    ["TopMetal2", 2414.36, 2437.24],
     ["TopMetal2", 1.00, 2537.24],
-    ["TopMetal2", 2407.64, 2537.24],
+    ["TopMetal2", 2414.36, 2537.24],
     ["TopMetal2", 1.00, 2637.24],
-    ["TopMetal2", 2407.64, 2637.24],
+    ["TopMetal2", 2414.36, 2637.24],
     ["TopMetal2", 1.00, 2737.24],
-    ["TopMetal2", 2407.64, 2737.24],
+    ["TopMetal2", 2414.36, 2737.24],
     ["TopMetal2", 1.00, 2837.24],
-    ["TopMetal2", 2407.64, 2837.24],
+    ["TopMetal2", 2414.36, 2837.24],
     ["TopMetal2", 1.00, 2937.24],
-    ["TopMetal2", 2407.64, 2937.24],
+    ["TopMetal2", 2414.36, 2937.24],
 ]

@@ -7,9 +7,8 @@ source [file dirname [info script]]/load.tcl
 set reports [file join $::env(SLICE_BUILD) reports]
 file mkdir $reports
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -output_drc [file join $reports route_drc.rpt] -output_maze [file join $::env(SLICE_BUILD) maze.log] \
+source [file dirname [info script]]/routing.tcl
+detailed_route -output_drc [file join $reports route_drc.rpt] \
     -drc_report_iter_step 5 -verbose 1
 
 if {![design_is_routed]} {

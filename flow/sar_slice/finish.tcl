@@ -6,18 +6,25 @@ source [file dirname [info script]]/load.tcl
 
 set block [ord::get_db_block]
 set reports [file join $::env(SLICE_BUILD) reports]
+source [file dirname [info script]]/routing.tcl
 
 # antennas
 # Each round adds diodes and routes again. Three rounds are allowed, and a
-# violation left after them stops the stage.
+# violation left after them stops the stage. The scan clock trunk was kept
+# from repair by dont_touch, which would also refuse its diodes, so that is
+# lifted first.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
 set rounds 0
 while {[check_antennas -report_file [file join $reports antenna_$rounds.rpt]]} {
     if {$rounds == 3} {
         error "antenna violations remain after $rounds rounds of repair"
     }
-    repair_antennas -iterations 5 -ratio_margin 20
-    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-        -output_drc [file join $reports route_drc_antenna.rpt] -verbose 1
+    repair_antennas -iterations 1 -ratio_margin 20
+    detailed_route -output_drc [file join $reports route_drc_antenna.rpt] -verbose 1
     incr rounds
 }
 

@@ -67,18 +67,7 @@ global_connect
 legalize_changed $before
 
 # routing layers
-# Signals and clocks stay on Metal2 to Metal5. TopMetal1 and TopMetal2 carry
-# the grid. Metal2 holds the cells' pin access and is derated most. The
-# derating of a flat block (0.65 on Metal2, 0.5 on Metal3) overflows here,
-# because every bus of the slice runs up the 420 um spine on the two upright
-# layers. Where the north band meets the spine's middle, the receive beats
-# going down and the transmit beats coming up fill all 58 columns of the
-# spine, which overflowed at 0.3 on Metal2 and 0.05 on Metal4. Metal4 is left
-# whole.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.0
+source [file dirname [info script]]/routing.tcl
 
 # global routing
 global_route -congestion_iterations 30 -congestion_report_file [file join $reports congestion.rpt] -verbose
@@ -133,4 +122,4 @@ report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -f
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_db $::env(SLICE_BUILD)/5_1_grt.odb
+write_db $::env(SLICE_BUILD)/5_0_grt.odb

@@ -1,5 +1,5 @@
 # Libraries, layers and parasitics shared by the sar_slice stages
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(SLICE_THREADS)] ? $::env(SLICE_THREADS) : 4}]
 
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -1,9 +1,14 @@
-# sar_slice hold repair in scan shift
+# sar_slice hold repair in scan shift, after the clock trees and again after
+# global routing
 # This stage reads the shift constraints in place of the flow's, so that the
-# chain links see scan_clk through its own trunk and the test muxes.
+# chain links see scan_clk through its own trunk and the test muxes. Shift
+# sees the top's core_clk branches up to 1.4 ns apart, since scan_clk passes
+# none of the balance delay, and the functional repair of the stage before
+# can undo the hold margin that was built here.
 set ::clock_tree_built 1
 set ::slice_stage shift
-set ::slice_input 4_1_cts.odb
+set after $::env(SHIFT_AFTER)
+set ::slice_input [dict get {cts 4_1_cts.odb global_route 5_0_grt.odb} $after]
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/clocks.tcl
@@ -12,7 +17,21 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_latency(core) [view_latency $::env(PORT_LIB_SLOW) core_clk]
 set port_latency(line) [view_latency $::env(PORT_LIB_SLOW) line_clk]
-estimate_parasitics -placement
+
+# After global routing the slice is routed again here, which takes under a
+# minute, so that the repair sees the routed wires.
+proc estimate {} {
+    if {$::after eq "global_route"} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+if {$after eq "global_route"} {
+    source [file dirname [info script]]/routing.tcl
+    global_route -congestion_iterations 30 -verbose
+}
+estimate
 report_worst_slack -max > /dev/null
 
 # scan_clk insertion delay
@@ -56,8 +75,14 @@ foreach corner {slow fast} {
 }
 set before [placement_snapshot]
 repair_timing -hold -hold_margin 0.05
-legalize_changed $before
-estimate_parasitics -placement
+if {$after eq "global_route"} {
+    global_route -start_incremental
+    legalize_changed $before
+    global_route -end_incremental
+} else {
+    legalize_changed $before
+}
+estimate
 check_placement -verbose
 
 # reports
@@ -70,4 +95,4 @@ report_hold_buffers
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -format summary
 report_design_area
 
-write_db $::env(SLICE_BUILD)/4_cts.odb
+write_db $::env(SLICE_BUILD)/[dict get {cts 4_cts.odb global_route 5_1_grt.odb} $after]

@@ -1,0 +1,13 @@
+# Routing layers and global-route capacity of the sar_slice stages
+
+# Signals and clocks stay on Metal2 to Metal5. TopMetal1 and TopMetal2 carry
+# the grid. Metal2 holds the cells' pin access and is derated most. The
+# derating of a flat block (0.65 on Metal2, 0.5 on Metal3) overflows here,
+# because every bus of the slice runs up the 420 um spine on the two upright
+# layers. Where the north band meets the spine's middle, the receive beats
+# going down and the transmit beats coming up fill every column of the spine,
+# which overflowed at 0.3 on Metal2 and 0.05 on Metal4. Metal4 is left whole.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.0

@@ -120,6 +120,23 @@ check-floorplan-slice: $(SLICE_BUILD)/3_place.odb
 		scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_scan_bad.log 2>&1; test $$? -eq 1
 	grep -q '^floorplan check: [0-9]* failed$$' $(SLICE_BUILD)/logs/check_floorplan_scan_bad.log
 
+# clock report
+# Insertion delay, skew and hold-buffer share of the top's own trees in both modes, with the partitions' clock pins
+# listed apart. core_clk reaches the top's registers 5.1 ns after its port, and skew at the top is held to 0.8 ns. The
+# partition reset stages are clocked at their partition's pin time on purpose and stay out of the skew. The placed
+# database has no tree, and the report must refuse it.
+SLICE_CLOCK_REPORT = REPORT_MODES="func constraints/sar_slice.func.sdc shift constraints/sar_slice.shift.sdc" \
+	REPORT_LIBS="slow {$(STDCELL_SLOW_LIB) $(SLICE_SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PORT_LIB_SLOW)} fast {$(STDCELL_FAST_LIB) $(SLICE_SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(PORT_LIB_FAST)}" REPORT_TARGETS="core_clk {4.95 5.10}" REPORT_SKEW=0.8 REPORT_APART="port_reset_stage*"
+.PHONY: clock-report-slice
+clock-report-slice: $(SLICE_BUILD)/6_final.odb scripts/clock_report.tcl
+	! $(SLICE_CLOCK_REPORT) REPORT_DB=$(SLICE_BUILD)/3_place.odb REPORT_OUT=$(SLICE_BUILD)/reports/clock_report_placed.txt \
+		openroad -no_init -exit scripts/clock_report.tcl > $(SLICE_BUILD)/logs/clock_report_placed.log 2>&1
+	grep -q 'no clock tree' $(SLICE_BUILD)/reports/clock_report_placed.txt
+	$(SLICE_CLOCK_REPORT) REPORT_DB=$< REPORT_OUT=$(SLICE_BUILD)/reports/clock_report.txt \
+		openroad -no_init -exit scripts/clock_report.tcl
+
 # power feeds
 # The [power] table of the sign-off configuration is read again from the grid
 # whenever the outline changes.

@@ -6,13 +6,16 @@
 #   REPORT_LIBS      corner names and their Liberty files: "slow {x.lib y.lib} typ {...} fast {...}"
 #   REPORT_TARGETS   clocks whose mean insertion delay is a target: "core_clk {2.55 2.70}"
 #   REPORT_OUT       the report file
+#   REPORT_SKEW      optional skew limit in ns, 0.6 unless given
+#   REPORT_APART     optional patterns of register instances clocked apart on purpose, listed but left out of skew
 # Insertion delay is the mean clock arrival at the clock pins of the registers and SRAMs of a domain, without derates,
 # and is judged at the slow corner. Other clocks have a ceiling of 2.7 ns, skew within a domain is held to 0.6 ns and
 # hold buffers to 10% of the standard-cell area. The script exits with an error when a target is missed or when the
 # database has no clock tree.
 
 set ceiling 2.7
-set skew_limit 0.6
+set skew_limit [expr {[info exists ::env(REPORT_SKEW)] ? $::env(REPORT_SKEW) : 0.6}]
+set apart_patterns [expr {[info exists ::env(REPORT_APART)] ? $::env(REPORT_APART) : {}}]
 set hold_share_limit 0.10
 set judged_corner slow
 set max_fanout 8
@@ -108,15 +111,32 @@ if {$routed} {
 unset_timing_derate
 report_worst_slack -max > /dev/null
 
+# A hardened partition's clock pins are reported apart from the level's own sinks, since the partition's tree
+# continues behind them. Flat timing gives the figures through the hierarchy.
 set sinks {}
+set partition_pins {}
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set master [$inst getMaster]
     if {![$master isBlock] && [is_gate $inst]} {
         continue
     }
+    if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
+        lappend partition_pins $pin
+        continue
+    }
+    set apart 0
+    foreach pattern $apart_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            set apart 1
+        }
+    }
+    if {$apart} {
+        lappend apart_pins $pin
+    }
     lappend sinks $pin
 }
+set apart_names [lmap pin [expr {[info exists apart_pins] ? $apart_pins : {}}] {get_full_name $pin}]
 if {![llength $sinks]} {
     fail "no register is clocked"
 }
@@ -156,6 +176,19 @@ foreach pin $sinks {
 if {![dict size $arrivals]} {
     fail "no propagated clock reaches a clock pin"
 }
+set pin_arrivals {}
+foreach pin $partition_pins {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+            dict set pin_arrivals $clock $corner [get_full_name $pin] \
+                [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+        }
+    }
+    $paths finish
+}
 
 set failures 0
 proc judge {ok text} {
@@ -181,6 +214,18 @@ proc ns {seconds} {
 say "mode $mode on [file tail $::env(REPORT_DB)]: clock corner pins min mean max skew (ns)"
 dict for {clock by_corner} $arrivals {
     dict for {corner pins} $by_corner {
+        set apart_times {}
+        foreach name $apart_names {
+            if {[dict exists $pins $name]} {
+                lappend apart_times [dict get $pins $name]
+                set pins [dict remove $pins $name]
+            }
+        }
+        if {[llength $apart_times]} {
+            lassign [stats $apart_times] least mean most
+            say [format "apart %-14s %-5s %5d %s %s %s" $clock $corner [llength $apart_times] \
+                [ns $least] [ns $mean] [ns $most]]
+        }
         lassign [stats [dict values $pins]] least mean most
         say [format "clock %-14s %-5s %5d %s %s %s %s" $clock $corner [dict size $pins] \
             [ns $least] [ns $mean] [ns $most] [ns [expr {$most - $least}]]]
@@ -196,6 +241,21 @@ dict for {clock by_corner} $arrivals {
         }
         judge [expr {$most - $least <= $::skew_limit * 1e-9}] \
             "$clock skew [ns [expr {$most - $least}]] ns at $corner, limit $::skew_limit"
+    }
+}
+
+# Partition clock pins
+if {[llength $partition_pins]} {
+    if {![dict size $pin_arrivals]} {
+        fail "no propagated clock reaches a partition clock pin"
+    }
+    say "partition clock pins: clock corner pins min mean max spread (ns)"
+    dict for {clock by_corner} $pin_arrivals {
+        dict for {corner pins} $by_corner {
+            lassign [stats [dict values $pins]] least mean most
+            say [format "pins  %-14s %-5s %5d %s %s %s %s" $clock $corner [dict size $pins] \
+                [ns $least] [ns $mean] [ns $most] [ns [expr {$most - $least}]]]
+        }
     }
 }
 

@@ -42,8 +42,9 @@ def read_block(path):
 
 
 def unit_of(name):
+    # A tool-made name such as clkbuf_0_u_calendar\/net keeps the hierarchy escaped and belongs to no unit.
     parts = re.split(r"[./]", name, maxsplit=1)
-    return parts[0] if len(parts) == 2 else None
+    return parts[0] if len(parts) == 2 and "\\" not in parts[0] else None
 
 
 def assign_units(cells):

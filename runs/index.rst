@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every run that decided something is in the table, failed ones too. Figures are
+Every run that decided something is in the table, failed ones too.
+``signoff.csv`` holds the signed-off figures of each level and is written by
+``signoff run --record``, never by hand. Figures are
 at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty
 unless a column says otherwise. Placed figures use ideal clocks and estimated
 wires, and the SRAMs' figures come from the kit's Liberty views.
@@ -68,6 +70,30 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - port-final-5
+     - sar_port
+     - 491afc4
+     - GDS, full sign-off PASS
+     - +0.050
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 349,167
+     - SIGNOFF PASS, figures recorded in ``signoff.csv``. Two rounds of
+       repair on extracted wires after routing, see :doc:`port_closure`.
+   * - port-final-4
+     - sar_port
+     - 15331f5
+     - GDS, full sign-off OPEN
+     - -0.056
+     - -0.06
+     - +0.009
+     - 0
+     - 0
+     - 347,310
+     - One round of repair on extracted wires. One receive-bus endpoint and
+       three SRAM outputs (79.1 fF) still open, see :doc:`port_closure`.
    * - port-final-3
      - sar_port
      - flow of a89c1c5
@@ -119,10 +145,9 @@ Other runs that decided something:
        ``doc/model.rst``.
 
 The partition's clock and hold-buffer report for the hand-off is
-``sar_port_clock_report.txt`` (port-final-3): core_clk 2.632 ns mean
-insertion delay at the slow corner against 2.7 ns, skew 0.517 ns against
-0.6 ns, SRAM clock pins 0.20 to 0.30 ns ahead of their registers, and hold
-buffers at 6.04% of the standard-cell area against 10%. The top's report is not made yet.
+``sar_port_clock_report.txt`` (port-final-5): core_clk 2.631 ns mean
+insertion delay at the slow corner against 2.7 ns, skew 0.516 ns against
+0.6 ns, and hold buffers at 6.55% of the standard-cell area against 10%. The top's report is not made yet.
 
 Layout pictures after placement: ``sar_port_place.png`` and
 ``sar_slice_place.png``, drawn by ``scripts/layout_picture.py``.

@@ -136,8 +136,8 @@ CI_CORES := $(shell nproc)
 .PHONY: ci
 ci:
 	mkdir -p $(CI)
-	signoff run signoff/sar_port.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI)/sar_port_function
-	signoff run signoff/sar_slice.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI)/sar_slice_function
+	signoff run signoff/sar_port.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/sar_port_function
+	signoff run signoff/sar_slice.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/sar_slice_function
 	$(MAKE) place-port check-floorplan-port
 	signoff run signoff/sar_port.toml -j $(NUM_CORES) --early build/sar_port/3_place.odb --out $(CI)/sar_port_early
 	$(MAKE) synth-slice
@@ -160,6 +160,13 @@ scan-shift-port: build/sar_port/3_place.odb
 scan-shift-slice: build/sar_port/3_place.odb build/sar_slice/3_place.odb
 	mkdir -p build/checks
 	scripts/scan_shift.sh slice
+
+# The same shift on both routed levels
+.PHONY: scan-shift-final
+scan-shift-final: build/sar_port/6_final.odb build/sar_slice/6_final.odb
+	mkdir -p build/checks
+	SCAN_PORT_DB=build/sar_port/6_final.odb scripts/scan_shift.sh port
+	SCAN_PORT_DB=build/sar_port/6_final.odb SCAN_SLICE_DB=build/sar_slice/6_final.odb scripts/scan_shift.sh slice
 
 # Floorplan and scan check of the placed partition, and the damaged copy that must fail
 .PHONY: check-floorplan-port
@@ -188,6 +195,6 @@ signoff:
 	status=0; \
 	signoff run signoff/sar_port.toml -j $(CI_CORES) --out $(SIGNOFF_OUT)/sar_port || status=1; \
 	signoff run signoff/sar_slice.toml -j $(CI_CORES) --out $(SIGNOFF_OUT)/sar_slice || status=1; \
-	$(MAKE) -k xcheck scan-shift-port scan-shift-slice check-floorplan-port check-floorplan-slice \
-		clock-report-port flat-timing || status=1; \
+	$(MAKE) -k xcheck scan-shift-port scan-shift-slice scan-shift-final check-floorplan-port check-floorplan-slice \
+		clock-report-port clock-report-slice flat-timing || status=1; \
 	exit $$status

@@ -615,9 +615,9 @@ A partition is 1.4 times as tall as it is wide, at 52% utilization (standard
 cell and macro area over core area). The flow sizes the core from the
 synthesized netlist, with flip-flops counted at their scan size. The four
 702.83 x 136.97 um SRAMs come to 385,000 um2 and the standard cells to about
-250,000 um2 before repair, so the core is 934.08 by 1,307.88 um and the die
-954.24 by 1,330.56 um. The plan's estimate of 990 by 1,390 um assumed 15,000
-cells. Each SRAM has all its pins on one long
+255,000 um2 before repair, so the frozen netlist gives a core of 937.44 by
+1,315.44 um and a die of 957.60 by 1,338.12 um (1.281 mm2). The plan's
+estimate of 990 by 1,390 um assumed 15,000 cells. Each SRAM has all its pins on one long
 edge. Two sit flush with the north and south edges and two stand back to back
 across the middle, so each faces one of two logic bands. The ingress and
 output SRAMs face the same band, and the line pins sit on the west edge beside
@@ -641,9 +641,10 @@ mirrored about the vertical axis (MY), so the line pins face the die edge and
 the fabric pins face the spine. A south band of 200 um holds the four
 416.64 x 118.78 um calendar SRAMs side by side with their pins up, the host
 interface, the clock roots and the other reset synchronizers. The ratio then
-gives a spine about 420 um wide. With the partitions at their measured size
-the die is 2,368.32 by 2,959.74 um, the spine 420 um, the channel between the
-partitions of a column 30.24 um and the south band 248.6 um.
+gives a spine about 420 um wide. With the partitions at their size from the
+frozen netlist the die is 2,415.36 by 3,020.22 um (7.295 mm2) and the core
+2,414.40 by 3,012.66 um, with the spine 420 um, the channel between the
+partitions of a column 30.24 um and the south band 294 um.
 
 The spine is the top's logic region and not a channel. Its units are spread
 along it by the data flow.
@@ -975,5 +976,14 @@ covered by the flow's reports and by sign-off, as listed in the design review.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze, coverage joins the checks run on every
-landing and the outline figures join the sign-off limits.
+The RTL was frozen at commit 60d654d. The first full pass called for no RTL
+change: the partition closed timing by repair after routing and signed off,
+and the top routed with the partitions as blocks. Coverage (90% of lines and branches)
+is part of ``make ci`` from then on, so every landing runs it. A later RTL
+change needs a reason from a report, a review finding or a failing test, and
+is recorded in the design review with that reason.
+
+The outlines that the frozen netlist gives under the floorplan rules above
+(52% utilization in a partition) are a partition die of 957.60 by 1,338.12 um with a core of 937.44
+by 1,315.44 um, and a top die of 2,415.36 by 3,020.22 um with a core of
+2,414.40 by 3,012.66 um.

@@ -14,8 +14,12 @@ The design is **not signed off**. The partition has been taken to GDS on the
 current RTL and through a full sign-off run that ends SIGNOFF OPEN: 26
 checks pass, and slack, electrical and record stay open. The top
 is placed, its clock trees are built and its routing was running at this
-landing. Every open item is listed in `signoff/pending`. The RTL is not
-frozen yet, and the top has not been routed.
+landing. Every open item is listed in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit 60d654d. From then on `make ci`
+runs coverage (90% of lines and branches at both levels) on every landing,
+and an RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ## Targets and results
 
@@ -58,7 +62,7 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks (bench, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (20.5 minutes on a clean clone of 25095a6) |
+| `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (20.5 minutes on a clean clone of 25095a6) |
 | `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks (hours; outside CI) |
 | `make port` | `sar_port` from RTL to GDS through the project's own stages |
 | `make abstract-port` | the partition's LEF and Liberty (slow, typical, fast, one corner per session) |

@@ -18,10 +18,15 @@ foreach net [$block getNets] {
         $net setDoNotTouch 0
     }
 }
+# Each round reroutes the whole top, which took over an hour at the partitions'
+# receive pins, so SLICE_ANTENNA_ROUNDS can set fewer rounds. Violations left
+# after the last round are written out for sign-off's antenna check.
+set round_limit [expr {[info exists ::env(SLICE_ANTENNA_ROUNDS)] ? $::env(SLICE_ANTENNA_ROUNDS) : 3}]
 set rounds 0
-while {[check_antennas -report_file [file join $reports antenna_$rounds.rpt]]} {
-    if {$rounds == 3} {
-        error "antenna violations remain after $rounds rounds of repair"
+while {[set violations [check_antennas -report_file [file join $reports antenna_$rounds.rpt]]]} {
+    if {$rounds == $round_limit} {
+        puts "antenna: $violations nets still violate after $rounds rounds of repair"
+        break
     }
     repair_antennas -iterations 1 -ratio_margin 20
     detailed_route -output_drc [file join $reports route_drc_antenna.rpt] -verbose 1

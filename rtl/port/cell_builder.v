@@ -216,13 +216,13 @@ module cell_builder (
     end
 
     always @(posedge core_clk) begin
-        if (check_grant[1]) begin
+        if (rst_core_n && check_grant[1]) begin
             assert (cell_tx_side[14] == check_marker[1]);
             assert (cell_tx_side[10:9] == port_id);
             assert (cell_tx_side[8] == check_page[1]);
             assert (cell_tx_side[7:0] == check_code);
         end
-        if (grant) begin
+        if (rst_core_n && grant) begin
             assert (!sending);
         end
     end

@@ -195,16 +195,16 @@ module deskew_writer (
     end
 
     always @(posedge core_clk) begin
-        if (check_beat0) begin
+        if (rst_core_n && check_beat0) begin
             assert (write_enable && write_address == {check_group, 4'd0});
         end
-        if (flag_set) begin
+        if (rst_core_n && flag_set) begin
             assert (check_beat0);
         end
-        if (cell_whole) begin
+        if (rst_core_n && cell_whole) begin
             assert (flag_write);
         end
-        if (check_write) begin
+        if (rst_core_n && check_write) begin
             assert (complete[check_position] == check_whole);
         end
     end

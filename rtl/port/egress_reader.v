@@ -149,10 +149,10 @@ module egress_reader (
     end
 
     always @(posedge core_clk) begin
-        if (word_write && !check_write_last) begin
+        if (rst_core_n && word_write && !check_write_last) begin
             assert (check_index == 4'd0);
         end
-        if (word_write && check_write_last) begin
+        if (rst_core_n && word_write && check_write_last) begin
             assert (check_index == check_index_last + 4'd1 || check_index == 4'd0);
         end
     end

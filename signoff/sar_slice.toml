@@ -96,6 +96,11 @@ from = ["rst_core_n", "rst_axi_n", "rst_line0_n", "rst_line1_n", "rst_line2_n", 
 reason = "in shift the tester drives every reset directly through the synchronizer bypass, at the shift rate"
 
 # Scan
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[*]", "s_axi_arprot[*]"]
+reason = "registers are 32-bit words at word-aligned addresses, so address bits 1 and 0 are ignored, and the slice has no protection levels, so AxPROT is ignored, both as the interface document states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

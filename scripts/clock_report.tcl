@@ -90,7 +90,7 @@ read_sdc $::env(REPORT_SDC)
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 
 # Parasitics
-# A routed database is extracted with the platform's rules for every corner, and one before routing is estimated.
+# A routed database is extracted for every corner, and one before routing is estimated.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -98,11 +98,14 @@ foreach net [$block getNets] {
         break
     }
 }
+# The platform's rules are nominal, and each corner scales their capacitance as sign-off does.
 if {$routed} {
-    set spef [file rootname $::env(REPORT_OUT)]_$mode.spef
-    extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-    write_spef $spef
     foreach corner $corners {
+        set spef [file rootname $::env(REPORT_OUT)]_${mode}_$corner.spef
+        set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+        write_spef $spef
         read_spef -corner $corner $spef
     }
 } else {

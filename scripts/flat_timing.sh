@@ -29,15 +29,16 @@ level_views() {
         echo "ERROR $level: neither $signoff/layout/final.v nor $database exists" >&2
         return 2
     fi
-    if [ "$views/$level.spef" -nt "$database" ] && [ -s "$views/$level.v" ] &&
+    if [ "$views/${level}_slow.spef" -nt "$database" ] && [ -s "$views/$level.v" ] &&
         grep -q "^$(basename "$database") " "$views/$level.source" 2>/dev/null; then
         echo "$views/$level.v"
         return 0
     fi
-    rm -f "$views/$level.v" "$views/$level.spef" "$views/$level.source"
+    rm -f "$views/$level.v" "$views/${level}_slow.spef" "$views/${level}_fast.spef" "$views/$level.source"
     FLAT_VIEWS_DB=$database FLAT_VIEWS_OUT=$views/$level openroad -no_init -no_splash -exit -threads 4 \
         scripts/flat_timing.tcl > "$views/$level.log" 2>&1
-    if [ $? -ne 0 ] || [ ! -s "$views/$level.v" ] || [ ! -s "$views/$level.spef" ]; then
+    if [ $? -ne 0 ] || [ ! -s "$views/$level.v" ] || [ ! -s "$views/${level}_slow.spef" ] ||
+        [ ! -s "$views/${level}_fast.spef" ]; then
         echo "ERROR $level: writing the netlist and parasitics of $database failed, see $views/$level.log" >&2
         return 2
     fi
@@ -53,7 +54,7 @@ source_note="sar_port $(cat "$views/sar_port.source"), sar_slice $(cat "$views/s
 spef() {
     local netlist=$1 level=$2 corner=$3
     if [ "$netlist" = "$views/$level.v" ]; then
-        echo "$views/$level.spef"
+        echo "$views/${level}_$corner.spef"
     else
         echo "$(dirname "$(dirname "$netlist")")/parasitics/$corner.spef"
     fi

@@ -18,12 +18,17 @@ if {[info exists ::env(FLAT_VIEWS_DB)]} {
         }
     }
     set prefix $::env(FLAT_VIEWS_OUT)
+    # The platform's rules are nominal, and each corner scales their capacitance as sign-off does.
     if {$routed} {
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-        write_spef $prefix.spef
+        foreach {corner factor} {slow 1.12 fast 0.88} {
+            extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+            adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+            write_spef ${prefix}_$corner.spef
+        }
         set kind "routed, extracted"
     } else {
-        estimate_parasitics -placement -spef_file $prefix.spef
+        estimate_parasitics -placement -spef_file ${prefix}_slow.spef
+        file copy -force ${prefix}_slow.spef ${prefix}_fast.spef
         set kind "placed, estimated"
     }
     write_verilog $prefix.v
@@ -290,9 +295,14 @@ if {!$::clock_tree_built} {
 unset_timing_derate
 sta::worst_slack_cmd max
 
+# The partition reset stages share their partition's clock pin net on purpose, so that the reset leaves at the
+# partition's own clock time. They are listed as a group of their own and left out of the skew.
 foreach pin $sink_pins {
     set name [get_full_name $pin]
     set group [expr {[regexp {^(u_port\d)/} $name -> instance] ? $instance : "top"}]
+    if {[string match port_reset_stage* $name]} {
+        set group apart
+    }
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -340,6 +350,12 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     foreach key [lsort -dictionary [array names arrivals [list $clock *]]] {
         set group [lindex $key 1]
         set times $arrivals($key)
+        if {$group eq "apart"} {
+            lassign [stats $times] count least mean most skew
+            puts $figures [format "%-10s %-6s %-8s %6d %7s %7s %7s %7s" $clock $corner $group $count \
+                [ns $least] [ns $mean] [ns $most] [ns $skew]]
+            continue
+        }
         lappend everything {*}$times
         lassign [stats $times] count least mean most skew
         puts $figures [format "%-10s %-6s %-8s %6d %7s %7s %7s %7s" $clock $corner $group $count \

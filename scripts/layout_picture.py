@@ -42,9 +42,10 @@ def read_block(path):
 
 
 def unit_of(name):
-    # A tool-made name such as clkbuf_0_u_calendar\/net keeps the hierarchy escaped and belongs to no unit.
+    # Units are the u_ instances. Tool-made cells named after a net, such as clkbuf_0_u_calendar\/g_page or
+    # clkbuf_0_u_cell_builder.g_word, belong to none.
     parts = re.split(r"[./]", name, maxsplit=1)
-    return parts[0] if len(parts) == 2 and "\\" not in parts[0] else None
+    return parts[0] if len(parts) == 2 and parts[0].startswith("u_") and "\\" not in parts[0] else None
 
 
 def assign_units(cells):

@@ -5,7 +5,8 @@ The slice plan was reviewed against the requirements before any design work,
 by working concrete cases through it and recomputing its budgets. Each row
 below is a fault shown with its failing case, and the plan was changed to fix
 it. Rows 1 to 16 come from that review, and rows 17 to 19 from a second reading
-of the plan once its page rules were written out. No requirement was eased by a
+of the plan once its page rules were written out. Row 23 is an RTL change made
+after the freeze, with the failing test that called for it. No requirement was eased by a
 fix. A row whose test has run names the commit at which it passed, and the
 rest are still planned.
 
@@ -91,8 +92,12 @@ rest are still planned.
      - serious
      - The receive test muxes and reset synchronizers are placed at the
        spine's north end beside the pins.
-     - planned: the top's insertion-delay report after clock tree synthesis
-       and sign-off timing of ``rx_*`` at the slow and fast corners
+     - slice-final-1 (the top's first full sign-off, flow of 2b6327b):
+       ``rx_clk_a`` and ``rx_clk_b`` reach their registers in 1.94 and
+       1.85 ns with under 0.1 ns of skew (``make clock-report-slice``). The
+       top's setup and hold misses in that run start and end on ``core_clk``
+       registers in the reports read (the worst paths of each corner), and
+       the timing of the ``rx_*`` ports themselves was not read separately
    * - 8
      - ``scan_clk`` enters the ``core_clk`` tree at its root, so it reaches the
        partitions' registers at about 5.1 ns (ceiling 4.6) and the top's at
@@ -101,8 +106,11 @@ rest are still planned.
      - The ``core_clk`` test muxes sit after a balance delay that only
        ``core_clk`` passes, one for the partitions' branch and one for each
        region of the top.
-     - planned: insertion-delay report in ``shift`` at both levels and through
-       the hierarchy
+     - port-final-5 (``scan_clk`` 2.631 ns in the partition) and
+       slice-final-1 (``make clock-report-slice`` and flat timing): open,
+       since ``scan_clk`` reaches the top's registers at 2.822 ns mean against
+       the 2.7 ns ceiling, the scan trunk reaching the south muxes about 2 ns
+       before the north ones
    * - 9
      - TopMetal2 runs horizontally, so feeds on the north and south edges reach
        only the outermost straps. The interior current would flow through
@@ -110,7 +118,8 @@ rest are still planned.
      - serious
      - The chip grid feeds both ends of every TopMetal2 strap on the west and
        east edges, and these points are sign-off's power sources.
-     - planned: sign-off IR drop at the top and in the partition
+     - sign-off's ``ir`` check with the power sources at both ends of every
+       TopMetal2 strap: port-final-5 (0.084%) and slice-final-1 (passes)
    * - 10
      - The spine is about 420 by 2,850 um. With only the plane interfaces at
        its north end and the rest in the south band, about 1.9 mm of it carries
@@ -138,14 +147,15 @@ rest are still planned.
      - minor
      - SRAM outputs go straight into registers at the pin edge, and the SRAM
        clock is early and sharp.
-     - planned: placed timing at the slow corner and hold at both corners after
-       clock tree synthesis
+     - port-final-5: no SRAM pin misses hold or slew, and the clock report
+       puts each SRAM clock pin 0.1 to 0.3 ns ahead of its registers
    * - 13
      - With the 5% derate on unshared clock paths, each axi-to-core bit needs
        2.9 to 3.7 ns of hold delay, not 2.4.
      - minor
      - Budgeted as hold delay on the 60 to 80 bridge bits.
-     - planned: the top's hold-buffer area report
+     - slice-final-1: ``axi_clk`` 2.653 ns at slow, and hold buffers at
+       4.93% of the top's standard-cell area (``make clock-report-slice``)
    * - 14
      - The 0.8 ns of skew allowed through the hierarchy can appear as hold on
        about 1,460 top-to-partition endpoints, about 48,000 um2 of hold delay if
@@ -153,8 +163,9 @@ rest are still planned.
      - minor
      - Boundary registers are balanced tightly, and the partition budgets carry
        the hold margin (-0.55 ns on inputs, -0.65 ns on outputs).
-     - planned: flat timing across the hierarchy and the hold-buffer area
-       report at both levels
+     - flat timing on the routed levels of port-final-5 and slice-final-1
+       (``scripts/flat_timing.sh``), and hold buffers at 6.55% in the
+       partition and 4.93% at the top
    * - 15
      - Resetting a plane's write pointer alone moves several Gray bits at once
        while the read side runs.
@@ -169,7 +180,9 @@ rest are still planned.
        about 2 ns apart, and they violate hold.
      - minor
      - Written exceptions for those paths in the ``shift`` constraints.
-     - planned: sign-off timing in ``shift`` at both levels
+     - port-final-5 passes ``shift`` at every corner. slice-final-1 is open in
+       ``shift`` on port skew (1.94 ns against 1.2), from the same spread of
+       ``scan_clk`` as row 8
    * - 17
      - After a core reset alone, cells of both pages keep arriving from the
        other slices and the reset ingress page is active, so every page counts
@@ -280,3 +293,15 @@ tester's reset reaches the partitions directly.
      - planned: ``+test=failover``, with the client pattern of row 21 in the
        slot-0 cell of the second marker's frame after a receive reset and
        ``LOSS_FRAMES`` at its stated minimum
+   * - 23
+     - In gate-level simulation of the top, a partition's reset comes from the
+       top's retiming register, which starts at a random value with no falling
+       edge, so the partition's flip-flops are reset only at the first clock
+       edge. The partition's latency assertions sample their random state at
+       that edge and fail (slice-final-1, ``gatesim``, all 16 runs).
+     - minor
+     - The assertions in ``cell_builder``, ``deskew_writer`` and
+       ``egress_reader`` are checked only while ``rst_core_n`` is high, as
+       those of the top already were. No synthesized logic changes.
+     - the top's ``gatesim`` passing all 16 runs after the change, and the
+       partition's bench and coverage passing with it

@@ -70,6 +70,20 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-1
+     - sar_slice
+     - 2b6327b
+     - GDS, full sign-off OPEN
+     - -2.452
+     - -59.48
+     - -0.108 (slow)
+     - 0
+     - 4
+     - 531,971
+     - First full sign-off of the top, with port-final-5 as its block.
+       Routing clean after 19 iterations, no antenna round, setup and hold
+       open on paths that shift-mode hold repair lengthened, see
+       :doc:`slice_final_1`.
    * - port-final-5
      - sar_port
      - 491afc4
@@ -147,7 +161,13 @@ Other runs that decided something:
 The partition's clock and hold-buffer report for the hand-off is
 ``sar_port_clock_report.txt`` (port-final-5): core_clk 2.631 ns mean
 insertion delay at the slow corner against 2.7 ns, skew 0.516 ns against
-0.6 ns, and hold buffers at 6.55% of the standard-cell area against 10%. The top's report is not made yet.
+0.6 ns, and hold buffers at 6.55% of the standard-cell area against 10%. The
+top's is ``sar_slice_clock_report.txt`` (slice-final-1): core_clk 4.835 ns
+mean to the top's registers against 4.95 to 5.10 ns, axi_clk 2.653 ns,
+scan_clk 2.822 ns in shift against its 2.7 ns ceiling, and hold buffers at
+4.93%.
 
 Layout pictures after placement: ``sar_port_place.png`` and
-``sar_slice_place.png``, drawn by ``scripts/layout_picture.py``.
+``sar_slice_place.png``; of the routed layouts of port-final-5 and
+slice-final-1: ``sar_port_routed.png`` and ``sar_slice_routed.png``. All are
+drawn by ``scripts/layout_picture.py``.

@@ -8,40 +8,54 @@ position, keeps one and returns the client words. The slice is built in IHP
 SG13G2 at 140 MHz as four hardened `sar_port` partitions under a `sar_slice`
 top, with 20 SRAMs in all.
 
-![sar_slice after placement](runs/sar_slice_place.png)
+![sar_slice routed](runs/sar_slice_routed.png)
 
-The design is **not signed off**. The partition has been taken to GDS on the
-current RTL and through a full sign-off run that ends SIGNOFF OPEN: 26
-checks pass, and slack, electrical and record stay open. The top
-is placed, its clock trees are built and its routing was running at this
-landing. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The partition `sar_port` ends SIGNOFF PASS
+(run port-final-5, 491afc4), after two rounds of repair on extracted wires
+took its setup from -0.554 ns to +0.050 ns. The top `sar_slice` has been
+routed to GDS and through its first full sign-off run (slice-final-1,
+2b6327b), which is open: setup misses by up to 2.45 ns on paths that the
+shift-mode hold repair lengthened, 219 nets break an antenna rule because the
+layout was finished without an antenna round, four NWell spacing markers sit
+at the calendar SRAMs, and the top has no repair on extracted wires yet. A
+later change to the partition's assertions means the partition needs a whole
+run again before the top's `levels` check can pass. Every open item is listed
+in `signoff/pending`, and the causes are in `runs/slice_final_1.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 60d654d. From then on `make ci`
 runs coverage (90% of lines and branches at both levels) on every landing,
 and an RTL change needs a reason from a report, a review finding or a
-failing test.
+failing test. One change has been made since, to the partition's assertions
+only (1304c0f), for the top's failing gate-level simulation (design review
+row 23).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
-| Testbench, coverage | all runs pass; 90% lines and branches | 8 of 8 runs; top 99.2% lines, 98.6% branches; partition 100%, 99.4% | bench, 1aa65d9 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 17; top 24 and 16 | CI run, 2bb7e24 | open at the top |
+| Testbench, coverage | all runs pass; 90% lines and branches | 8 of 8 runs; partition 100% lines and branches; top 99.4% and 99.3% | port-final-5, 491afc4; slice-final-1, 2b6327b | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 17; top 24 and 17 | port-final-5; slice-final-1 | open at the top (survivors analysed in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
-| Setup at slow, `sar_port`, routed | no negative slack | -0.554 ns (40 endpoints) | port-final-3 | open |
-| Hold at slow and fast, both modes, `sar_port` | no negative slack | -0.200 ns (slow), -0.089 ns (fast), deskew SRAM inputs | port-final-3 | open |
-| core_clk insertion delay in a partition | 2.7 ns | 2.632 ns mean at slow | port-final-3 | met |
-| core_clk skew in a partition domain | 0.6 ns | 0.517 ns | port-final-3 | met |
-| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.704 and 2.632 ns | port-final-3 | met |
-| Hold buffers, partition | at most 10% of cell area | 6.04% | port-final-3 | met |
-| Static IR drop, partition | 2% | 0.08% | port-final-3 | met |
-| DRC and LVS, partition | clean | 0 markers, LVS matched | port-final-3 | met |
-| core_clk insertion from the top's port | 5.1 ns | estimate after the top's trees: 5.26 to 5.38 ns to the top's registers, about 5.46 ns through the partitions | slice-cts-1, 1471e44 | open |
-| axi_clk insertion, top | at most 2.7 ns | estimate 2.729 ns mean, 2.751 ns latest | slice-cts-1, 1471e44 | open |
+| Setup at slow, `sar_port`, routed | no negative slack | +0.050 ns | port-final-5, 491afc4 | met, signed off |
+| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.081 ns | port-final-5, 491afc4 | met, signed off |
+| core_clk insertion delay in a partition | 2.7 ns | 2.631 ns mean at slow | port-final-5, 491afc4 | met |
+| core_clk skew in a partition domain | 0.6 ns | 0.516 ns | port-final-5, 491afc4 | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.704 and 2.631 ns | port-final-5, 491afc4 | met |
+| Hold buffers, partition | at most 10% of cell area | 6.55% | port-final-5, 491afc4 | met |
+| Static IR drop, partition | 2% | 0.084% | port-final-5, 491afc4 | met |
+| DRC and LVS, partition | clean | 0 markers, LVS matched | port-final-5, 491afc4 | met |
+| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 4.835 ns mean to the top's registers (clock report); through the hierarchy see flat timing | slice-final-1, 2b6327b | open at the top's registers |
+| axi_clk insertion, top | at most 2.7 ns | 2.653 ns mean, 2.667 ns latest | slice-final-1, 2b6327b | met |
 | Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | not measured on a routed top | | open |
-| Hold buffers, IR drop (1%), DRC and LVS at the top | | not run | | open |
+| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.822 ns mean, 0.97 to 3.41 ns | slice-final-1, 2b6327b | open |
+| Setup at slow, `sar_slice`, routed | no negative slack | -2.452 ns (117 endpoints) | slice-final-1, 2b6327b | open |
+| Hold, `sar_slice`, both modes | no negative slack | func -0.108 ns (slow), -0.087 ns (fast); shift +0.024 ns | slice-final-1, 2b6327b | open in func |
+| Hold buffers, top | at most 10% of cell area | 4.93% | slice-final-1, 2b6327b | met |
+| Static IR drop, top | 1% | 0.37% | slice-final-1, 2b6327b | met |
+| DRC, LVS and antennas at the top | clean | 4 NW.b1 markers, LVS matched, 219 antenna nets | slice-final-1, 2b6327b | open (DRC, antennas) |
+| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | scan-shift-final, 218cc59 | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |

@@ -152,6 +152,15 @@ Other runs that decided something:
      - af75a99
      - The aligner's marker rule, 1,000 plane resets with random payload,
        see :doc:`aligner_markers`.
+   * - flat-timing-1
+     - ef86bbf
+     - Flat timing of both routed levels, see :doc:`flat_timing_1`. Matches
+       sign-off's worst paths in ``func``; core_clk 4.952 ns mean through
+       the hierarchy with 0.946 ns of skew.
+   * - scan-shift-final
+     - 218cc59
+     - ``make scan-shift-final``: every bit shifted through in order on both
+       chains of the routed partition and all 12 chains of the routed top.
    * - model-1
      - e262f36
      - ``make model``: the level switch rule holds with both skew orders

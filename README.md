@@ -48,7 +48,7 @@ row 23).
 | DRC and LVS, partition | clean | 0 markers, LVS matched | port-final-5, 491afc4 | met |
 | core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 4.835 ns mean to the top's registers (clock report); through the hierarchy see flat timing | slice-final-1, 2b6327b | open at the top's registers |
 | axi_clk insertion, top | at most 2.7 ns | 2.653 ns mean, 2.667 ns latest | slice-final-1, 2b6327b | met |
-| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | not measured on a routed top | | open |
+| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.946 ns with 4.952 ns mean; other clocks 2.67 ns at most in func; scan_clk 4.621 ns latest and 3.636 ns of skew in shift | flat-timing-1, ef86bbf | open |
 | scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.822 ns mean, 0.97 to 3.41 ns | slice-final-1, 2b6327b | open |
 | Setup at slow, `sar_slice`, routed | no negative slack | -2.452 ns (117 endpoints) | slice-final-1, 2b6327b | open |
 | Hold, `sar_slice`, both modes | no negative slack | func -0.108 ns (slow), -0.087 ns (fast); shift +0.024 ns | slice-final-1, 2b6327b | open in func |

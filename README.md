@@ -61,8 +61,11 @@ row 23).
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |
 
 Placed figures use ideal clocks and estimated wires. Every timing figure rests
-on the kit's Liberty views of the SRAMs. Power on the workload is 37.7 mW for
-one partition at the typical corner (port-final-3). Run records are in `runs/`.
+on the kit's Liberty views of the SRAMs. Power on the workload at the typical
+corner is 37.8 mW for one partition (port-final-5) and 216.1 mW for the slice
+(slice-final-1), with the activity of the bench's workload run and
+glitches left out. Run records are in `runs/`, and `runs/signoff.csv` holds the
+partition's signed-off figures as written by `signoff run --record`.
 
 ## Tools
 
@@ -81,9 +84,9 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 | `make port` | `sar_port` from RTL to GDS through the project's own stages |
 | `make abstract-port` | the partition's LEF and Liberty (slow, typical, fast, one corner per session) |
 | `make slice` | `sar_slice` from RTL to GDS, with the partitions as blocks |
-| `make clock-report-port`, `make flat-timing` | insertion delay, skew and hold-buffer share of the partition; flat timing and clock figures through the hierarchy |
+| `make clock-report-port`, `make clock-report-slice`, `make flat-timing` | insertion delay, skew and hold-buffer share of each level in both modes; flat timing and clock figures through the hierarchy |
 | `make xcheck` | four-state reset simulation of the top RTL in Icarus |
-| `make scan-shift-port`, `make scan-shift-slice` | shift through every scan chain of the stitched netlists |
+| `make scan-shift-port`, `make scan-shift-slice`, `make scan-shift-final` | shift through every scan chain of the placed netlists, and of both routed levels |
 | `make model` | the Murphi model of the plane switch rule (outside CI) |
 
 Everything is built under `build/`, which the repository never holds.

@@ -70,6 +70,19 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - port-final-6
+     - sar_port
+     - RTL of 1304c0f, flow of 491afc4
+     - GDS, full sign-off PASS
+     - +0.050
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 349,167
+     - The same layout after the partition's assertions were made to wait
+       for reset. SIGNOFF PASS, 29 checks, the figures within 2% of
+       ``signoff.csv``.
    * - slice-final-1
      - sar_slice
      - 2b6327b

@@ -17,10 +17,11 @@ routed to GDS and through its first full sign-off run (slice-final-1,
 2b6327b), which is open: setup misses by up to 2.45 ns on paths that the
 shift-mode hold repair lengthened, 219 nets break an antenna rule because the
 layout was finished without an antenna round, four NWell spacing markers sit
-at the calendar SRAMs, and the top has no repair on extracted wires yet. A
-later change to the partition's assertions means the partition needs a whole
-run again before the top's `levels` check can pass. Every open item is listed
-in `signoff/pending`, and the causes are in `runs/slice_final_1.rst`.
+at the calendar SRAMs, and the top has no repair on extracted wires yet.
+After a later change to the partition's assertions the partition passed a
+whole run again (port-final-6, SIGNOFF PASS with its recorded figures). Every
+open item is listed in `signoff/pending`, and the causes are in
+`runs/slice_final_1.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 60d654d. From then on `make ci`
 runs coverage (90% of lines and branches at both levels) on every landing,

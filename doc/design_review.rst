@@ -106,7 +106,7 @@ rest are still planned.
      - The ``core_clk`` test muxes sit after a balance delay that only
        ``core_clk`` passes, one for the partitions' branch and one for each
        region of the top.
-     - port-final-5 (``scan_clk`` 2.631 ns in the partition) and
+     - port-final-5 (``scan_clk`` 2.660 ns in the partition) and
        slice-final-1 (``make clock-report-slice`` and flat timing): open,
        since ``scan_clk`` reaches the top's registers at 2.822 ns mean against
        the 2.7 ns ceiling, the scan trunk reaching the south muxes about 2 ns

@@ -181,8 +181,8 @@ Other runs that decided something:
        ``doc/model.rst``.
 
 The partition's clock and hold-buffer report for the hand-off is
-``sar_port_clock_report.txt`` (port-final-5): core_clk 2.631 ns mean
-insertion delay at the slow corner against 2.7 ns, skew 0.516 ns against
+``sar_port_clock_report.txt`` (port-final-5): core_clk 2.660 ns mean
+insertion delay at the slow corner against 2.7 ns, skew 0.529 ns against
 0.6 ns, and hold buffers at 6.55% of the standard-cell area against 10%. The
 top's is ``sar_slice_clock_report.txt`` (slice-final-1): core_clk 4.835 ns
 mean to the top's registers against 4.95 to 5.10 ns, axi_clk 2.653 ns,

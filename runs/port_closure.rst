@@ -115,6 +115,6 @@ run was stopped after its timing checks, which had already passed, because
 the pending rows for slack and electrical then failed as stale.
 
 The partition's clock report on this layout is ``sar_port_clock_report.txt``
-(``make clock-report-port``): core_clk 2.631 ns mean at the slow corner with
-0.516 ns of skew, scan_clk the same in shift, and hold buffers at 6.55% of
+(``make clock-report-port``): core_clk 2.660 ns mean at the slow corner with
+0.529 ns of skew, scan_clk the same in shift, and hold buffers at 6.55% of
 the standard-cell area (6.04% in port-final-3), all within their targets.

@@ -162,36 +162,28 @@ if {[llength $flat]} {
 
 # Arrivals
 # {clock {corner {pin seconds}}} for the rising edge at each clock pin
-set arrivals {}
-foreach pin $sinks {
-    set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-            continue
+proc clock_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+                dict set arrivals $clock $corner [get_full_name $pin] \
+                    [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+            }
         }
-        set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
-        dict set arrivals $clock $corner [get_full_name $pin] $time
+        $paths finish
     }
-    $paths finish
+    return $arrivals
 }
+
+set arrivals [clock_arrivals $sinks]
 if {![dict size $arrivals]} {
     fail "no propagated clock reaches a clock pin"
 }
-set pin_arrivals {}
-foreach pin $partition_pins {
-    set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-            dict set pin_arrivals $clock $corner [get_full_name $pin] \
-                [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
-        }
-    }
-    $paths finish
-}
+set pin_arrivals [clock_arrivals $partition_pins]
 
 set failures 0
 proc judge {ok text} {

@@ -41,9 +41,9 @@ row 23).
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
 | Setup at slow, `sar_port`, routed | no negative slack | +0.050 ns | port-final-5, 491afc4 | met, signed off |
 | Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.081 ns | port-final-5, 491afc4 | met, signed off |
-| core_clk insertion delay in a partition | 2.7 ns | 2.631 ns mean at slow | port-final-5, 491afc4 | met |
-| core_clk skew in a partition domain | 0.6 ns | 0.516 ns | port-final-5, 491afc4 | met |
-| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.704 and 2.631 ns | port-final-5, 491afc4 | met |
+| core_clk insertion delay in a partition | 2.7 ns | 2.660 ns mean at slow | port-final-5, 491afc4 | met |
+| core_clk skew in a partition domain | 0.6 ns | 0.529 ns | port-final-5, 491afc4 | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.719 and 2.660 ns | port-final-5, 491afc4 | met |
 | Hold buffers, partition | at most 10% of cell area | 6.55% | port-final-5, 491afc4 | met |
 | Static IR drop, partition | 2% | 0.084% | port-final-5, 491afc4 | met |
 | DRC and LVS, partition | clean | 0 markers, LVS matched | port-final-5, 491afc4 | met |

@@ -192,15 +192,18 @@ flat-timing: build/sar_port/6_final.odb build/sar_slice/6_final.odb scripts/flat
 
 # Sign-off of every level from a clean checkout: both levels to GDS, the
 # partition's views for the top, the sign-off command on each level and the
-# project's own checks. It takes hours, so it runs outside CI.
-SIGNOFF_OUT := build/signoff
+# project's own checks. It takes hours, so it runs outside CI. The partition's
+# run goes where the top's configuration names it (its checks levels and lvs
+# read it), and the top's where flat timing reads it. The top's run takes four
+# jobs: its DRC decks read the partitions' layouts, and one run beside the
+# other decks was killed for memory on this 48 GiB machine.
 .PHONY: signoff
 signoff:
 	$(MAKE) port abstract-port
 	$(MAKE) slice
 	status=0; \
-	signoff run signoff/sar_port.toml -j $(CI_CORES) --out $(SIGNOFF_OUT)/sar_port || status=1; \
-	signoff run signoff/sar_slice.toml -j $(CI_CORES) --out $(SIGNOFF_OUT)/sar_slice || status=1; \
+	signoff run signoff/sar_port.toml -j $(CI_CORES) --out $(PORT_BUILD)/signoff_full || status=1; \
+	signoff run signoff/sar_slice.toml -j 4 --out $(SLICE_BUILD)/signoff_full || status=1; \
 	$(MAKE) -k xcheck scan-shift-port scan-shift-slice scan-shift-final check-floorplan-port check-floorplan-slice \
 		clock-report-port clock-report-slice flat-timing || status=1; \
 	exit $$status

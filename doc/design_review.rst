@@ -459,8 +459,14 @@ tester's reset reaches the partitions directly.
      - A tap that puts an SRAM pin earlier than aimed costs three times as
        much as one that puts it later (``flow/sar_port/cts.tcl``), which holds
        every lead within 0.31 ns, and the tree's repeaters stand 200 um apart,
-       with roots over the fanout limit split.
-     - the partition's clock report in both modes
+       with roots over the fanout limit split. That left 0.664 ns on
+       port-final-12: twenty of the cell builder's word gates, which the tree
+       builder balances coarsely against the register tree, put their
+       registers 0.3 ns after the domain's mean (2.89 to 2.95 ns). Each
+       clock gate whose registers land more than 50 ps after the mean is now
+       moved to an earlier tree net through a buffer of its own (22 gates on
+       port-final-13).
+     - the partition's clock report in both modes: 0.516 ns on port-final-13
    * - 34
      - ``core_clk`` spanned 0.801 ns through the hierarchy on flat-timing-2
        against 0.8. The top's middle tree alone spanned 0.677 ns, 0.3 ns of it

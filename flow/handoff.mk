@@ -11,8 +11,8 @@ HANDOFF_PORT_RUN ?=
 HANDOFF_SLICE_RUN ?=
 
 # Sign-off folders whose netlists and SPEF are taken when their report lists the level's database
-HANDOFF_PORT_SIGNOFF ?= $(wildcard $(HANDOFF_PORT_DB)/signoff_*) build/signoff/sar_port
-HANDOFF_SLICE_SIGNOFF ?= $(wildcard $(SLICE_BUILD)/signoff_*) build/signoff/sar_slice
+HANDOFF_PORT_SIGNOFF ?= $(wildcard $(HANDOFF_PORT_DB)/signoff_*)
+HANDOFF_SLICE_SIGNOFF ?= $(wildcard $(SLICE_BUILD)/signoff_*)
 
 # Views of the routed top, one corner a session, with the partition's views as its macro. The database is no
 # prerequisite, so that a hand-off never starts a rebuild of either level. A view older than its database is refused

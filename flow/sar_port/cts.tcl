@@ -205,6 +205,17 @@ proc place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A branch buffer's input moves to the chosen tree net, and the buffer beside that net's driver.
+proc connect_tap {buffer net x y} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    place_near $buffer $x $y
+    estimate_parasitics -placement
+}
+
 # Root balance delay
 # core_clk is balanced with the neighbouring slices, so its mean insertion delay at the slow corner must come to
 # 2.7 ns. The tree alone gives about half. The rest is a chain of buffers between the pin and the clock mux's
@@ -259,18 +270,13 @@ if {$latency < $latency_low || $latency > $latency_high} {
     error [format "the root chain gives %.3f ns" [expr {$latency * 1e9}]]
 }
 
-# SRAM clock branches
-# Each SRAM clock pin gets a branch of its own, tapped from the tree net whose arrival puts the pin about 0.3 ns
-# ahead of the registers that launch its inputs or capture its outputs. The early clock recovers the derate on the
-# read path and eases the input hold. The branch has one buffer at the tapped net's driver, so the long wire loads
-# only the branch, and one at the SRAM pin, which keeps the pin's slew low because the SRAM's hold times grow with
-# it. With the first buffer alone, the ingress SRAM's read clock reached 0.42 ns of slew at the fast corner.
-# The pins count in the domain's 0.6 ns skew, so a tap that puts a pin earlier than aimed costs three times as much
-# as one that puts it later: on port-final-9 the cheapest tap by wire left one read clock 0.469 ns ahead, and the
-# domain at 0.622 ns.
-set sram_lead 0.3e-9
-set sram_buffer sg13g2_buf_8
-
+# Clock gate branches
+# The tree builder hangs the clock gates on a tree of their own and balances it against the register tree coarsely.
+# On port-final-12 twenty of the cell builder's word gates, three buffer levels above their 32 registers each, put
+# those registers at 2.89 to 2.95 ns routed, 0.3 ns after the ungated registers' mean (2.60 ns), and set the domain's
+# skew at 0.664 ns. Each gate whose registers land more than 50 ps after the domain's register mean is moved to an
+# earlier net of the tree, through a buffer beside that net's driver, chosen so that its registers land on the mean.
+# Landing late costs twice as much as landing early, since the latest registers bound the skew.
 proc is_clock_gate {inst} {
     return [expr {[$inst findITerm GCLK] ne "NULL"}]
 }
@@ -302,6 +308,137 @@ proc tree_nets {clock_net} {
     }
     return $found
 }
+
+# Register clock pins behind a net, through buffers
+proc register_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"} {
+            if {[$output getNet] ne "NULL"} {
+                lappend pins {*}[register_clock_pins [$output getNet]]
+            }
+        } elseif {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+# The net at the top of the buffer chain above a net
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Buffers left driving nothing after a move are taken out, up the chain.
+proc drop_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+            return
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc gate_arrival {pins} {
+    set times [lmap pin $pins {arrival $pin core_clk}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set gate_late 0.05e-9
+set domain_mean [mean_arrival core_clk]
+set gate_master [[ord::get_db] findMaster sg13g2_buf_8]
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set clock_input [$inst findITerm CLK]
+    set pins [register_clock_pins $gated]
+    if {![llength $pins]} {
+        continue
+    }
+    set late [expr {[gate_arrival $pins] - $domain_mean}]
+    if {$late <= $gate_late} {
+        continue
+    }
+    set old_net [$clock_input getNet]
+    set root [tree_root $old_net]
+    set target [expr {[arrival "[$inst getName]/CLK" core_clk] - $late}]
+    lassign [$clock_input getAvgXY] ok gate_x gate_y
+    set name "gate_clock_[$inst getId]"
+    set buffer [odb::dbInst_create $block $gate_master "${name}_tap"]
+    set wire [odb::dbNet_create $block "${name}_net"]
+    $wire setSigType CLOCK
+    [$buffer findITerm X] connect $wire
+    $clock_input disconnect
+    $clock_input connect $wire
+    drop_unloaded $old_net
+    set buffer_delay 0.15e-9
+    foreach pass {1 2} {
+        set best {}
+        set candidates [list [list $root [[$root getFirstOutput] getInst]]]
+        foreach candidate [tree_nets $root] {
+            lassign $candidate net driver
+            if {![string match gate_clock_* [$driver getName]] && ![string match sram_clock_* [$driver getName]]} {
+                lappend candidates $candidate
+            }
+        }
+        foreach candidate $candidates {
+            lassign $candidate net driver
+            set tap [expr {[arrival "[$driver getName]/X" core_clk] + $buffer_delay}]
+            lassign [[$driver findITerm X] getAvgXY] ok x y
+            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+            set error [expr {$tap > $target ? 2 * ($tap - $target) : $target - $tap}]
+            set cost [expr {$error + 0.2e-12 * $distance}]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $net $driver $x $y]
+            }
+        }
+        lassign $best cost net driver x y
+        connect_tap $buffer $net $x $y
+        set buffer_delay [expr {[arrival "[$inst getName]/CLK" core_clk] - [arrival "[$driver getName]/X" core_clk]}]
+    }
+    incr moved_gates
+    puts [format "%s on %s: registers %.3f ns late before, %.3f ns after" [$inst getName] [$net getName] \
+        [expr {$late * 1e9}] [expr {([gate_arrival $pins] - $domain_mean) * 1e9}]]
+}
+puts "clock gates moved to earlier taps: $moved_gates"
+
+# SRAM clock branches
+# Each SRAM clock pin gets a branch of its own, tapped from the tree net whose arrival puts the pin about 0.3 ns
+# ahead of the registers that launch its inputs or capture its outputs. The early clock recovers the derate on the
+# read path and eases the input hold. The branch has one buffer at the tapped net's driver, so the long wire loads
+# only the branch, and one at the SRAM pin, which keeps the pin's slew low because the SRAM's hold times grow with
+# it. With the first buffer alone, the ingress SRAM's read clock reached 0.42 ns of slew at the fast corner.
+# The pins count in the domain's 0.6 ns skew, so a tap that puts a pin earlier than aimed costs three times as much
+# as one that puts it later: on port-final-9 the cheapest tap by wire left one read clock 0.469 ns ahead, and the
+# domain at 0.622 ns.
+set sram_lead 0.3e-9
+set sram_buffer sg13g2_buf_8
 
 proc sram_neighbours {iterm} {
     set name [[$iterm getInst] getName]
@@ -386,13 +523,7 @@ foreach entry $sram_clocks {
             }
         }
         lassign $best cost net driver x y
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $net
-        place_near $buffer $x $y
-        estimate_parasitics -placement
+        connect_tap $buffer $net $x $y
         set buffer_delay [arrival $label $clock_name]
         if {$driver ne $port} {
             set buffer_delay [expr {$buffer_delay - [arrival "[$driver getName]/X" $clock_name]}]

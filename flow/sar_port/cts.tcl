@@ -205,6 +205,18 @@ proc place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A tree net can take one more branch while it drives fewer than 8 inputs, the fanout limit, the branch's own buffer
+# not counted. On the first build of port-final-13 eleven gate branches chose one net, 12 loads at sign-off.
+proc has_room {net buffer} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+            incr loads
+        }
+    }
+    return [expr {$loads < 8}]
+}
+
 # A branch buffer's input moves to the chosen tree net, and the buffer beside that net's driver.
 proc connect_tap {buffer net x y} {
     set input [$buffer findITerm A]
@@ -409,6 +421,9 @@ foreach inst [$block getInsts] {
         }
         foreach candidate $candidates {
             lassign $candidate net driver
+            if {![has_room $net $buffer]} {
+                continue
+            }
             set tap [expr {[arrival "[$driver getName]/X" core_clk] + $buffer_delay}]
             lassign [[$driver findITerm X] getAvgXY] ok x y
             set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
@@ -506,6 +521,9 @@ foreach entry $sram_clocks {
         }
         foreach candidate $candidates {
             lassign $candidate net driver
+            if {![has_room $net $buffer]} {
+                continue
+            }
             if {$driver eq $port} {
                 set tap $buffer_delay
                 set x [[$port getBBox] xCenter]

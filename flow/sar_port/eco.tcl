@@ -5,7 +5,14 @@ set ::clock_tree_built 1
 source [file join $::env(PORT_FLOW) setup.tcl]
 source [file join $::env(PORT_FLOW) .. routed_repair.tcl]
 set round $::env(ECO_ROUND)
-read_stage [dict get {1 5_2_route.odb 2 5_3_eco.odb} $round]
+# Extracted wires
+# On port-final-13's first build, whose constraints were read before the wires, the register picked for the port
+# budgets differed from sign-off's, and 27 reset removal checks missed at the fast corner by up to 0.026 ns.
+set spefs {}
+foreach corner {slow fast} {
+    lappend spefs $corner [file join $build eco ${corner}_$round.spef]
+}
+read_stage [dict get {1 5_2_route.odb 2 5_3_eco.odb} $round] sar_port.flow.sdc $spefs
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -15,11 +22,6 @@ file mkdir $reports
 # Same hold exceptions and line input budget as the stages before
 set_false_path -hold -from [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival line_clk] -min -0.7 [get_ports {line_in_* scan_in[1]}]
-
-# Extracted wires
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build eco ${corner}_$round.spef]
-}
 
 report_corners "round $round, routed"
 

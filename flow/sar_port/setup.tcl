@@ -68,8 +68,13 @@ proc check_macros {} {
 }
 
 # Any warning while the SDC is read, such as an object that matches nothing, stops the stage.
-proc read_stage {odb {sdc sar_port.flow.sdc}} {
+# Extracted wires, given as {corner file ...}, are read ahead of the constraints, so that the port budgets count
+# from the register that sign-off picks as nearest the mean clock arrival, which it does on extracted wires.
+proc read_stage {odb {sdc sar_port.flow.sdc} {spefs {}}} {
     read_db [file join $::build $odb]
+    foreach {corner spef} $spefs {
+        read_spef -corner $corner $spef
+    }
     utl::teeStringBegin
     read_sdc [file join constraints $sdc]
     set sdc_log [utl::teeStringEnd]

@@ -104,9 +104,14 @@ $(SLICE_BUILD)/eco/slow.spef: $(SLICE_BUILD)/5_2_route.odb flow/sar_slice/extrac
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco/slow.spef flow/sar_slice/eco.tcl flow/sar_slice/routing.tcl $(SLICE_LATE_STAGES)
 	$(SLICE_ENV) SLICE_THREADS=8 openroad -no_init -no_splash -exit -threads 8 flow/sar_slice/eco.tcl > $(SLICE_BUILD)/logs/5_3_eco.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_3_eco.log; exit 1)
 
+# The scan_clk trunk's run back on TopMetal1, where the antenna rounds took it off
+$(SLICE_BUILD)/5_3_trunk.odb: $(SLICE_BUILD)/5_3_eco.odb flow/sar_slice/trunk_route.tcl flow/sar_slice/trunk.tcl \
+		flow/sar_slice/routing.tcl $(SLICE_STAGES)
+	$(SLICE_ENV) SLICE_THREADS=12 openroad -no_init -no_splash -exit -threads 12 flow/sar_slice/trunk_route.tcl > $(SLICE_BUILD)/logs/5_3_trunk.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_3_trunk.log; exit 1)
+
 # scan_clk padding on the extracted wires of the repaired top, in the shift mode
-$(SLICE_BUILD)/trim/slow.spef: $(SLICE_BUILD)/5_3_eco.odb flow/sar_slice/extract.tcl $(SLICE_STAGES)
-	EXTRACT_INPUT=5_3_eco.odb EXTRACT_FOLDER=trim $(SLICE_OPENROAD) flow/sar_slice/extract.tcl \
+$(SLICE_BUILD)/trim/slow.spef: $(SLICE_BUILD)/5_3_trunk.odb flow/sar_slice/extract.tcl $(SLICE_STAGES)
+	EXTRACT_INPUT=5_3_trunk.odb EXTRACT_FOLDER=trim $(SLICE_OPENROAD) flow/sar_slice/extract.tcl \
 		> $(SLICE_BUILD)/logs/5_4_extract.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_4_extract.log; exit 1)
 
 $(SLICE_BUILD)/5_4_trim.odb: $(SLICE_BUILD)/trim/slow.spef flow/sar_slice/scan_trim.tcl flow/sar_slice/routing.tcl \

@@ -12,6 +12,7 @@ set reports [file join $::env(SLICE_BUILD) reports]
 file mkdir $reports
 
 source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/trunk.tcl
 source [file dirname [info script]]/../routed_repair.tcl
 if {$resume} {
     puts "detailed route: resumed from 5_2_0_route.odb"
@@ -51,6 +52,7 @@ while {[set violations [check_antennas -report_file [file join $reports antenna_
         break
     }
     repair_antennas -iterations 1 -ratio_margin 20
+    puts "scan_clk trunk runs taken up after antenna repair: [guard_trunk]"
     route_detailed -output_drc [file join $reports route_drc_antenna.rpt] -verbose 1
     incr rounds
 }
@@ -58,6 +60,7 @@ foreach name $held {
     [$block findNet $name] setDoNotTouch 1
 }
 puts "antenna rounds: $rounds"
+report_trunk
 report_design_area
 
 write_db $::env(SLICE_BUILD)/5_2_route.odb

@@ -7,6 +7,7 @@ source [file dirname [info script]]/load.tcl
 set block [ord::get_db_block]
 set reports [file join $::env(SLICE_BUILD) reports]
 source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/trunk.tcl
 
 # antennas
 # The big rounds ran after detailed routing. Here only the nets that the
@@ -27,6 +28,7 @@ while {[set violations [check_antennas -report_file [file join $reports antenna_
         break
     }
     repair_antennas -iterations 1 -ratio_margin 20
+    puts "scan_clk trunk runs taken up after antenna repair: [guard_trunk]"
     route_detailed -output_drc [file join $reports route_drc_antenna.rpt] -verbose 1
     incr rounds
 }
@@ -42,6 +44,7 @@ check_placement -verbose
 if {![design_is_routed]} {
     error "some nets are not routed"
 }
+report_trunk
 report_design_area
 write_db $::env(SLICE_BUILD)/6_final.odb
 write_def $::env(SLICE_BUILD)/6_final.def

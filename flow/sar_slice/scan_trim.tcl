@@ -8,7 +8,7 @@
 # change the paths between them.
 set ::clock_tree_built 1
 set ::slice_stage trim
-set ::slice_input 5_3_eco.odb
+set ::slice_input 5_3_trunk.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/clocks.tcl
@@ -48,7 +48,7 @@ proc chain {name mux} {
     set iterm [sta::sta_to_db_pin [get_pins u_clocking/$mux/u_cell/A1]]
     while 1 {
         set driver [[[$iterm getNet] getFirstOutput] getInst]
-        if {![regexp "^scan_${name}_balance_" [$driver getName]]} {
+        if {![regexp "(^|/)scan_${name}_balance_" [$driver getName]]} {
             break
         }
         lappend buffers [$driver getName]
@@ -117,7 +117,7 @@ foreach {name mux} $scan_trees {
                 odb::dbWire_destroy [$net getWire]
             }
             set driver [[$net getFirstOutput] getInst]
-            if {![regexp "^scan_${name}_balance_" [$driver getName]]} {
+            if {![regexp "(^|/)scan_${name}_balance_" [$driver getName]]} {
                 break
             }
             set iterm [$driver findITerm A]
@@ -131,7 +131,7 @@ repair_timing -hold -hold_margin 0.05
 legalize_changed $before
 reroute_changed $before $reports trim
 foreach net [$block getNets] {
-    if {[string match scan_trunk_* [$net getName]] || [string match scan_*_balance_*_net [$net getName]]} {
+    if {[string match scan_trunk_* [$net getName]] || [string match *scan_*_balance_* [$net getName]]} {
         $net setDoNotTouch 1
     }
 }

@@ -114,3 +114,68 @@ proc cell_index {edges value} {
     }
     return [expr {[llength $edges] - 1}]
 }
+
+# Share of a net's wire on TopMetal1, by length
+proc top_share {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set total 0
+    set top 0
+    set previous {}
+    while {[set op [$decoder next]] != 12} {
+        if {$op <= 2 || $op == 6 || $op == 7} {
+            set layer [[$decoder getLayer] getName]
+            if {$op <= 2} {
+                set previous {}
+            }
+        } elseif {$op == 4 || $op == 5} {
+            lassign [$decoder getPoint] x y
+            if {[llength $previous]} {
+                set length [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+                incr total $length
+                if {$layer eq "TopMetal1"} {
+                    incr top $length
+                }
+            }
+            set previous [list $x $y]
+        }
+    }
+    return [expr {$total ? double($top) / $total : 0.0}]
+}
+
+# Trunk runs after antenna repair
+# Antenna repair lifts the trunk's dont_touch to give it diodes, and the
+# global router then guides the run on Metal2 to Metal5. On slice-final-3 the
+# run came back from the antenna rounds with 79 um of TopMetal1 and 2.1 mm of
+# Metal4, and the north taps saw scan_clk 1 ns late with 2 ns edges. So after
+# each repair the runs take their TopMetal1 guides again, and a run with less
+# than 80% of its wire on TopMetal1 is taken up for the next detailed route.
+# Returns the number of runs taken up.
+proc guard_trunk {} {
+    set block [ord::get_db_block]
+    set runs {}
+    set taken 0
+    foreach net [$block getNets] {
+        if {![regexp {^scan_trunk_[0-9]+_net$} [$net getName]]} continue
+        lappend runs $net
+        if {[$net getWire] ne "NULL" && [top_share $net] < 0.8} {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    lassign [[[$block findInst scan_trunk_0] findITerm X] getAvgXY] ok trunk_x
+    trunk_guides $runs $trunk_x
+    return $taken
+}
+
+proc report_trunk {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[regexp {^scan_trunk_[0-9]+_net$} [$net getName]]} {
+            puts [format "scan_clk trunk %s: %.0f%% of its wire on TopMetal1" [$net getName] [expr {100 * [top_share $net]}]]
+        }
+    }
+}

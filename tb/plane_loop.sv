@@ -20,6 +20,10 @@ module plane_loop (
     logic [143:0] line [DEPTH];
     bit           line_head [DEPTH];
     longint       written = 0;
+
+    // While hold is set the line keeps its last 4,096 beats, four whole
+    // frames, and plays them again, as a fabric whose senders run on would
+    bit           hold = 0;
     logic [7:0]   code_table [256];
 
     // Faults are planned per transmit frame, counted from the frame in which slot 0
@@ -99,8 +103,10 @@ module plane_loop (
             parity_faults_done++;
         end
 
-        line[written % DEPTH] = {side, data};
-        line_head[written % DEPTH] = slot == 0 && beat == 0;
+        if (!hold) begin
+            line[written % DEPTH] = {side, data};
+            line_head[written % DEPTH] = slot == 0 && beat == 0;
+        end
         written++;
     end
 

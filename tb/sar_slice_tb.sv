@@ -556,6 +556,7 @@ module sar_slice_tb;
     logic [31:0] note_value [$];
     longint      note_lag [$];
     int unsigned model_cells [4][$];
+    int unsigned model_first_word [4] = '{0, 0, 0, 0};
 
     task automatic add_note(input int kind, input longint first, input longint last, input int plane,
                             input logic [31:0] value, input longint lag);
@@ -600,6 +601,7 @@ module sar_slice_tb;
         int          register_before;
         int          grid_offset;
         int          grid_before;
+        int          grid_older;
         int          frame_offset;
         int          frame_before;
         int          frame_next;
@@ -640,6 +642,7 @@ module sar_slice_tb;
         register_before = offset;
         grid_offset = offset;
         grid_before = offset;
+        grid_older = offset;
         frame_offset = offset;
         frame_before = offset;
         frame_next = offset;
@@ -705,8 +708,10 @@ module sar_slice_tb;
                 end
             end
 
-            // read-side boundary and read start
-            if (local_cycle == (grid_offset - 3 + 1024) % 1024) begin
+            // read-side boundary and read start. The boundary follows the
+            // offset in use two cycles earlier, so a value taken up in cycle 0
+            // places no boundary in cycles 0 and 1 of that frame.
+            if (local_cycle == (grid_older - 3 + 1024) % 1024) begin
                 if (quiet_boundary)
                     fail($sformatf("a noted write can act across the read-side boundary at cycle %0d", c));
                 if (force_on)
@@ -798,6 +803,7 @@ module sar_slice_tb;
 
             // writes act from the next cycle
             register_before = register_now;
+            grid_older = grid_before;
             grid_before = grid_offset;
             frame_before = frame_offset;
             while (next < note_kind.size() && note_last[next] <= c) begin
@@ -848,6 +854,16 @@ module sar_slice_tb;
         endcase
     endtask
 
+    task automatic sink_clear_gaps(input int port);
+        for (int source = 0; source < 4; source++)
+            case (port)
+                0: begin u_sink0.gap_before[source].delete(); u_sink0.gap_after[source].delete(); end
+                1: begin u_sink1.gap_before[source].delete(); u_sink1.gap_after[source].delete(); end
+                2: begin u_sink2.gap_before[source].delete(); u_sink2.gap_after[source].delete(); end
+                default: begin u_sink3.gap_before[source].delete(); u_sink3.gap_after[source].delete(); end
+            endcase
+    endtask
+
     // Every gap in a delivered stream must be one that the model gives, and no other
     task automatic check_gaps_against_model();
         for (int source = 0; source < 4; source++) begin
@@ -856,7 +872,7 @@ module sar_slice_tb;
             int unsigned seen_before [$];
             int unsigned seen_after [$];
             int unsigned next_word;
-            next_word = 0;
+            next_word = model_first_word[source];
             foreach (model_cells[source][i]) begin
                 if (model_cells[source][i] < next_word)
                     fail($sformatf("model delivers word %0d of port %0d after word %0d",

@@ -436,17 +436,21 @@ localparam int EXIT_WRITE_CYCLE = 600;
 localparam int EXIT_READ_CYCLE = 850;
 localparam int EXIT_WRITE_SPAN = 28;
 
-task automatic exit_write(input int frame, input logic [15:0] address, input logic [31:0] data);
+task automatic timed_write(input longint cycle, input logic [15:0] address, input logic [31:0] data);
     longint first;
-    wait_until(longint'(frame) * 1024 + EXIT_WRITE_CYCLE);
+    wait_until(cycle);
     first = now_cycle();
-    if (first != longint'(frame) * 1024 + EXIT_WRITE_CYCLE)
-        fail($sformatf("write 0x%04x meant for frame %0d starts in frame %0d cycle %0d",
-                       address, frame, ref_frame, ref_cycle));
+    if (first != cycle)
+        fail($sformatf("write 0x%04x meant for frame %0d cycle %0d starts in frame %0d cycle %0d",
+                       address, cycle / 1024, cycle % 1024, ref_frame, ref_cycle));
     noted_write(address, data);
     if (now_cycle() + 5 > first + EXIT_WRITE_SPAN)
         fail($sformatf("write 0x%04x took %0d cycles, more than the calendar gaps allow", address, now_cycle() - first));
-    $display("%t frame %0d: 0x%04x = 0x%0x", $realtime, frame, address, data);
+    $display("%t frame %0d cycle %0d: 0x%04x = 0x%0x", $realtime, cycle / 1024, cycle % 1024, address, data);
+endtask
+
+task automatic exit_write(input int frame, input logic [15:0] address, input logic [31:0] data);
+    timed_write(longint'(frame) * 1024 + EXIT_WRITE_CYCLE, address, data);
 endtask
 
 task automatic exit_status(input int frame, input string step, output logic [31:0] monitor);
@@ -633,6 +637,309 @@ task automatic run_window_exit();
     check_port_counters(0);
     check_plane_errors_zero();
     read_expect(REG_EVENT_STATUS, 32'h70, 32'h70);
+
+    late_first_pulse(int'(lag[0]) - 150);
+    two_run_loss(int'(lag[0]) - 150, int'(lag[1]) - 250);
+endtask
+
+// Loop delay that brings a plane in with the given offset, plus whole frames
+function automatic int loop_delay(input int delta, input int pipeline, input int frames);
+    return (delta - 5 - pipeline + 2048) % 1024 + 1024 * frames;
+endfunction
+
+// Idles every slot of a page whose header leaves a plane with offset delta
+// in local cycles first to last
+task automatic idle_slots(input int page, input int delta, input int first, input int last);
+    for (int slot = 0; slot < 256; slot++) begin
+        int leaves;
+        leaves = (delta + 4 * slot) % 1024;
+        if (leaves >= first && leaves <= last) begin
+            cal[page * 256 + slot][31] = 1'b0;
+            u_tx.owner[page][slot] = 15;
+        end
+    end
+endtask
+
+// Calendars of the two-run case. Page 0 keeps the cells around the change
+// in cycle 50 and gives slot 240 to port 0, which also owns slot 8. Page 1
+// idles the slots around the changes at the frame boundary.
+localparam int LOSS_A_DELTA = 120;
+localparam int LOSS_B_DELTA = 1000;
+localparam int LOSS_EXAMPLE_CYCLE = 22;
+localparam int LOSS_SHORT_CYCLE = 994;
+localparam int LOSS_LONG_CYCLE = 3;
+
+task automatic two_run_calendars();
+    read_calendars("workload");
+    cal[240] = 32'h8000_0000;
+    cal[512 + 240] = 32'h8000_0501;
+    u_tx.owner[0][240] = 0;
+    idle_slots(0, LOSS_A_DELTA, LOSS_EXAMPLE_CYCLE - 2, LOSS_EXAMPLE_CYCLE + EXIT_WRITE_SPAN);
+    idle_slots(0, LOSS_B_DELTA, LOSS_EXAMPLE_CYCLE - 2, LOSS_EXAMPLE_CYCLE + EXIT_WRITE_SPAN);
+    idle_slots(1, LOSS_A_DELTA, LOSS_SHORT_CYCLE - 2, 1023);
+    idle_slots(1, LOSS_B_DELTA, LOSS_SHORT_CYCLE - 2, 1023);
+    idle_slots(1, LOSS_A_DELTA, LOSS_LONG_CYCLE - 2, LOSS_LONG_CYCLE + EXIT_WRITE_SPAN);
+    idle_slots(1, LOSS_B_DELTA, LOSS_LONG_CYCLE - 2, LOSS_LONG_CYCLE + EXIT_WRITE_SPAN);
+endtask
+
+// The first frame pulse comes long after a core reset. Plane A plays on the
+// frames sent before the reset, so it holds a marker when the grid starts and
+// aligns in cycle 10 of grid frame 0, before the first read start. The change
+// from 600 to 150 in frame 0 must stop its writes until the first read on 150.
+task automatic late_first_pulse(input int pipeline_a);
+    realtime when;
+    longint released;
+    longint first;
+    longint last;
+    longint lag;
+    longint written_from;
+    int grid_start;
+    int delta;
+    bit in_window;
+    bit locked;
+    int gaps [4];
+
+    // freeze A's line at a slot boundary, then reset the core alone
+    while (ref_cycle[1:0] != 2'd1)
+        tick();
+    u_loop_a.hold = 1;
+    set_plane_reset(1, 0);
+    pulse_enable = 0;
+    u_tx.owner_check = 0;
+    u_tx.slice_check = 0;
+    release_at_next_gap(when);
+    rst_core_n = 0;
+    u_tx.expect_zero = 1;
+    u_loop_a.delay = loop_delay(10, pipeline_a, 1);
+    wait_cycles(16);
+    release_at_next_gap(when);
+    rst_core_n = 1;
+    released = now_cycle();
+
+    // programmed while the grid is stopped
+    two_run_calendars();
+    write_register(REG_SLICE_ID, SLICE);
+    write_register(REG_READ_OFFSET, 600);
+    load_page(2);
+    load_page(0);
+    plane_status(0, delta, in_window, locked);
+    expect_equal("plane A in ALIGNED before the first pulse", locked, 0);
+    read_expect(REG_GRID_STATUS, 32'h0, 32'h1);
+
+    wait_cycle(100);
+    pulse_enable = 1;
+    grid_start = ref_frame + 1;
+    $display("%t first frame pulse %0d cycles after the core reset", $realtime,
+             longint'(grid_start) * 1024 - 1 - released);
+    if (longint'(grid_start) * 1024 - released <= 2048)
+        fail("the first frame pulse is not late");
+    fork
+        begin
+            wait_until(longint'(grid_start) * 1024 + 5);
+            u_tx.expect_zero = 0;
+            u_tx.slice_check = 1;
+            u_tx.owner_check = 1;
+        end
+    join_none
+    wait_until(longint'(grid_start) * 1024 + 1);
+    first = now_cycle();
+    write_register(REG_READ_OFFSET, 150);
+    last = now_cycle() + 4;
+    $display("%t 150 acts in cycles %0d to %0d of grid frame 0", $realtime, first % 1024, last % 1024);
+    if (last >= longint'(grid_start) * 1024 + 1024)
+        fail("READ_OFFSET 150 acts after grid frame 0");
+
+    // fresh cells from here on
+    wait_until(longint'(grid_start) * 1024 + 40);
+    u_loop_a.hold = 0;
+    for (int port = 0; port < 4; port++) begin
+        int unsigned words_before [$];
+        int unsigned words_after [$];
+        sink_gaps(route[port], port, words_before, words_after);
+        gaps[port] = words_before.size();
+        sink_mark(route[port], port);
+        source_start(port, 1, 1);
+    end
+
+    wait_cycle(300);
+    plane_status(0, delta, in_window, locked);
+    expect_equal("plane A offset after the late pulse", delta, 10);
+    expect_equal("plane A in ALIGNED in grid frame 0", locked, 1);
+    expect_equal("plane A window for 150", in_window, 1);
+    read_expect(REG_MON_STATUS, 32'h08, 32'h09);
+
+    // pages of the two-run case, loaded while this case runs out
+    load_page(3);
+    load_page(1);
+
+    wait_until(longint'(grid_start + 3) * 1024 + 300);
+    stop_clients();
+    wait_frames(2, 300);
+
+    // the first cell delivered is the first whose header left A in or after
+    // cycle 150 of frame 2, and no cell is lost after it
+    plane_lag(0, 10, lag);
+    written_from = longint'(grid_start + 2) * 1024 + 150;
+    for (int port = 0; port < 4; port++) begin
+        int unsigned words_before [$];
+        int unsigned words_after [$];
+        longint expected;
+        bit pending;
+        int unsigned number;
+        expected = -1;
+        for (int i = 0; i < u_tx.log_word[port].size(); i++)
+            if (u_tx.log_cycle[port][i] + lag >= written_from) begin
+                expected = longint'(u_tx.log_word[port][i]);
+                break;
+            end
+        sink_marked(route[port], port, pending, number);
+        sink_gaps(route[port], port, words_before, words_after);
+        $display("port %0d after the late pulse: first word %0d, the first written header gives %0d",
+                 port, number, expected);
+        if (pending)
+            fail($sformatf("port %0d delivered nothing after the late pulse", port));
+        else
+            expect_equal($sformatf("first word of port %0d after the late pulse", port), number, expected);
+        expect_equal($sformatf("gaps of port %0d after the late pulse", port), words_before.size(), gaps[port] + 1);
+    end
+    check_tails();
+endtask
+
+// A change of READ_OFFSET that takes the selected plane A out while B stays
+// in, with A 144 cycles behind B, so the loss comes in two runs. Then the
+// shortest and the longest loss, both on B.
+task automatic two_run_loss(input int pipeline_a, input int pipeline_b);
+    realtime when;
+    int delta [2];
+    longint lag [2];
+    bit in_window;
+    bit locked;
+    int start;
+    int frame;
+    int short_frame;
+    int long_frame;
+    int sender;
+    longint from_cycle;
+    logic [31:0] monitor;
+    int predicted [4][4];
+    int seen [4][4];
+
+    // A at 120 and B at 1000, both inside for 144
+    write_register(REG_READ_OFFSET, READ_OFFSET_RESET);
+    move_plane(0, loop_delay(LOSS_A_DELTA, pipeline_a, 1), u_loop_a.phase_ns);
+    set_plane(1, loop_delay(LOSS_B_DELTA, pipeline_b, 0), u_loop_b.phase_ns);
+    release_at_next_gap(when);
+    set_plane_reset(1, 1);
+    wait_frames(2, 300);
+    wait_locked(0, 8);
+    wait_locked(1, 8);
+    for (int p = 0; p < 2; p++) begin
+        plane_status(p, delta[p], in_window, locked);
+        plane_lag(p, delta[p], lag[p]);
+    end
+    expect_equal("plane A offset", delta[0], LOSS_A_DELTA);
+    expect_equal("plane B offset", delta[1], LOSS_B_DELTA);
+    expect_equal("plane A lag behind plane B", lag[0] - lag[1], 144);
+    write_register(REG_MON_CONTROL, 32'h1);
+    wait_frames(1, 300);
+    write_register(REG_MON_CONTROL, 32'h300);
+    wait_frames(1, 300);
+    read_expect(REG_MON_STATUS, 32'h18, 32'h1F);
+
+    note_first.delete();
+    note_last.delete();
+    note_kind.delete();
+    note_plane.delete();
+    note_value.delete();
+    note_lag.delete();
+    for (int port = 0; port < 4; port++) begin
+        sink_clear_gaps(route[port]);
+        model_first_word[port] = next_sequence(port);
+    end
+    wait_cycle(EXIT_READ_CYCLE + 40);
+    from_cycle = now_cycle();
+    start = ref_frame + 1;
+    for (int port = 0; port < 4; port++)
+        source_start(port, 1, 1);
+    exit_status(start, "A at 120 and B at 1000", monitor);
+    expect_monitor(monitor, 5'h18, "A at 120 and B at 1000");
+
+    // D from 144 to 130 around cycle 50 of frame F. Sender frame M reaches B
+    // in cycle 1000 of F - 1 and A in cycle 120 of F.
+    frame = start + 2;
+    sender = int'((longint'(frame) * 1024 + LOSS_A_DELTA - 5 - lag[0]) / 1024);
+    timed_write(longint'(frame) * 1024 + LOSS_EXAMPLE_CYCLE, REG_READ_OFFSET, 130);
+    exit_status(frame, "A outside for 130, B selected", monitor);
+    expect_monitor(monitor, 5'h11, "A outside for 130");
+    wait_until(longint'(frame + 1) * 1024 + 400);
+    write_register(REG_CAL_CONTROL, 32'h1);
+
+    // 130 to 5 showing by cycle 1023 of G, and 5 to 4 from cycle 3 of G + 3
+    short_frame = frame + 3;
+    timed_write(longint'(short_frame) * 1024 + LOSS_SHORT_CYCLE, REG_READ_OFFSET, 5);
+    if (now_cycle() + 4 > longint'(short_frame) * 1024 + 1022)
+        fail("READ_OFFSET 5 can act after cycle 1022");
+    exit_status(short_frame + 2, "D of 5 taken up", monitor);
+    long_frame = short_frame + 3;
+    timed_write(longint'(long_frame) * 1024 + LOSS_LONG_CYCLE, REG_READ_OFFSET, 4);
+    exit_status(long_frame + 3, "D of 4 taken up", monitor);
+    expect_monitor(monitor, 5'h13, "A failed outside, B selected");
+
+    stop_clients();
+    wait_frames(3, 300);
+    run_window_model(from_cycle, now_cycle(), READ_OFFSET_RESET, 4, delta[0], lag[0], delta[1], lag[1]);
+    check_gaps_against_model();
+    check_tails();
+
+    // Every cell against the plan's runs: slots 239 to 255 of M - 1, slot 19
+    // of M to slot 38 of M + 2, headers on B from cycle 0 of G + 1 to 4 of
+    // G + 2 (1,029 cycles), and from cycle 1 of H to 3 of H + 3 (3,075 cycles)
+    for (int port = 0; port < 4; port++) begin
+        int unsigned words_before [$];
+        int unsigned words_after [$];
+        predicted[port] = '{0, 0, 0, 0};
+        seen[port] = '{0, 0, 0, 0};
+        sink_gaps(route[port], port, words_before, words_after);
+        for (int i = 0; i < u_tx.log_word[port].size(); i++) begin
+            longint sent;
+            longint at_b;
+            int sent_frame;
+            int slot;
+            int run;
+            bit lost;
+            sent = u_tx.log_cycle[port][i];
+            if (sent < from_cycle)
+                continue;
+            at_b = sent + lag[1];
+            sent_frame = int'((sent - 5) / 1024);
+            slot = u_tx.log_slot[port][i];
+            run = -1;
+            if (sent_frame == sender - 1 && slot >= 239)
+                run = 0;
+            else if ((sent_frame == sender && slot >= 19) || sent_frame == sender + 1
+                     || (sent_frame == sender + 2 && slot <= 38))
+                run = 1;
+            else if (at_b >= longint'(short_frame + 1) * 1024 && at_b <= longint'(short_frame + 2) * 1024 + 4)
+                run = 2;
+            else if (at_b >= longint'(long_frame) * 1024 + 1 && at_b <= longint'(long_frame + 3) * 1024 + 3)
+                run = 3;
+            lost = 0;
+            foreach (words_before[g])
+                if (u_tx.log_word[port][i] > words_before[g] && u_tx.log_word[port][i] < words_after[g])
+                    lost = 1;
+            if (run >= 0)
+                predicted[port][run]++;
+            if (lost && run >= 0)
+                seen[port][run]++;
+            if (lost != (run >= 0))
+                fail($sformatf("port %0d cell of slot %0d in sender frame M + %0d %s, the plan %s it",
+                               port, slot, sent_frame - sender, lost ? "was lost" : "was delivered",
+                               run >= 0 ? "loses" : "keeps"));
+        end
+        $display("port %0d lost cells (plan, seen): run 1 %0d %0d, run 2 %0d %0d, shortest %0d %0d, longest %0d %0d",
+                 port, predicted[port][0], seen[port][0], predicted[port][1], seen[port][1],
+                 predicted[port][2], seen[port][2], predicted[port][3], seen[port][3]);
+    end
 endtask
 
 // Plane A's reset is released so that beat 0 of the given slot is cut short at

@@ -556,8 +556,11 @@ tester's reset reaches the partitions directly.
        ``READ_OFFSET`` with the grid's offset in use, so a value written once
        the grid runs stops writes until its step 3. Here cells are written
        again from the header in cycle 150 of frame 2.
-     - planned: ``+test=window_exit``, with a late first pulse, 600 set
-       before it and 150 written in cycle 5 of frame 0
+     - ``+test=window_exit``, passing at 30d4fa1, with the first pulse 11,740
+       cycles after the core reset, 600 set before it and 150 written in cycles
+       1 to 19 of frame 0. Plane A aligns at offset 10 in frame 0, and every
+       port's first cell delivered is its first one whose header leaves A in
+       or after cycle 150 of frame 2, with no gap after it
    * - 40
      - The plan misstated what a change of ``READ_OFFSET`` loses. With A at
        ``delta`` 120 and B at 1000, ``D`` moving from 144 to 130 in cycle 50
@@ -575,9 +578,13 @@ tester's reset reaches the partitions directly.
        switch caused by a change can come in two runs (this case worked to the
        slot), and gives the loss as 1,029 to 3,075 cycles of headers with both
        extremes (Deskew window, Planes outside the window).
-     - planned: a ``+test=window_exit`` case with ``delta`` 120 and 1000 and
-       the lost cells counted at both extremes (the test's model predicts the
-       two runs, but its geometry gives single runs)
+     - ``+test=window_exit``, passing at 30d4fa1, with ``delta`` 120 and 1000
+       and port 0 on slots 240 and 8. Every cell is checked against the two
+       runs and against the shortest (c = 1023, new ``D`` 5) and longest
+       (c = 0, new ``D`` 4) loss, both on B. The bench cannot place a
+       register write on one cycle, so the calendar leaves idle the slots
+       whose headers leave while a write can act, and the lost cells are then
+       those of the exact cycles
    * - 41
      - Several sentences contradicted the rules. The reader's clear and a write
        of the complete flag meet when ``X`` mod 256 is 0, 4, 8 or 12, and not

@@ -84,6 +84,19 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
        partition pin, a TopMetal1 trunk, trees centred in one shift window.
        First global route and first detailed route failed, see
        :doc:`slice_final_3`.
+   * - port-final-13
+     - sar_port
+     - 68b665a
+     - GDS, full sign-off PASS
+     - +0.049
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 348,512
+     - Clock gates moved to earlier taps: domain skew 0.508 ns against 0.6.
+       SIGNOFF PASS, written by ``--record``. Its first build (1c701aa)
+       failed on fanout and reset removal, see :doc:`port_final_10`.
    * - port-final-12
      - sar_port
      - bb9251b (finish 0eb20b5)
@@ -299,10 +312,10 @@ Other runs that decided something:
        ``doc/model.rst``.
 
 The partition's clock and hold-buffer report for the hand-off is
-``sar_port_clock_report.txt`` (port-final-12): core_clk 2.664 ns mean
-insertion delay at the slow corner against 2.7 ns, skew 0.664 ns against
-0.6 ns with the SRAM clock pins counted, scan_clk 1.705 ns mean on the core
-tree in shift, and hold buffers at 7.82% of the standard-cell area against
+``sar_port_clock_report.txt`` (port-final-13): core_clk 2.617 ns mean
+insertion delay at the slow corner against 2.7 ns, skew 0.508 ns against
+0.6 ns with the SRAM clock pins counted, scan_clk 1.658 ns mean on the core
+tree in shift, and hold buffers at 8.25% of the standard-cell area against
 10%. The top's is ``sar_slice_clock_report.txt``
 (slice-final-2), with every test mux's tree listed: core_clk 5.088 ns mean to
 the top's registers against 4.95 to 5.10 ns, axi_clk 2.528 ns, scan_clk

@@ -1,4 +1,4 @@
-Partition with the scan clock bypass, runs port-final-10 to port-final-12
+Partition with the scan clock bypass, runs port-final-10 to port-final-13
 ========================================================================
 
 These runs take ``sar_port`` through the whole flow with the changes that the
@@ -114,3 +114,77 @@ stage of port-final-12 was edited while it ran (the antenna limit), after
 its antenna rounds had finished; the database was checked afterwards for
 supply connections (all 52,399 cells) and single fill (38,287 fillers),
 and sign-off passed on it.
+
+port-final-13: clock gates on earlier taps
+------------------------------------------
+
+The partition's ``core_clk`` domain spanned 0.664 ns on port-final-12. A dump
+of every sink's arrival on its extracted wires showed why: the ungated
+registers spanned 2.41 to 2.79 ns and the deskew beat registers 2.44 to
+2.79 ns, but twenty of the cell builder's 32 word gates put their registers at
+2.89 to 2.95 ns, 0.3 ns after the domain's mean. The tree builder hangs the
+clock gates on a tree of their own (40 sinks) and balances it against the
+register tree coarsely, and each word gate then has three buffer levels above
+its 32 registers.
+
+``flow/sar_port/cts.tcl`` now moves every gate whose registers land more than
+50 ps after the domain's register mean to an earlier net of the tree, through
+a buffer of its own beside that net's driver, chosen like the SRAM branches'
+taps (late costs twice as much as early). On placement estimates the moved
+gates' registers came within -0.014 to +0.048 ns of the mean.
+
+The first build (22 gates moved) failed sign-off on two counts, and both were
+fixed in the flow before the second:
+
+- Eleven gate branches chose the same net, which then drove 12 inputs against
+  the fanout limit of 8. A net now takes another branch only while it drives
+  fewer than 8.
+- 27 reset removal checks missed at the fast corner, the worst by 0.026 ns
+  (``rst_core_n`` to ``u_ingress.u_write_pointer_sync``). The repair stage read
+  its constraints before the extracted wires, so the port budgets counted from
+  another register than sign-off's (``u_egress_reader.word_data[0]`` against
+  ``deskew_word_a[23]``; the reset paths' slack differed by 0.09 ns between
+  the two on the same database). The repair now reads the wires first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - port-final-12
+     - port-final-13, first build
+     - port-final-13
+   * - ``core_clk`` domain skew, SRAM pins counted
+     - 0.664 ns
+     - 0.516 ns
+     - 0.508 ns
+   * - ``core_clk`` mean insertion, func
+     - 2.664 ns
+     - 2.623 ns
+     - 2.617 ns
+   * - ``scan_clk`` on the core tree, shift (mean)
+     - 1.705 ns
+     - 1.665 ns
+     - 1.658 ns
+   * - Liberty view latency, func / shift (slow)
+     - 2.534 / 1.581 ns
+     - 2.442 / 1.490 ns
+     - 2.445 / 1.492 ns
+   * - Hold buffers
+     - 7.82%
+     - 8.01%
+     - 8.25%
+   * - Setup / hold slack (sign-off)
+     - +0.043 / +0.082 ns
+     - +0.184 / -0.026 ns
+     - +0.049 / +0.078 ns
+   * - Sign-off verdict
+     - PASS, 29 checks
+     - FAIL: fanout, removal
+     - PASS, 29 checks
+
+port-final-13 (flow at 68b665a, the second build) is the partition that the
+top reads. Its sign-off, with ``--record``, is the partition's row set of
+``runs/signoff.csv``, and its clock report is
+``runs/sar_port_clock_report.txt``: every limit of both modes passes. Power
+at the workload is 37.52 mW (typical). The views' latency fell by 0.09 ns
+with the late registers, which the top's repair and trim stages read.

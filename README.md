@@ -44,18 +44,18 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
-| Testbench, coverage | all runs pass; 90% lines and branches | 9 of 9 runs (with `+test=window_exit`); partition 100% lines and branches; top 99.5% and 99.3% | port-final-12, bb9251b; top bench and coverage at 67f15ad | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 and 17 | port-final-12, bb9251b; mutant run on 1703ee0's bench | open at the top (the five survivors are reached by no legal input, argued in `signoff/pending`) |
+| Testbench, coverage | all runs pass; 90% lines and branches | 9 of 9 runs (with `+test=window_exit`, design review rows 39 and 40 at 30d4fa1); partition 100% lines and branches; top 99.5% and 99.3% | port-final-13, 68b665a; top bench and coverage at 67f15ad | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 and 17 | port-final-13, 68b665a; mutant run on 1703ee0's bench | open at the top (the five survivors are reached by no legal input, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
-| Setup at slow, `sar_port`, routed | no negative slack | +0.043 ns | port-final-12, bb9251b | met, signed off |
-| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.082 ns | port-final-12, bb9251b | met, signed off |
-| core_clk insertion delay in a partition | 2.7 ns | 2.664 ns mean at slow | port-final-12, bb9251b | met |
-| core_clk skew in a partition domain | 0.6 ns | 0.664 ns with the SRAM clock pins counted (2.286 to 2.950 ns); registers alone 0.54 ns | port-final-12, bb9251b | open in the project's clock report |
-| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.612 ns; scan_clk 1.705 ns mean on the core tree (bypass) | port-final-12, bb9251b | met |
-| Hold buffers, partition | at most 10% of cell area | 7.82% | port-final-12, bb9251b | met |
-| Static IR drop, partition | 2% | 0.103% | port-final-12, bb9251b | met |
-| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-12, bb9251b | met |
+| Setup at slow, `sar_port`, routed | no negative slack | +0.049 ns | port-final-13, 68b665a | met, signed off |
+| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.078 ns | port-final-13, 68b665a | met, signed off |
+| core_clk insertion delay in a partition | 2.7 ns | 2.617 ns mean at slow | port-final-13, 68b665a | met |
+| core_clk skew in a partition domain | 0.6 ns | 0.508 ns with the SRAM clock pins counted (2.283 to 2.791 ns), in both modes | port-final-13, 68b665a | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.612 ns; scan_clk 1.658 ns mean on the core tree (bypass) | port-final-13, 68b665a | met |
+| Hold buffers, partition | at most 10% of cell area | 8.25% | port-final-13, 68b665a | met |
+| Static IR drop, partition | 2% | 0.112% | port-final-13, 68b665a | met |
+| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-13, 68b665a | met |
 | core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.088 ns mean to the top's registers (clock report), 5.007 ns through the hierarchy (flat timing) | slice-final-2, f595372; flat-timing-2, 46f2c23 | met |
 | axi_clk insertion, top | at most 2.7 ns | 2.528 ns mean, 2.542 ns latest | slice-final-2, f595372 | met |
 | Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.801 ns; axi, line and receive clocks 0.49 ns at most and 2.54 ns latest in func; scan_clk 4.463 ns latest and 2.410 ns of skew in shift | flat-timing-2, 46f2c23 | open (core_clk by 1 ps; scan_clk, design review row 24) |

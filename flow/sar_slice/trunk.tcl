@@ -115,16 +115,15 @@ proc cell_index {edges value} {
     return [expr {[llength $edges] - 1}]
 }
 
-# Share of a net's wire on TopMetal1, by length
-proc top_share {net} {
+# Wire length of a net by layer, in um
+proc wire_lengths {net} {
+    set lengths {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return 0.0
+        return $lengths
     }
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    set total 0
-    set top 0
     set previous {}
     while {[set op [$decoder next]] != 12} {
         if {$op <= 2 || $op == 6 || $op == 7} {
@@ -135,16 +134,33 @@ proc top_share {net} {
         } elseif {$op == 4 || $op == 5} {
             lassign [$decoder getPoint] x y
             if {[llength $previous]} {
-                set length [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
-                incr total $length
-                if {$layer eq "TopMetal1"} {
-                    incr top $length
-                }
+                dict incr lengths $layer [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
             }
             set previous [list $x $y]
         }
     }
-    return [expr {$total ? double($top) / $total : 0.0}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [dict map {layer length} $lengths {expr {round($length / double($dbu))}}]
+}
+
+# Share of a run's column, from its lowest to its highest pin, that its
+# TopMetal1 wire covers. The runs to pins beside the column are on Metal5.
+proc top_share {net} {
+    set low {}
+    set high {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {![llength $low] || $y < $low} {
+            set low $y
+        }
+        if {![llength $high] || $y > $high} {
+            set high $y
+        }
+    }
+    set span [expr {($high - $low) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set lengths [wire_lengths $net]
+    set top [expr {[dict exists $lengths TopMetal1] ? [dict get $lengths TopMetal1] : 0}]
+    return [expr {$span > 0 ? $top / $span : 1.0}]
 }
 
 # Trunk runs after antenna repair
@@ -152,8 +168,9 @@ proc top_share {net} {
 # global router then guides the run on Metal2 to Metal5. On slice-final-3 the
 # run came back from the antenna rounds with 79 um of TopMetal1 and 2.1 mm of
 # Metal4, and the north taps saw scan_clk 1 ns late with 2 ns edges. So after
-# each repair the runs take their TopMetal1 guides again, and a run with less
-# than 80% of its wire on TopMetal1 is taken up for the next detailed route.
+# each repair the runs take their TopMetal1 guides again, and a run whose
+# TopMetal1 covers less than 80% of its column is taken up for the next
+# detailed route.
 # Returns the number of runs taken up.
 proc guard_trunk {} {
     set block [ord::get_db_block]
@@ -175,7 +192,8 @@ proc guard_trunk {} {
 proc report_trunk {} {
     foreach net [[ord::get_db_block] getNets] {
         if {[regexp {^scan_trunk_[0-9]+_net$} [$net getName]]} {
-            puts [format "scan_clk trunk %s: %.0f%% of its wire on TopMetal1" [$net getName] [expr {100 * [top_share $net]}]]
+            puts [format "scan_clk trunk %s: TopMetal1 over %.0f%% of its column; wire by layer %s" [$net getName] \
+                [expr {100 * [top_share $net]}] [wire_lengths $net]]
         }
     }
 }

@@ -23,8 +23,8 @@ if {$taken} {
 report_trunk
 foreach net [[ord::get_db_block] getNets] {
     if {[regexp {^scan_trunk_[0-9]+_net$} [$net getName]] && [top_share $net] < 0.8} {
-        error "[$net getName] has under 80% of its wire on TopMetal1"
+        write_db $::env(SLICE_BUILD)/5_3_trunk_failed.odb
+        error "[$net getName]: TopMetal1 covers under 80% of its column"
     }
 }
-
 write_db $::env(SLICE_BUILD)/5_3_trunk.odb

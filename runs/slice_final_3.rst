@@ -98,6 +98,57 @@ edge, which left 0.01 um gaps at four places per partition (x = 50.08,
 rules, one row (3.78 um) between them gave no marker; the partition now
 leaves that row (design review row 37).
 
+Antenna rounds and repair
+-------------------------
+
+The antenna rounds were started again from ``5_2_0_route.odb`` (the stage's
+``DETAIL_ROUTE_RESUME`` switch). They cleared 299 nets to 25, 9 and 2 in
+three rounds, and the stage then stopped on its own limit of three rounds
+without writing the database. The two nets left now pass to the finish
+stage, which repairs again, and the rounds were run once more.
+
+The repair on extracted wires read the views of port-final-13's first build,
+whose latencies equal the final build's to 8 ps. It started from a setup
+slack of -7.217 ns at slow, with 117 capacitance and 8 slew violations. These
+were long nets that the repair at global route had left unbuffered, because
+the global-route estimate put them at about a third of their extracted
+capacitance: ``u_plane_tx/merged_data[53]``, an ``or2_1`` driving 1 mm to a
+transmit register, read 177 fF on the estimate and 582 fF extracted. The
+repair stage put 104 buffers on 131 nets, ended on +0.056 ns by its own
+estimate with 46 hold buffers, and routed clean (hold buffers 5.68%).
+
+The scan window on extracted wires
+----------------------------------
+
+Extraction after the repair put the top's trees far later than the flow had
+modelled, at 2.674 to 3.669 ns (0.995 ns wide, against 2.7 ns and 0.8 ns):
+
+.. code-block:: text
+
+   extracted: scan north   3.103 to 3.259 ns, centre 3.181 ns
+   extracted: scan rx_a    3.607 to 3.669 ns, centre 3.638 ns
+   extracted: scan port0   3.417 to 3.417 ns, centre 3.417 ns
+   extracted: scan window at slow 2.674 to 3.669 ns, 0.995 ns wide
+
+The trunk's run carried 2,121 um of Metal4, 1,086 um of Metal3 and 79 um of
+TopMetal1, where the routed database before the antenna rounds had
+2,939 um of TopMetal1. The antenna rounds lift the run's ``dont_touch`` to
+give it diodes (13 went on it), and the global router then guided it on
+Metal2 to Metal5. On those layers the run's resistance slowed every tap far
+from the foot: the tap beside the foot saw scan_clk at 0.41 ns with a
+0.13 ns edge, the north taps at 1.09 to 1.45 ns with 1.5 to 2.1 ns edges.
+The trim stage also read every chain as empty, because ``insert_buffer``
+names a chain's buffers inside the test mux's hierarchy, and it would have
+padded every tree up to the receive trees' 3.64 ns. It was stopped.
+
+A new stage after the repair (``flow/sar_slice/trunk_route.tcl``) puts the
+run's TopMetal1 guides back and routes it again, and both antenna loops now
+do the same after each repair. Its first attempt routed the run clean and then
+stopped on its own check, which had counted TopMetal1 against the run's
+whole wire although the designed run has 0.8 mm of Metal5 to the pins
+beside the column (so the run before the antenna rounds also read only 78%).
+The check now takes TopMetal1 over the span of the run's pins.
+
 Not done yet
 ------------
 

@@ -1,8 +1,14 @@
 # sar_slice antenna repair, fill and the final database
 set ::clock_tree_built 1
 set ::slice_stage finish
-set ::slice_input 5_4_trim.odb
+# FINISH_RESUME=1 takes the final database back through further antenna
+# rounds, with its fill taken out first. The make rule never sets it.
+set resume [expr {[info exists ::env(FINISH_RESUME)] && $::env(FINISH_RESUME)}]
+set ::slice_input [expr {$resume ? "6_final.odb" : "5_4_trim.odb"}]
 source [file dirname [info script]]/load.tcl
+if {$resume} {
+    remove_fillers
+}
 
 set block [ord::get_db_block]
 set reports [file join $::env(SLICE_BUILD) reports]
@@ -13,14 +19,15 @@ source [file dirname [info script]]/trunk.tcl
 # The big rounds ran after detailed routing. Here only the nets that the
 # repair stages rerouted can break the rule again, and each round adds diodes
 # and routes again. The dont_touch of the scan clock trunk would refuse its
-# diodes, so it is lifted first. A violation left after three rounds is
-# written out for sign-off's antenna check.
+# diodes, so it is lifted first. On slice-final-3 two nets were still over
+# the limit after three rounds, so up to six are run. A violation left after
+# them is written out for sign-off's antenna check.
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
         $net setDoNotTouch 0
     }
 }
-set round_limit 3
+set round_limit 6
 set rounds 0
 while {[set violations [check_antennas -report_file [file join $reports antenna_$rounds.rpt]]]} {
     if {$rounds == $round_limit} {

@@ -81,46 +81,64 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
 set before [placement_snapshot]
-global_route -start_incremental
+
+# Every net of a chain that changes, from the mux back to the tap, is routed
+# again. Stages come out before the incremental global route starts, since
+# the global router stopped on a removed stage's joined net (GRT-0703), and
+# the mux's scan input is connected again once it has started, which gives
+# the joined net to the incremental route.
+proc clear_chain {name mux} {
+    set iterm [sta::sta_to_db_pin [get_pins u_clocking/$mux/u_cell/A1]]
+    while 1 {
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {![regexp "(^|/)scan_${name}_balance_" [$driver getName]]} {
+            break
+        }
+        set iterm [$driver findITerm A]
+    }
+}
+
+set changes {}
 foreach {name mux} $scan_trees {
     set buffers [chain $name $mux]
     set target [dict get $targets $name]
     set change [expr {round(($target - [dict get $centres $name]) / $step) - [llength $buffers]}]
-    if {$change > 0} {
+    if {$change < 0} {
+        set change [expr {-min(-$change, [llength $buffers])}]
+    }
+    puts [format "scan_clk %s: centre %.3f ns, target %.3f ns, %d stages, %+d" $name $centre($name) $target \
+        [llength $buffers] $change]
+    dict set changes $name $change
+    if {$change < 0} {
+        clear_chain $name $mux
+        remove_buffers {*}[lrange $buffers 0 [expr {-$change - 1}]]
+    }
+}
+
+global_route -start_incremental
+foreach {name mux} $scan_trees {
+    set change [dict get $changes $name]
+    set input [sta::sta_to_db_pin [get_pins u_clocking/$mux/u_cell/A1]]
+    if {$change < 0} {
+        set net [$input getNet]
+        $input disconnect
+        $input connect $net
+    } elseif {$change > 0} {
+        clear_chain $name $mux
         if {![info exists ::balance_count(scan_$name)]} {
-            set ::balance_count(scan_$name) [expr {[llength $buffers] + 100}]
+            set ::balance_count(scan_$name) [expr {[llength [chain $name $mux]] + 100}]
         }
-        lassign [[sta::sta_to_db_pin [get_pins u_clocking/$mux/u_cell/A1]] getAvgXY] ok x y
+        lassign [$input getAvgXY] ok x y
         for {set stage 0} {$stage < $change} {incr stage} {
             set buffer scan_${name}_balance_$::balance_count(scan_$name)
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins u_clocking/$mux/u_cell/A1] \
                 -buffer_name $buffer -net_name ${buffer}_net \
                 -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4 * ($stage % 8)}]]
             incr ::balance_count(scan_$name)
-        }
-    } elseif {$change < 0 && [llength $buffers]} {
-        set removed [lrange $buffers 0 [expr {min(-$change, [llength $buffers]) - 1}]]
-        remove_buffers {*}$removed
-        set change [expr {-[llength $removed]}]
-    } else {
-        set change 0
-    }
-    puts [format "scan_clk %s: centre %.3f ns, target %.3f ns, %d stages, %+d" $name $centre($name) $target \
-        [llength $buffers] $change]
-    # Every net of a changed chain, from the mux back to the tap, is routed
-    # again: a removed stage leaves its neighbours' nets joined.
-    if {$change != 0} {
-        set iterm [sta::sta_to_db_pin [get_pins u_clocking/$mux/u_cell/A1]]
-        while 1 {
-            set net [$iterm getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            set driver [[$net getFirstOutput] getInst]
-            if {![regexp "(^|/)scan_${name}_balance_" [$driver getName]]} {
-                break
-            }
-            set iterm [$driver findITerm A]
         }
     }
 }

@@ -70,19 +70,33 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-3a
+     - sar_slice
+     - e8ef921
+     - GDS after three finish rounds, full sign-off FAIL
+     - -1.224
+     - -5.665
+     - see record
+     - 0
+     - see record
+     - 558,006
+     - Antenna (2 nets), electrical (61 slew, 22 capacitance) and setup on
+       long nets that detailed routing took around the spine. scan_clk at
+       the top's sinks 1.853 to 2.530 ns on the trimmed database, see
+       :doc:`slice_final_3`.
    * - slice-final-3
      - sar_slice
-     - f057d9e (flow in progress)
-     - global route; detailed routing running
-     - +0.035 (routed estimate)
+     - f057d9e to e8ef921
+     - routing, repair, trunk, trim and finish
+     - +0.056 (repair estimate)
      - 0
-     - +0.041 (fast)
+     - +0.041 (fast, global route)
      - 0
-     - n/a
-     - 538,416
+     - 0 (router)
+     - 558,006
      - The new scan clock: bypass in the partitions, a mux beside each
-       partition pin, a TopMetal1 trunk, trees centred in one shift window.
-       First global route and first detailed route failed, see
+       partition pin, a TopMetal1 trunk (taken back after the antenna rounds
+       moved it), trees centred in one shift window on extracted wires. See
        :doc:`slice_final_3`.
    * - port-final-13
      - sar_port

@@ -1,5 +1,5 @@
-Top with the new scan clock, run slice-final-3 (in progress)
-============================================================
+Top with the new scan clock, run slice-final-3
+==============================================
 
 Run slice-final-3 takes ``sar_slice`` through the flow with the redesign of
 ``scan_clk`` in ``shift`` (plan, clocking; design review rows 24 and 27 to
@@ -149,15 +149,80 @@ whole wire although the designed run has 0.8 mm of Metal5 to the pins
 beside the column (so the run before the antenna rounds also read only 78%).
 The check now takes TopMetal1 over the span of the run's pins.
 
-Not done yet
-------------
+The trim and the window
+-----------------------
 
-Detailed routing of the second attempt reached 0 violations at 05:21, with
-the trunk's run on TopMetal1 (6,389 um of TopMetal1 wire), and the routed
-database was written as ``5_2_0_route.odb``. Its first antenna round (299
-nets, 597 diodes) was still routing when this record was written (65
-markers in its fourth pass). The repair on extracted wires, the scan trim,
-the finish, the top's sign-off, flat timing, the clock reports and the scan
-shift of the routed top have not run, so none of the shift window's figures
-on extracted wires exist yet. The next run can start the antenna rounds from
-``5_2_0_route.odb`` instead of routing again.
+With the run back on TopMetal1 (2,410 um of it over 82% of the column, and
+1,844 um of Metal5 where 821 um were planned) the trees moved 0.4 to 1.0 ns
+earlier. The trim's first attempt stopped in the global router
+(``GRT-0703``) when it removed chain stages inside the incremental route; the
+stages now come out first. It then added 9 stages (middle, line trees) and
+removed 7 (south, ``axi``, receive trees). The project's clock report on the
+trimmed database, in ``shift`` at slow without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - slice-final-2
+     - slice-final-3, trimmed
+   * - ``scan_clk`` at the top's sinks (min, mean, max)
+     - 2.053, 2.885, 3.434 ns
+     - 1.853, 2.078, 2.530 ns
+   * - Skew over the top's sinks
+     - 1.382 ns
+     - 0.677 ns
+   * - Partitions' ``core_clk`` pins in ``shift``
+     - about 1.55 ns
+     - 0.712 to 0.845 ns
+   * - ``core_clk`` at the top's registers in ``func`` (mean, skew)
+     - 5.088 ns
+     - 5.056 ns, 0.765 ns
+
+With the partitions' shift views (1.248 to 1.736 ns behind the pin) the
+partitions' sinks come to about 1.96 to 2.58 ns, so the whole window would
+be about 1.85 to 2.58 ns. Flat timing has not run on this layout, so that
+figure is an estimate from the views.
+
+The finish's three antenna rounds left two nets over the limit, and it now
+runs up to six. The database after three rounds was signed off in a
+separate checkout (``slice-final-3a``) while the further rounds ran.
+
+Sign-off of slice-final-3a
+--------------------------
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+         u_plane_rx_a/u_fifo/_0113_ on Metal2 (ratio 206.29, at most 200.00)
+         u_plane_tx/idle_header[7] on Metal2 (ratio 598.75, at most 200.00)
+   OPEN  electrical   6 of 16 items passed
+         slew/func/slow: 61 pins over; worst partition_diode_381/A 6.448 ns (at most 2.507)
+         capacitance/func/slow: 22 pins over; worst u_plane_rx_a/check_data[80]$_DFF_P_/Q 927.2 fF (at most 600)
+   FAIL  slack        34 of 35 items passed
+         setup/func/slow: -1.2243 ns, err_limit[0] to u_plane_monitor/u_health_a/event_fail; 10 endpoints
+
+The electrical and setup misses are long nets that detailed routing took
+far around the spine. ``u_plane_rx_a/check_data[80]`` joins pins 1.24 mm
+apart with 5.1 mm of wire (1,641 um of Metal2, 2,234 of Metal3, 1,083 of
+Metal4), and ``u_plane_tx/merged_data[53]`` read 177 fF at global route and
+582 fF extracted. The repair stage on extracted wires sized such drivers but
+put no buffer on them, because its buffering on a routed database falls back
+to wire-load models (``EST-0027``), and the top's repair stage, unlike the
+partition's, has no buffer for loaded register outputs. On
+``u_plane_tx/idle_header[7]`` the antenna repair put all six diodes at the
+driver's end, while the 1.2 mm Metal2 run ends at a gate 1.16 mm away.
+
+Not done
+--------
+
+The top is not signed off. A second repair round on extracted wires is
+needed, with a buffer at every driver whose extracted load passes its limit
+(the partition's ``buffer_loaded_registers``, for every driver) and routes
+that avoid the spine's detours, then the trunk, trim and finish stages
+again, and the top's full sign-off. Flat timing and the top's clock report
+on the final layout have not run. The SPEF that the flow's extraction writes
+names the nets that ``insert_buffer`` made inside a module with the module's
+path twice (``u_clocking/u_line_mux1/u_clocking/u_line_mux1/u_cell_drive_net7290``),
+so reading it back leaves those nets without parasitics in the repair and
+trim stages (``STA-1650``); this has not been fixed.

@@ -234,7 +234,9 @@ dict for {clock by_corner} $arrivals {
             judge [expr {$mean >= $low * 1e-9 && $mean <= $high * 1e-9}] \
                 "$clock insertion delay [ns $mean] ns at $corner, target $low to $high"
         } else {
-            judge [expr {$mean <= $::ceiling * 1e-9}] "$clock insertion delay [ns $mean] ns at $corner, ceiling $::ceiling"
+            # A ceiling holds for every sink, so the latest one is judged.
+            judge [expr {$most <= $::ceiling * 1e-9}] \
+                "$clock insertion delay [ns $most] ns at the latest sink at $corner, ceiling $::ceiling"
         }
         judge [expr {$most - $least <= $::skew_limit * 1e-9}] \
             "$clock skew [ns [expr {$most - $least}]] ns at $corner, limit $::skew_limit"

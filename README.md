@@ -11,23 +11,18 @@ top, with 20 SRAMs in all.
 ![sar_slice routed](runs/sar_slice_routed.png)
 
 The design is **not signed off**. The partition `sar_port` ends SIGNOFF PASS
-(run port-final-12, bb9251b) with the new scan clock bypass of its root
-balance delay, and its figures are written to `runs/signoff.csv`. The top
-`sar_slice` is being taken through the flow again (slice-final-3) with the
-redesigned `scan_clk` in shift: a test mux beside each partition's clock
-pin, a trunk on TopMetal1 from one driver, clock gates at their registers
-(the receive trees came from 2.0 to 1.35 ns) and every tree centred in one
-shift window, sized again on extracted wires. That run had finished
-detailed routing but not its repair, scan trim and finish at this landing,
-so the top's sign-off and the shift window on extracted wires are still to
-come. Its last full sign-off (slice-final-2) ended SIGNOFF FAIL on a DRC run
-that the kernel killed for memory; with the partition's report named, the
-same layout passed every DRC deck in 26 minutes. The 16 NWell markers of
-that run came from the partition's two middle SRAMs standing back to back,
-which now stand a row apart. The partition's own clock report still misses
-its skew limit (0.664 ns against 0.6, SRAM clock pins counted). Every open
-item is listed in `signoff/pending`, and the records are
-`runs/slice_final_3.rst`, `runs/port_final_10.rst` and
+(run port-final-13, 68b665a) and meets every limit of its own clock report
+in both modes, with its clock gates moved to earlier taps (core_clk skew
+0.508 ns against 0.6, SRAM clock pins counted); its figures are written to
+`runs/signoff.csv`. The top `sar_slice` (slice-final-3) is routed, repaired
+on extracted wires and trimmed with the redesigned `scan_clk` in shift. On
+the trimmed database the project's clock report puts the top's scan_clk
+sinks at 1.853 to 2.530 ns (0.677 ns wide) against 2.7 and 0.8, after a
+stage that put the trunk back on TopMetal1, where the antenna rounds had
+moved it to Metal2 to Metal4. The top's sign-off on this layout has not
+finished at this landing, so flat timing through the hierarchy is not
+judged yet. Every open item is listed in `signoff/pending`, and the records
+are `runs/slice_final_3.rst`, `runs/port_final_10.rst` and
 `runs/slice_final_2.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 60d654d. From then on `make ci`
@@ -56,16 +51,16 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Hold buffers, partition | at most 10% of cell area | 8.25% | port-final-13, 68b665a | met |
 | Static IR drop, partition | 2% | 0.112% | port-final-13, 68b665a | met |
 | DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-13, 68b665a | met |
-| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.088 ns mean to the top's registers (clock report), 5.007 ns through the hierarchy (flat timing) | slice-final-2, f595372; flat-timing-2, 46f2c23 | met |
-| axi_clk insertion, top | at most 2.7 ns | 2.528 ns mean, 2.542 ns latest | slice-final-2, f595372 | met |
-| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.801 ns; axi, line and receive clocks 0.49 ns at most and 2.54 ns latest in func; scan_clk 4.463 ns latest and 2.410 ns of skew in shift | flat-timing-2, 46f2c23 | open (core_clk by 1 ps; scan_clk, design review row 24) |
-| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.885 ns mean, 2.053 to 3.434 ns; trees 2.589 (middle) to 3.370 ns (receive) | slice-final-2, f595372 | open (design review row 24) |
-| Setup at slow, `sar_slice`, routed | no negative slack | +0.068 ns | slice-final-2, f595372 | met in sign-off |
-| Hold, `sar_slice`, both modes | no negative slack | +0.022 ns (shift, fast); func +0.037 ns (fast) | slice-final-2, f595372 | met in sign-off |
-| Hold buffers, top | at most 10% of cell area | 5.14% | slice-final-2, f595372 | met |
+| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.055 ns mean to the top's registers (clock report); 5.121 ns mean through the hierarchy (flat timing) | slice-final-3a, e8ef921; flat-timing-3 | open through the hierarchy (the partitions' sinks sit 0.17 ns after the views' latency that the top's trees were balanced to) |
+| axi_clk insertion, top | at most 2.7 ns | 2.553 ns at the latest sink | flat-timing-3 on slice-final-3a | met |
+| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.839 ns; axi, line and receive clocks 0.40 ns at most and 2.18 ns latest in func; scan_clk 0.768 ns of skew and 3.198 ns latest in shift | flat-timing-3 (port-final-13, slice-final-3a) | open (core_clk by 39 ps) |
+| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 3.145 ns at the top's latest sink, 0.768 ns through the hierarchy (flat timing); 1.853 to 2.530 ns on the trimmed database before the finish (clock report) | flat-timing-3; slice-final-3 trim | open (the finish's antenna rounds put the partitions' pins 0.45 ns later; not explained) |
+| Setup at slow, `sar_slice`, routed | no negative slack | -1.224 ns (10 endpoints in sign-off, long nets detoured around the spine) | slice-final-3a, e8ef921 | open |
+| Hold, `sar_slice`, both modes | no negative slack | met in sign-off; +0.074 ns at slow in func through the hierarchy | slice-final-3a, e8ef921; flat-timing-3 | met |
+| Hold buffers, top | at most 10% of cell area | 5.68% | slice-final-3a, e8ef921 | met |
 | Static IR drop, top | 1% | 0.26% | slice-final-2, f595372 | met |
 | DRC, LVS and antennas at the top | clean | slice-final-2: 0 antenna nets, top LVS clean; every DRC deck passed with the partition judged by its own run (drc-probe); the 16 NW.b markers of the flat run came from the partition's middle SRAMs, now a row apart | slice-final-2, drc-probe at 554584c | open until slice-final-3's sign-off |
-| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | scan-shift-final on port-final-9 and slice-final-2, 46f2c23 | met |
+| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | scan-shift-final on port-final-13 and slice-final-3a, e8ef921 | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |

@@ -315,6 +315,16 @@ Other runs that decided something:
      - ``make scan-shift-final`` on port-final-9 and slice-final-2: every bit
        shifted through in order on both chains of the partition and all 12
        chains of the top.
+   * - flat-timing-3
+     - cafc1d3
+     - ``make flat-timing`` on port-final-13 and slice-final-3a: setup -1.224 ns
+       in func; core_clk 0.839 ns through the hierarchy (mean 5.121 ns);
+       scan_clk 0.768 ns through the hierarchy, 3.145 ns at the top's latest
+       sink; partition domains 0.508 ns; hold met. See :doc:`slice_final_3`.
+   * - scan-shift-final-2
+     - cafc1d3
+     - ``make scan-shift-final`` on port-final-13 and slice-final-3a: every
+       bit shifted through in order on 2 and 12 chains.
    * - scan-shift-final
      - 218cc59
      - ``make scan-shift-final``: every bit shifted through in order on both

@@ -213,6 +213,33 @@ partition's, has no buffer for loaded register outputs. On
 ``u_plane_tx/idle_header[7]`` the antenna repair put all six diodes at the
 driver's end, while the 1.2 mm Metal2 run ends at a gate 1.16 mm away.
 
+Flat timing and scan shift
+--------------------------
+
+Flat timing (``make flat-timing`` on port-final-13 and slice-final-3a, run
+flat-timing-3, the top extracted from its database):
+
+.. code-block:: text
+
+   FAIL setup func slow: WNS -1.224 ns, TNS -7.544 ns, 19 violating endpoints
+   PASS hold func slow: WNS 0.074 ns
+   PASS func slow core_clk skew in u_port0 core 0.508 ns, limit 0.6
+   FAIL func slow core_clk skew through the hierarchy 0.839 ns, limit 0.8
+   FAIL func slow core_clk insertion delay 5.121 ns mean, target 4.95 to 5.10
+   FAIL shift slow scan_clk insertion delay at the top's sinks 3.145 ns, ceiling 2.7
+   PASS shift slow scan_clk skew through the hierarchy 0.768 ns, limit 0.8
+   PASS shift slow scan_clk insertion delay 3.198 ns at the latest sink, ceiling 4.6
+
+The skew of ``scan_clk`` through the hierarchy came from 2.410 ns
+(flat-timing-2) to 0.768 ns, but the whole window sits about 0.45 ns later
+than on the trimmed database. ``core_clk``'s mean through the hierarchy is
+5.121 ns because the partitions' registers sit 0.17 ns after the latency of
+their views (the mean of the shortest and longest clock path, 2.445 ns,
+against a mean of 2.617 ns), which the top's trees were balanced to.
+
+``make scan-shift-final`` passed on port-final-13 (2 chains, 3,090 bits) and
+slice-final-3a (12 chains).
+
 Not done
 --------
 

@@ -346,6 +346,6 @@ the top's registers against 4.95 to 5.10 ns, axi_clk 2.528 ns, scan_clk
 2.885 ns in shift against its 2.7 ns ceiling, and hold buffers at 5.14%.
 
 Layout pictures after placement: ``sar_port_place.png`` and
-``sar_slice_place.png``; of the routed layouts of port-final-12 and
-slice-final-2: ``sar_port_routed.png`` and ``sar_slice_routed.png``. All are
+``sar_slice_place.png``; of the routed layouts of port-final-13 and
+slice-final-3a: ``sar_port_routed.png`` and ``sar_slice_routed.png``. All are
 drawn by ``scripts/layout_picture.py``.

@@ -8,11 +8,12 @@ on ``core_clk`` at 140 MHz, talks to the two fabric planes through the
 edges and takes its host bus, clocks, resets and test pins on its south edge.
 
 The slice is **not signed off**. The partition passes sign-off (run
-port-final-9), and the top's sign-off of slice-final-2 ends SIGNOFF FAIL on a
-DRC run error and on two items that read the partition's own run (see Open
-items). Every figure below names the run it comes from. The layout figures
-are those of slice-final-2 (flow of f595372, sign-off of 46f2c23) with the
-partition of port-final-9, and they must be renewed with each new layout.
+port-final-13), and the top's latest sign-off (slice-final-3a) ends SIGNOFF
+FAIL on antennas, electrical limits and setup on long nets in the spine (see
+Open items). Every figure below names the run it comes from. Most layout
+figures are still those of slice-final-2 (flow of f595372, sign-off of
+46f2c23) with the partition of port-final-9, and they must be renewed once
+the top signs off.
 
 Hand-off
 --------
@@ -161,7 +162,9 @@ Layers
 ------
 
 The top routes signals on Metal2 to Metal5 (slice-final-2 sign-off: 1,155 mm
-on Metal2, 945 mm on Metal3, 1,263 mm on Metal4, 142 mm on Metal5). Its grid
+on Metal2, 945 mm on Metal3, 1,263 mm on Metal4, 142 mm on Metal5), and the
+``scan_clk`` trunk runs up the spine on TopMetal1 between two strap pairs
+(2.4 mm of it on slice-final-3a). Its grid
 uses Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um pitch, TopMetal2
 straps and Metal5 over the calendar SRAMs. The partitions use Metal1 to
 Metal5 and TopMetal1. The abstract therefore blocks every layer from Metal1
@@ -278,9 +281,10 @@ given for the top. They are figures of one layout and are renewed with it.
      - 4.185 to 4.258, latest 4.463
      - not measured
 
-Inside a partition (port-final-9) ``core_clk`` takes another 2.602 ns at
-slow, 1.634 ns at typical and 1.136 ns at fast behind its pin, and
-``line_clk`` 0.708, 0.439 and 0.303 ns. The functional clock pins carry
+Inside a partition (port-final-13) ``core_clk`` takes another 2.617 ns at
+slow, 1.648 ns at typical and 1.144 ns at fast behind its pin (mean over its
+3,072 sinks, 0.508 ns of skew at slow), and ``line_clk`` 0.612, 0.379 and
+0.261 ns. The functional clock pins carry
 nothing in the shift mode, and ``scan_clk`` carries nothing in the functional
 mode.
 
@@ -543,35 +547,26 @@ Open items and known limits
    * - Item
      - Figure
      - Run
-   * - Top's DRC
-     - run ended in an error (KLayout killed after 100 minutes), 16
-       ``NW.b`` markers at the partitions' bottom edges (y = 963.06 and
-       2,331.42 um), not traced yet
-     - slice-final-2 sign-off
-   * - LVS inside the partition, levels
-     - the top's own LVS is clean; the partition's passing run was not
-       named in the configuration, which now names it, and no run has read
-       it yet
-     - slice-final-2 sign-off
-   * - Capacitance on flip-flop outputs
-     - 8 outputs over 300 fF at slow, worst 358.8 fF
-       (``u_plane_rx_a/north_data[46]``)
-     - slice-final-2 sign-off
-   * - ``scan_in[11]``
-     - drives a scan input with no buffer
-     - slice-final-2 sign-off
+   * - Top's setup and electrical limits
+     - setup -1.224 ns at slow (10 endpoints); 61 pins over their slew
+       limit (worst 6.45 ns) and 22 over capacitance (worst 927 fF), on
+       long nets that detailed routing took around the spine
+     - slice-final-3a sign-off
+   * - Antennas at the top
+     - 2 nets over the limit after three finish rounds (ratios 206 and 599
+       against 200)
+     - slice-final-3a sign-off
    * - ``scan_clk`` at the top (shift)
-     - 2.885 ns mean against 2.7 ns, skew 1.382 ns against 0.8 ns;
-       2.410 ns of skew through the hierarchy (design review row 24)
-     - slice-final-2, flat-timing-2
-   * - ``core_clk`` skew
-     - 0.801 ns through the hierarchy against 0.8 ns; 0.622 ns inside a
-       partition against 0.6 ns, counting the SRAM clock pins that lead on
-       purpose
-     - flat-timing-2, port-final-9
+     - 3.145 ns at the top's latest sink against 2.7 ns; 0.768 ns of skew
+       through the hierarchy passes
+     - flat-timing-3
+   * - ``core_clk`` through the hierarchy
+     - 0.839 ns of skew against 0.8 ns, mean 5.121 ns against 4.95 to
+       5.10 ns; 0.508 ns inside each partition passes
+     - flat-timing-3, port-final-13
    * - Mutants caught at the top
-     - 24 of 30 against 26
-     - slice-final-2
+     - 25 of 30 against 26, the five survivors argued unreachable
+     - mutant run on 1703ee0's bench
    * - Power
      - the slice's figure is from an earlier layout
      - slice-final-1
@@ -579,8 +574,7 @@ Open items and known limits
      - no typical corner
      - slice-final-2
 
-Setup and hold pass in both modes at every corner in the top's sign-off
-(setup +0.068 ns, func, slow; hold +0.022 ns, shift, fast), and every path
-between registers passes through the hierarchy (flat-timing-2). Every open
-item is also kept in the sign-off pending list. A new layout of either level
+Hold passes in both modes at every corner in the top's sign-off of
+slice-final-3a and through the hierarchy (flat-timing-3, +0.074 ns at slow
+in func). Every open item is also kept in the sign-off pending list. A new layout of either level
 changes every figure in these notes.

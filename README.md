@@ -59,7 +59,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Hold, `sar_slice`, both modes | no negative slack | met in sign-off; +0.074 ns at slow in func through the hierarchy | slice-final-3a, e8ef921; flat-timing-3 | met |
 | Hold buffers, top | at most 10% of cell area | 5.68% | slice-final-3a, e8ef921 | met |
 | Static IR drop, top | 1% | 0.26% | slice-final-2, f595372 | met |
-| DRC, LVS and antennas at the top | clean | slice-final-2: 0 antenna nets, top LVS clean; every DRC deck passed with the partition judged by its own run (drc-probe); the 16 NW.b markers of the flat run came from the partition's middle SRAMs, now a row apart | slice-final-2, drc-probe at 554584c | open until slice-final-3's sign-off |
+| DRC, LVS and antennas at the top | clean | every DRC deck and LVS pass (the partition judged by its own run); 2 nets over the antenna limit after three finish rounds | slice-final-3a, e8ef921 | open (antennas) |
 | Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | scan-shift-final on port-final-13 and slice-final-3a, e8ef921 | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |

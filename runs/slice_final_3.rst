@@ -202,6 +202,13 @@ Sign-off of slice-final-3a
    FAIL  slack        34 of 35 items passed
          setup/func/slow: -1.2243 ns, err_limit[0] to u_plane_monitor/u_health_a/event_fail; 10 endpoints
 
+The whole run ended ``SIGNOFF FAIL sar_slice (not signed off): 22 passed``.
+Every DRC deck, LVS (the partition judged by its own run), levels,
+equivalence, crossings, grid, IR drop, routing, constraints, power, bench,
+coverage and gate-level simulation passed; the DRC, LVS and levels items
+failed only on their stale pending rows, which are now removed. Mutants stay
+at 25 of 30 (26 needed) on the bench of 30d4fa1.
+
 The electrical and setup misses are long nets that detailed routing took
 far around the spine. ``u_plane_rx_a/check_data[80]`` joins pins 1.24 mm
 apart with 5.1 mm of wire (1,641 um of Metal2, 2,234 of Metal3, 1,083 of

@@ -40,7 +40,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 |---|---|---|---|---|
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
 | Testbench, coverage | all runs pass; 90% lines and branches | 9 of 9 runs (with `+test=window_exit`, design review rows 39 and 40 at 30d4fa1); partition 100% lines and branches; top 99.5% and 99.3% | port-final-13, 68b665a; top bench and coverage at 67f15ad | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 and 17 | port-final-13, 68b665a; mutant run on 1703ee0's bench | open at the top (the five survivors are reached by no legal input, argued in `signoff/pending`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 | port-final-13, 68b665a; slice-final-3a, e8ef921 | open at the top (the five survivors are reached by no legal input, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
 | Setup at slow, `sar_port`, routed | no negative slack | +0.049 ns | port-final-13, 68b665a | met, signed off |

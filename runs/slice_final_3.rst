@@ -244,6 +244,31 @@ than on the trimmed database. ``core_clk``'s mean through the hierarchy is
 their views (the mean of the shortest and longest clock path, 2.445 ns,
 against a mean of 2.617 ns), which the top's trees were balanced to.
 
+The later window comes from the trunk's run. Timed in ``shift`` on the
+project's own extraction of each database, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - trimmed database (``5_4_trim.odb``)
+     - slice-final-3a
+   * - foot buffer output (arrival, edge)
+     - 0.348, 0.069 ns
+     - 0.393, 0.180 ns
+   * - north tap's input
+     - 0.348, 0.069 ns
+     - 0.752, 0.739 ns
+   * - ``u_port0`` ``core_clk`` pin
+     - 0.697 ns
+     - 1.233 ns
+
+The finish's first antenna round took the run up again (its TopMetal1 then
+covered 63% of the column) and routed it back to 82%, with about the same
+lengths by layer as the trimmed database's (TopMetal1 2,410 um, Metal5
+1,844 um, Metal4 523 um). Why the rerouted run is so much slower has not
+been found.
+
 ``make scan-shift-final`` passed on port-final-13 (2 chains, 3,090 bits) and
 slice-final-3a (12 chains).
 

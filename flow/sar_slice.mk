@@ -104,17 +104,8 @@ $(SLICE_BUILD)/eco/slow.spef: $(SLICE_BUILD)/5_2_route.odb flow/sar_slice/extrac
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco/slow.spef flow/sar_slice/eco.tcl flow/sar_slice/routing.tcl $(SLICE_LATE_STAGES)
 	$(SLICE_ENV) SLICE_THREADS=8 openroad -no_init -no_splash -exit -threads 8 flow/sar_slice/eco.tcl > $(SLICE_BUILD)/logs/5_3_eco.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_3_eco.log; exit 1)
 
-# A second round on the routes of the first: on slice-final-3 the first round's buffers left 61 slew and 22
-# capacitance misses on nets that detailed routing took around the spine.
-$(SLICE_BUILD)/eco2/slow.spef: $(SLICE_BUILD)/5_3_eco.odb flow/sar_slice/extract.tcl $(SLICE_STAGES)
-	EXTRACT_INPUT=5_3_eco.odb EXTRACT_FOLDER=eco2 $(SLICE_OPENROAD) flow/sar_slice/extract.tcl \
-		> $(SLICE_BUILD)/logs/5_3_extract2.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_3_extract2.log; exit 1)
-
-$(SLICE_BUILD)/5_3_eco2.odb: $(SLICE_BUILD)/eco2/slow.spef flow/sar_slice/eco.tcl flow/sar_slice/routing.tcl $(SLICE_LATE_STAGES)
-	$(SLICE_ENV) ECO_ROUND=2 SLICE_THREADS=8 openroad -no_init -no_splash -exit -threads 8 flow/sar_slice/eco.tcl > $(SLICE_BUILD)/logs/5_3_eco2.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_3_eco2.log; exit 1)
-
 # The scan_clk trunk's run back on TopMetal1, where the antenna rounds took it off
-$(SLICE_BUILD)/5_3_trunk.odb: $(SLICE_BUILD)/5_3_eco2.odb flow/sar_slice/trunk_route.tcl flow/sar_slice/trunk.tcl \
+$(SLICE_BUILD)/5_3_trunk.odb: $(SLICE_BUILD)/5_3_eco.odb flow/sar_slice/trunk_route.tcl flow/sar_slice/trunk.tcl \
 		flow/sar_slice/routing.tcl $(SLICE_STAGES)
 	$(SLICE_ENV) SLICE_THREADS=12 openroad -no_init -no_splash -exit -threads 12 flow/sar_slice/trunk_route.tcl > $(SLICE_BUILD)/logs/5_3_trunk.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_3_trunk.log; exit 1)
 

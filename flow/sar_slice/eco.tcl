@@ -6,9 +6,7 @@
 # routes the nets that it changes.
 set ::clock_tree_built 1
 set ::slice_stage eco
-# Two rounds run, the second on the routes of the first.
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set ::slice_input [dict get {1 5_2_route.odb 2 5_3_eco.odb} $round]
+set ::slice_input 5_2_route.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/clocks.tcl
@@ -24,10 +22,10 @@ set_false_path -hold -from [get_ports scan_en]
 
 # Extracted wires
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $::env(SLICE_BUILD) [dict get {1 eco 2 eco2} $round] $corner.spef]
+    read_spef -corner $corner [file join $::env(SLICE_BUILD) eco $corner.spef]
 }
 
-report_corners "round $round, routed"
+report_corners "routed"
 
 # Repair
 # The extracted wires stay on every net that the repair leaves alone. A new
@@ -47,7 +45,7 @@ foreach inst [$block getInsts] {
         lappend srams $inst
     }
 }
-puts "SRAM outputs buffered: [buffer_macro_outputs $srams sram_out_buffer_$round]"
+puts "SRAM outputs buffered: [buffer_macro_outputs $srams sram_out_buffer]"
 
 # Setup repair keeps every buffer: the hold buffers that the shift stages put
 # in are needed in a mode that this session does not time. It sizes cells
@@ -56,15 +54,14 @@ puts "SRAM outputs buffered: [buffer_macro_outputs $srams sram_out_buffer_$round
 # hold (RSZ-0074 stopped the partition's second round on such a net), and so
 # do buffer removal and gate cloning.
 repair_design -cap_margin 10 -slew_margin 10
-puts "register outputs buffered: [buffer_loaded_registers 0.255 cap_buffer_$round]"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 legalize_changed $before
 
 # Routes of the nets that the repair changed
-reroute_changed $before $reports eco_$round
+reroute_changed $before $reports eco
 report_hold_buffers
 report_design_area
 
-write_db $::env(SLICE_BUILD)/[dict get {1 5_3_eco.odb 2 5_3_eco2.odb} $round]
+write_db $::env(SLICE_BUILD)/5_3_eco.odb

@@ -1,7 +1,7 @@
 # sar_slice scan_clk trunk back on TopMetal1 after the repair stage
 set ::clock_tree_built 1
 set ::slice_stage trunk
-set ::slice_input 5_3_eco2.odb
+set ::slice_input 5_3_eco.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/trunk.tcl
 source [file dirname [info script]]/routing.tcl

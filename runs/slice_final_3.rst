@@ -272,14 +272,29 @@ been found.
 ``make scan-shift-final`` passed on port-final-13 (2 chains, 3,090 bits) and
 slice-final-3a (12 chains).
 
+A second repair round
+---------------------
+
+A second round of the repair on extracted wires was tried on the first
+round's database (ab161f7), with a strong buffer on every register output
+over 255 fF as in the partition. It started from setup -1.229 ns at slow
+(sign-off had -1.224 ns), put 34 buffers on 56 nets and buffers on 169
+register outputs, and routed clean. Extracted again, the top read setup
+-5.315 ns at slow and slews up to 8.98 ns
+(``u_plane_rx_a/south_data[70]``): the rerouted nets went around the spine
+again. The round was taken out of the flow (8de66c2).
+
 Not done
 --------
 
-The top is not signed off. A second repair round on extracted wires is
-needed, with a buffer at every driver whose extracted load passes its limit
-(the partition's ``buffer_loaded_registers``, for every driver) and routes
-that avoid the spine's detours, then the trunk, trim and finish stages
-again, and the top's full sign-off. Flat timing and the top's clock report
+The top is not signed off. Repair on the routed top does not converge while
+the spine's congestion sends long nets on detours of up to four times their
+length, which the global-route estimates do not show. The cause has to be
+taken out before detailed routing: the receive planes' north and south data
+registers sit up to 1.2 mm from their sources in the spine (see
+``sar_slice_routed.png``), and the global router's capacity in the spine
+must match what the detailed router finds. Then the trunk, trim and finish
+stages run again, and the top's full sign-off. Flat timing and the top's clock report
 on the final layout have not run. The SPEF that the flow's extraction writes
 names the nets that ``insert_buffer`` made inside a module with the module's
 path twice (``u_clocking/u_line_mux1/u_clocking/u_line_mux1/u_cell_drive_net7290``),

@@ -293,8 +293,13 @@ length, which the global-route estimates do not show. The cause has to be
 taken out before detailed routing: the receive planes' north and south data
 registers sit up to 1.2 mm from their sources in the spine (see
 ``sar_slice_routed.png``), and the global router's capacity in the spine
-must match what the detailed router finds. Then the trunk, trim and finish
-stages run again, and the top's full sign-off. Flat timing and the top's clock report
+must match what the detailed router finds. Two changes follow from the
+figures here: repair at global route with wider slew and capacitance margins
+(the estimate read a third of the extracted capacitance on the worst nets),
+and layer adjustments in the spine that leave the global router no more
+room than the detailed router finds (Metal2 0.25, Metal3 0.2 and none above
+are set today). Then the trunk, trim and finish stages run again, and the
+top's full sign-off. Flat timing and the top's clock report
 on the final layout have not run. The SPEF that the flow's extraction writes
 names the nets that ``insert_buffer`` made inside a module with the module's
 path twice (``u_clocking/u_line_mux1/u_clocking/u_line_mux1/u_cell_drive_net7290``),

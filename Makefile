@@ -95,7 +95,8 @@ $(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def $(PORT_BUILD)/6_final.odb
 PORT_CLOCK_REPORT := REPORT_MODES="func constraints/sar_port.func.sdc shift constraints/sar_port.shift.sdc" \
 	REPORT_LIBS="slow {$(STDCELL_SLOW_LIB) $(SRAM_2P_SLOW_LIB)} typ {$(STDCELL_TYP_LIB) $(SRAM_2P_TYP_LIB)} \
 	fast {$(STDCELL_FAST_LIB) $(SRAM_2P_FAST_LIB)}" REPORT_TARGETS="core_clk {2.55 2.70}"
-clock-report-port: $(PORT_BUILD)/6_final.odb scripts/clock_report.tcl
+clock-report-port: $(PORT_BUILD)/reports/clock_report.txt
+$(PORT_BUILD)/reports/clock_report.txt: $(PORT_BUILD)/6_final.odb scripts/clock_report.tcl
 	mkdir -p $(PORT_BUILD)/reports
 	! $(PORT_CLOCK_REPORT) REPORT_DB=$(PORT_BUILD)/3_place.odb REPORT_OUT=$(PORT_BUILD)/reports/clock_report_placed.txt \
 		openroad -no_init -exit scripts/clock_report.tcl > $(PORT_BUILD)/logs/clock_report_placed.log 2>&1
@@ -140,7 +141,7 @@ CI := build/ci
 # The mutant runs repeat the bench many times, so they take every core the runner has
 CI_CORES := $(shell nproc)
 .PHONY: ci
-ci:
+ci: check-spef-opens
 	mkdir -p $(CI)
 	signoff run signoff/sar_port.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/sar_port_function
 	signoff run signoff/sar_slice.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/sar_slice_function
@@ -148,6 +149,15 @@ ci:
 	signoff run signoff/sar_port.toml -j $(NUM_CORES) --early build/sar_port/3_place.odb --out $(CI)/sar_port_early
 	$(MAKE) synth-slice
 	signoff run signoff/sar_slice.toml -j $(NUM_CORES) --early build/sar_slice/1_synth.v --out $(CI)/sar_slice_early
+
+# The clock reports' check for loads that an extraction leaves open: the hand-written case must fail on its one
+# open load.
+.PHONY: check-spef-opens
+check-spef-opens:
+	mkdir -p build/checks
+	python3 scripts/spef_opens.py tests/cases/spef_open.spef > build/checks/spef_open.log 2>&1; test $$? -eq 1
+	grep -qx 'open run far:A' build/checks/spef_open.log
+	grep -qx '1 open loads on 1 of 2 nets with a resistor network' build/checks/spef_open.log
 
 # Four-state reset check of the RTL, and the unreset case that must fail
 .PHONY: xcheck scan-shift-port scan-shift-slice

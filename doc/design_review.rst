@@ -11,8 +11,9 @@ fault of the plan found on the routed top. Rows 25 and 26 come from the
 review of the first pass, where two survivors of the mutation check showed
 behaviour that the documents left open. Rows 27 to 32 come from the review of
 the scan clock change that row 24 called for, rows 33 to 37 from reading
-the first pass's layouts and reports, and rows 38 to 42 from the review of the
-planes-outside-the-window change. No requirement was eased
+the first pass's layouts and reports, rows 38 to 42 from the review of the
+planes-outside-the-window change, and rows 43 to 47 from reading the routed
+top slice-final-3a against its sign-off and flat timing. No requirement was eased
 by a fix. A row whose test has run names the commit at which it passed, and the
 rest are still planned.
 
@@ -622,3 +623,85 @@ tester's reset reaches the partitions directly.
        still high at the second ``core_clk`` edge after ``line_clk`` edge
        ``e + 1`` (Ingress overflow).
      - text only
+   * - 43
+     - On slice-final-3 the first detailed route laid every long spine net
+       within 1.25 times its pins' half perimeter, but the antenna rounds after
+       it gave eleven of them diodes, and the incremental global route that
+       ``repair_antennas`` runs found the spine's upright layers full at their
+       derating and sent them north over a partition, down the west edge strip
+       and back through the channel between the partition rows:
+       ``u_plane_rx_a/check_data[80]`` went from 1.25 mm of wire to 5.1 mm
+       (927 fF against 600). These nets set the worst setup paths (-1.224 ns)
+       and the capacitance misses of slice-final-3a, and the repair on
+       extracted wires, rerouted the same way, made them worse (-5.315 ns).
+     - serious
+     - After every incremental global route of the routed top (antenna
+       rounds, repair, finish), a signal net routed longer than 1.5 times its
+       half perimeter plus 150 um loses its wire and is guided on TopMetal1
+       in a column between the grid's strap pairs beside its pins
+       (``flow/sar_slice/detour.tcl``); joined to its driver on the top
+       layer, it breaks no antenna rule there.
+     - the top's sign-off: setup and electrical checks
+   * - 44
+     - The tree builder names the drive buffer behind each of the top's eleven
+       test muxes, and its net, with the mux's path twice
+       (``u_clocking/u_core_mux_port0/u_clocking/u_core_mux_port0/u_cell_drive7433``).
+       The SPEF reader finds neither (STA-1650), so every stage of the top
+       that read extracted wires timed the 22 nets behind the clock muxes
+       without them: the north partitions' ``core_clk`` pins read 0.07 ns
+       early (2.394 against 2.468 ns at port 0), and the scan trees' trim
+       worked from the same figures.
+     - minor
+     - Every stage of the top shortens such names as it reads its database
+       (``flow/sar_slice/load.tcl``). The stage's extraction then annotates
+       every net (no STA-1650 left on the finished top).
+     - the closing stage's log, and flat timing in ``func``
+   * - 45
+     - The repair on extracted wires gives a new net no parasitics until it
+       is routed, so the buffers that its ``repair_design`` put on long spine
+       nets came in at the smallest size: on slice-final-3a twenty
+       ``sg13g2_buf_1`` drove 1.1 to 2.1 mm at 310 to 512 fF against their
+       300 fF.
+     - minor
+     - A closing stage repairs once more on the extracted wires of the
+       finished top, where each of those nets has its own parasitics, and
+       sizes every buffer that it adds by its net's half perimeter at
+       0.2 fF/um, 1.5 times over (``flow/sar_slice/close.tcl``).
+     - the top's sign-off: electrical check
+   * - 46
+     - The tree stage balanced each partition's ``core_clk`` branch to the
+       middle of the view's clock tree paths (2.445 ns at slow), but the
+       partition's registers sit at 2.617 ns on average behind its pin. On
+       flat-timing-3 the partitions' registers came 0.17 ns after the top's:
+       skew 0.839 ns through the hierarchy against 0.8, and a mean of
+       5.121 ns against the window of 4.95 to 5.10 ns.
+     - minor
+     - The closing stage takes whole balance stages (0.12 to 0.13 ns each at
+       slow) out of the partitions' branches, the latest partition first,
+       while that brings the mean over every ``core_clk`` register of the
+       slice, the partitions' counted from their clock report, nearer the
+       window's middle (5.025 ns).
+     - flat timing in ``func``
+   * - 47
+     - ``scan_clk`` in ``shift`` reached the top's latest register at
+       3.047 ns on slice-final-3a against the ceiling of 2.7, where the
+       project's clock report on the trimmed database had read 2.530 ns.
+       That report's extraction left the trunk's run open (no resistive path
+       from its foot to five of its eight loads), so it timed the far taps
+       with almost no wire; the trim stage's own extraction had the run whole
+       (1.10 kohm to the far tap) and the finish did not move it. Two faults
+       remain. The run hops between four TopMetal1 tracks through Metal5
+       (19 TopVia1 and 52 Via4 cuts, 20 ohm each), so its far taps see 1.1 to
+       1.24 kohm and edges of 0.8 ns, and the north tree, with no chain
+       stage left, ends at 2.727 ns. And the trim brings every tree's centre
+       to one target, which puts a wide tree's latest sink half its spread
+       above it: the middle tree (0.57 ns wide) ended at 2.937 ns. Routing
+       the run without its double width and spacing, tried on the same
+       database, left 14 TopVia1 hops and 0.89 kohm.
+     - serious
+     - Open. The trunk needs a repeater part way up the spine or a run that
+       keeps one track; the trim must place each tree by its latest sink
+       against the ceiling and its earliest against the window, and the
+       clock report must stop on a clock net that its extraction leaves
+       open.
+     - flat timing and the top's clock report in ``shift``

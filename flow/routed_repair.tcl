@@ -184,6 +184,10 @@ proc reroute_changed {before reports label} {
     }
     puts "repair changed cells on [dict size $touched] nets, $removed cells removed"
     global_route -end_incremental -congestion_report_file [file join $reports congestion_$label.rpt]
+    # A level that checks the new global routes names its own command.
+    if {[info exists ::after_global_route_command]} {
+        $::after_global_route_command
+    }
     check_placement -verbose
 
     # A level that routes above its global-routing layers names its own command.

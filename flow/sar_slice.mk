@@ -93,7 +93,8 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/5_0_grt.odb flow/sar_slice/shift_hold
 
 # Detailed routing is most of the top's run time, so it takes twelve threads. The count is fixed because the router's
 # result depends on it.
-$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/sar_slice/detail_route.tcl flow/sar_slice/routing.tcl $(SLICE_STAGES)
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/sar_slice/detail_route.tcl flow/sar_slice/routing.tcl \
+		flow/sar_slice/detour.tcl flow/sar_slice/trunk.tcl $(SLICE_STAGES)
 	$(SLICE_ENV) SLICE_THREADS=12 openroad -no_init -no_splash -exit -threads 12 flow/sar_slice/detail_route.tcl > $(SLICE_BUILD)/logs/5_2_route.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_2_route.log; exit 1)
 
 # repair on extracted wires, and the routes of the nets it changes
@@ -101,7 +102,8 @@ $(SLICE_BUILD)/eco/slow.spef: $(SLICE_BUILD)/5_2_route.odb flow/sar_slice/extrac
 	EXTRACT_INPUT=5_2_route.odb EXTRACT_FOLDER=eco $(SLICE_OPENROAD) flow/sar_slice/extract.tcl \
 		> $(SLICE_BUILD)/logs/5_3_extract.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_3_extract.log; exit 1)
 
-$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco/slow.spef flow/sar_slice/eco.tcl flow/sar_slice/routing.tcl $(SLICE_LATE_STAGES)
+$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco/slow.spef flow/sar_slice/eco.tcl flow/sar_slice/routing.tcl \
+		flow/sar_slice/detour.tcl $(SLICE_LATE_STAGES)
 	$(SLICE_ENV) SLICE_THREADS=8 openroad -no_init -no_splash -exit -threads 8 flow/sar_slice/eco.tcl > $(SLICE_BUILD)/logs/5_3_eco.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_3_eco.log; exit 1)
 
 # The scan_clk trunk's run back on TopMetal1, where the antenna rounds took it off
@@ -120,10 +122,25 @@ $(SLICE_BUILD)/5_4_trim.odb: $(SLICE_BUILD)/trim/slow.spef flow/sar_slice/scan_t
 		PORT_LIB_FAST=$(PORT_SHIFT_LIB_FAST) SLICE_THREADS=8 openroad -no_init -no_splash -exit -threads 8 \
 		flow/sar_slice/scan_trim.tcl > $(SLICE_BUILD)/logs/5_4_trim.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_4_trim.log; exit 1)
 
-# antennas left by the repairs, fill and the final database
+# antennas left by the repairs and the nets that their reroutes took around the spine
+$(SLICE_BUILD)/6_1_finish.odb: $(SLICE_BUILD)/5_4_trim.odb flow/sar_slice/finish.tcl flow/sar_slice/detour.tcl \
+		flow/sar_slice/trunk.tcl flow/sar_slice/routing.tcl $(SLICE_STAGES)
+	$(SLICE_ENV) SLICE_THREADS=8 openroad -no_init -no_splash -exit -threads 8 flow/sar_slice/finish.tcl \
+		> $(SLICE_BUILD)/logs/6_1_finish.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_1_finish.log; exit 1)
+
+# closing repair on the extracted wires of the finished top, fill and the final database
+$(SLICE_BUILD)/close/slow.spef: $(SLICE_BUILD)/6_1_finish.odb flow/sar_slice/extract.tcl $(SLICE_STAGES)
+	EXTRACT_INPUT=6_1_finish.odb EXTRACT_FOLDER=close $(SLICE_OPENROAD) flow/sar_slice/extract.tcl \
+		> $(SLICE_BUILD)/logs/6_2_extract.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_2_extract.log; exit 1)
+
 $(SLICE_BUILD)/6_final.def: $(SLICE_BUILD)/6_final.odb
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_4_trim.odb flow/sar_slice/finish.tcl flow/sar_slice/routing.tcl $(SLICE_STAGES)
-	$(SLICE_OPENROAD) flow/sar_slice/finish.tcl > $(SLICE_BUILD)/logs/6_finish.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_finish.log; exit 1)
+# The partition's clock report gives its registers' mean core_clk latency, to which the partitions' branches are
+# brought.
+PORT_CLOCK_FIGURES ?= build/sar_port/reports/clock_report.txt
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/close/slow.spef flow/sar_slice/close.tcl flow/sar_slice/detour.tcl \
+		flow/sar_slice/trunk.tcl flow/sar_slice/routing.tcl $(PORT_CLOCK_FIGURES) $(SLICE_LATE_STAGES)
+	$(SLICE_ENV) SLICE_PORT_CLOCKS=$(PORT_CLOCK_FIGURES) SLICE_THREADS=8 openroad -no_init -no_splash -exit -threads 8 flow/sar_slice/close.tcl \
+		> $(SLICE_BUILD)/logs/6_2_close.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_2_close.log; exit 1)
 
 # GDS, streamed by KLayout with the partitions' and the calendar SRAMs' layouts merged in. The technology file is a
 # run-time copy of the platform's whose LEF paths count from the DEF's folder, since KLayout drops the vias of LEFs

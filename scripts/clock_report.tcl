@@ -108,6 +108,12 @@ if {$routed} {
         extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
         adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
         write_spef $spef
+        # A load that the extracted resistors leave open is timed with almost no wire: on slice-final-3 the report
+        # read the scan_clk trunk's far taps 0.45 ns early so. Such a SPEF stops the report.
+        if {[catch {exec python3 [file join [file dirname [info script]] spef_opens.py] $spef} opens]} {
+            puts $opens
+            error "the extraction of $::env(REPORT_DB) leaves loads open ($spef)"
+        }
         read_spef -corner $corner $spef
     }
 } else {

@@ -13,6 +13,7 @@ file mkdir $reports
 
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/trunk.tcl
+source [file dirname [info script]]/detour.tcl
 source [file dirname [info script]]/../routed_repair.tcl
 if {$resume} {
     puts "detailed route: resumed from 5_2_0_route.odb"
@@ -32,34 +33,9 @@ if {$resume} {
 # Diodes go in here, ahead of the repair on extracted wires, so that the
 # repair sees their load: on slice-final-2 the 482 diodes and reroutes of the
 # last stage took eight flip-flop outputs back over 300 fF after the repair
-# had cleared them. The scan clock trunk and its chains are kept from repair
-# by dont_touch, which would also refuse their diodes, so it is lifted for the
-# rounds and set again after them.
-set block [ord::get_db_block]
-set held {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend held [$net getName]
-    }
-}
-set rounds 0
-while {[set violations [check_antennas -report_file [file join $reports antenna_route_$rounds.rpt]]]} {
-    # On slice-final-3 two nets were left after three rounds; the finish
-    # stage repairs what is left, and sign-off's antenna check judges it.
-    if {$rounds == 3} {
-        puts "antenna: $violations nets still violate after $rounds rounds of repair"
-        break
-    }
-    repair_antennas -iterations 1 -ratio_margin 20
-    puts "scan_clk trunk runs taken up after antenna repair: [guard_trunk]"
-    route_detailed -output_drc [file join $reports route_drc_antenna.rpt] -verbose 1
-    incr rounds
-}
-foreach name $held {
-    [$block findNet $name] setDoNotTouch 1
-}
-puts "antenna rounds: $rounds"
+# had cleared them. On slice-final-3 two nets were left after three rounds;
+# the finish stage repairs what is left.
+antenna_rounds $reports route 3
 report_trunk
 report_design_area
 

@@ -16,6 +16,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set reports [file join $::env(SLICE_BUILD) reports]
 file mkdir $reports
 source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/trunk.tcl
+source [file dirname [info script]]/detour.tcl
+set ::after_global_route_command guard_detours
 
 # Same hold exception as the stages before
 set_false_path -hold -from [get_ports scan_en]

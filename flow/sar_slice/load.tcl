@@ -5,6 +5,31 @@ set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
 
+# Names that repeat their hierarchical path
+# The tree builder names the drive buffer behind each test mux, and its net,
+# with the mux's path twice (u_clocking/u_core_mux_port0/u_clocking/
+# u_core_mux_port0/u_cell_drive7433). The SPEF reader finds neither, so every
+# stage that read extracted wires timed the 22 nets behind the clock muxes
+# without them: on slice-final-3a the partitions' core_clk pins read up to
+# 0.1 ns early against sign-off's extraction. Each such name loses the
+# repeat as soon as a database is read.
+proc rename_doubled_paths {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        set name [$object getName]
+        if {[regexp {^(.+/)\1(.*)$} $name -> prefix rest]} {
+            if {![$object rename $prefix$rest]} {
+                error "$name cannot be renamed to $prefix$rest"
+            }
+            incr count
+        }
+    }
+    if {$count} {
+        puts "names with a repeated path shortened: $count"
+    }
+}
+
 # corners
 define_corners slow fast
 read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -23,6 +48,7 @@ if {$::slice_stage eq "floorplan"} {
     link_design sar_slice
 } else {
     read_db $::env(SLICE_BUILD)/$::slice_input
+    rename_doubled_paths
 }
 read_sdc $::env(SLICE_SDC)
 

@@ -23,6 +23,6 @@ proc route_detailed {args} {
     detailed_route {*}$args
 }
 set ::detail_route_command route_detailed
-if {$::slice_stage in {detail_route eco trunk trim finish}} {
+if {$::slice_stage in {detail_route eco trunk trim finish close}} {
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 }

@@ -6,24 +6,8 @@
 # lies nearest to the wanted x, so that a run of double width and spacing in
 # any global-routing cell there stays clear of the straps.
 proc trunk_column {x} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set straps {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia]} continue
-                set layer [$box getTechLayer]
-                if {$layer eq "NULL" || [$layer getName] ne "TopMetal1"} continue
-                lappend straps [list [$box xMin] [$box xMax]]
-            }
-        }
-    }
-    if {![llength $straps]} {
-        error "no TopMetal1 straps found: the trunk column needs the grid"
-    }
-    set straps [lsort -integer -index 0 $straps]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set straps [top_metal_straps]
     set best {}
     for {set index 0} {$index < [llength $straps] - 1} {incr index} {
         set left [lindex $straps $index 1]
@@ -40,6 +24,26 @@ proc trunk_column {x} {
     return $best
 }
 
+# x intervals of the grid's TopMetal1 straps, in database units, west to east
+proc top_metal_straps {} {
+    set straps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ne "TopMetal1"} continue
+                lappend straps [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    if {![llength $straps]} {
+        error "no TopMetal1 straps found: a column on TopMetal1 needs the grid"
+    }
+    return [lsort -integer -index 0 $straps]
+}
+
 # Guides of the trunk's runs
 # Global routing keeps clock nets on Metal2 to Metal5, where one stage of the
 # trunk took 0.36 ns for 800 um of Metal2 on slice-final-2. After global
@@ -48,61 +52,73 @@ proc trunk_column {x} {
 # pin lies outside the column, and one TopMetal1 segment in the column over
 # all of them. Detailed routing then follows the guides.
 proc trunk_guides {nets x} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "the trunk's guides need a global route"
+    }
+    set column [cell_index [$grid getGridX] $x]
+    foreach net $nets {
+        column_guides $net $column
+    }
+    puts "scan_clk trunk: [llength $nets] runs guided on TopMetal1"
+}
+
+# Guides of one net on a TopMetal1 column: a via stack from Metal1 to Metal5
+# in the routing cell of each pin, a Metal5 link along the pin's row to the
+# column, and one TopMetal1 segment in the column from the lowest to the
+# highest pin row. The index counts routing cells from the west edge.
+proc column_guides {net column} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set grid [$block getGCellGrid]
     if {$grid eq "NULL"} {
-        error "the trunk's guides need a global route"
+        error "guides on TopMetal1 need a global route"
     }
     set columns [$grid getGridX]
     set rows [$grid getGridY]
     set stack {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
     set metal5 [$tech findLayer Metal5]
     set top [$tech findLayer TopMetal1]
-    set column [cell_index $columns $x]
-    foreach net $nets {
-        $net clearGuides
-        set low {}
-        set high {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] ok pin_x pin_y
-            set pin_column [cell_index $columns $pin_x]
-            set row [cell_index $rows $pin_y]
-            set y0 [lindex $rows $row]
-            set y1 [lindex $rows [expr {$row + 1}]]
-            for {set index 0} {$index < [llength $stack] - 1} {incr index} {
-                set lower [$tech findLayer [lindex $stack $index]]
-                set upper [$tech findLayer [lindex $stack [expr {$index + 1}]]]
-                if {$index < 4 || $pin_column == $column} {
-                    set guide_x [expr {$index < 4 ? $pin_column : $column}]
-                    set box [odb::new_Rect [lindex $columns $guide_x] $y0 \
-                        [lindex $columns [expr {$guide_x + 1}]] $y1]
-                    set guide [odb::dbGuide_create $net $lower $upper $box 0]
-                    if {$index == 0} {
-                        $guide setIsConnectedToTerm 1
-                    }
-                    odb::dbGuide_create $net $upper $upper $box 0
+    $net clearGuides
+    set low {}
+    set high {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set pin_column [cell_index $columns $pin_x]
+        set row [cell_index $rows $pin_y]
+        set y0 [lindex $rows $row]
+        set y1 [lindex $rows [expr {$row + 1}]]
+        for {set index 0} {$index < [llength $stack] - 1} {incr index} {
+            set lower [$tech findLayer [lindex $stack $index]]
+            set upper [$tech findLayer [lindex $stack [expr {$index + 1}]]]
+            if {$index < 4 || $pin_column == $column} {
+                set guide_x [expr {$index < 4 ? $pin_column : $column}]
+                set box [odb::new_Rect [lindex $columns $guide_x] $y0 \
+                    [lindex $columns [expr {$guide_x + 1}]] $y1]
+                set guide [odb::dbGuide_create $net $lower $upper $box 0]
+                if {$index == 0} {
+                    $guide setIsConnectedToTerm 1
                 }
-            }
-            if {$pin_column != $column} {
-                set first [expr {min($pin_column, $column)}]
-                set last [expr {max($pin_column, $column)}]
-                odb::dbGuide_create $net $metal5 $metal5 [odb::new_Rect [lindex $columns $first] $y0 \
-                    [lindex $columns [expr {$last + 1}]] $y1] 0
-                odb::dbGuide_create $net $metal5 $top [odb::new_Rect [lindex $columns $column] $y0 \
-                    [lindex $columns [expr {$column + 1}]] $y1] 0
-            }
-            if {![llength $low] || $y0 < $low} {
-                set low $y0
-            }
-            if {![llength $high] || $y1 > $high} {
-                set high $y1
+                odb::dbGuide_create $net $upper $upper $box 0
             }
         }
-        odb::dbGuide_create $net $top $top [odb::new_Rect [lindex $columns $column] $low \
-            [lindex $columns [expr {$column + 1}]] $high] 0
+        if {$pin_column != $column} {
+            set first [expr {min($pin_column, $column)}]
+            set last [expr {max($pin_column, $column)}]
+            odb::dbGuide_create $net $metal5 $metal5 [odb::new_Rect [lindex $columns $first] $y0 \
+                [lindex $columns [expr {$last + 1}]] $y1] 0
+            odb::dbGuide_create $net $metal5 $top [odb::new_Rect [lindex $columns $column] $y0 \
+                [lindex $columns [expr {$column + 1}]] $y1] 0
+        }
+        if {![llength $low] || $y0 < $low} {
+            set low $y0
+        }
+        if {![llength $high] || $y1 > $high} {
+            set high $y1
+        }
     }
-    puts "scan_clk trunk: [llength $nets] runs guided on TopMetal1"
+    odb::dbGuide_create $net $top $top [odb::new_Rect [lindex $columns $column] $low \
+        [lindex $columns [expr {$column + 1}]] $high] 0
 }
 
 # Index of the routing cell that holds a coordinate

@@ -139,7 +139,7 @@ $(SLICE_BUILD)/6_final.def: $(SLICE_BUILD)/6_final.odb
 PORT_CLOCK_FIGURES ?= build/sar_port/reports/clock_report.txt
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/close/slow.spef flow/sar_slice/close.tcl flow/sar_slice/detour.tcl \
 		flow/sar_slice/trunk.tcl flow/sar_slice/routing.tcl $(PORT_CLOCK_FIGURES) $(SLICE_LATE_STAGES)
-	$(SLICE_ENV) SLICE_PORT_CLOCKS=$(PORT_CLOCK_FIGURES) SLICE_THREADS=8 openroad -no_init -no_splash -exit -threads 8 flow/sar_slice/close.tcl \
+	$(SLICE_ENV) SLICE_PORT_CLOCKS=$(PORT_CLOCK_FIGURES) SLICE_THREADS=4 openroad -no_init -no_splash -exit -threads 4 flow/sar_slice/close.tcl \
 		> $(SLICE_BUILD)/logs/6_2_close.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_2_close.log; exit 1)
 
 # GDS, streamed by KLayout with the partitions' and the calendar SRAMs' layouts merged in. The technology file is a

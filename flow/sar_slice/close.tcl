@@ -20,12 +20,26 @@ file mkdir $reports
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/trunk.tcl
 source [file dirname [info script]]/detour.tcl
-set ::after_global_route_command guard_detours
+set ::after_global_route_command guard_routes
 
 # Same hold exception as the stages before
 set_false_path -hold -from [get_ports scan_en]
 
 remove_fillers
+
+# The scan_clk trunk and the chains on the test muxes' scan inputs are clock
+# nets only in shift. In this session's functional constraints they are
+# unclocked signal nets that repair would buffer: a first closing run without
+# this put two fanout buffers on the trunk's run. They are held as the trim
+# stage leaves them, whatever the stages between did.
+set held 0
+foreach net [$block getNets] {
+    if {[string match scan_trunk_* [$net getName]] || [string match *scan_*_balance_* [$net getName]]} {
+        $net setDoNotTouch 1
+        incr held
+    }
+}
+puts "scan_clk nets held from repair: $held"
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $::env(SLICE_BUILD) close $corner.spef]
 }

@@ -225,3 +225,12 @@ proc antenna_rounds {reports label limit} {
     return $rounds
 }
 
+# Both guards after an incremental global route of the routed top: a repair
+# that moves a cell on the scan_clk trunk's run takes up the run's wire, and
+# the global router then guides it off TopMetal1, where the detailed router
+# broke its connectivity on the first closing run (DRT-0206).
+proc guard_routes {} {
+    puts "scan_clk trunk runs taken up: [guard_trunk]"
+    guard_detours
+}
+

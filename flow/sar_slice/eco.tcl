@@ -18,7 +18,7 @@ file mkdir $reports
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/trunk.tcl
 source [file dirname [info script]]/detour.tcl
-set ::after_global_route_command guard_detours
+set ::after_global_route_command guard_routes
 
 # Same hold exception as the stages before
 set_false_path -hold -from [get_ports scan_en]

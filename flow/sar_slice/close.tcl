@@ -32,14 +32,14 @@ remove_fillers
 # unclocked signal nets that repair would buffer: a first closing run without
 # this put two fanout buffers on the trunk's run. They are held as the trim
 # stage leaves them, whatever the stages between did.
-set held 0
+set scan_nets {}
 foreach net [$block getNets] {
     if {[string match scan_trunk_* [$net getName]] || [string match *scan_*_balance_* [$net getName]]} {
         $net setDoNotTouch 1
-        incr held
+        lappend scan_nets $net
     }
 }
-puts "scan_clk nets held from repair: $held"
+puts "scan_clk nets held from repair: [llength $scan_nets]"
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $::env(SLICE_BUILD) close $corner.spef]
 }
@@ -187,10 +187,26 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -sk
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 legalize_changed $before
+# The hold is lifted for the routes, as the antenna rounds lift it, and set
+# again before the database is written.
+# The trunk's runs are routed afresh on their TopMetal1 guides: kept, the
+# run lost its link to a chain stage by the partition edge in the detailed
+# router (the same DRT-0206 with or without the hold), while every fresh
+# route of the run on its guides has been clean.
+foreach net $scan_nets {
+    $net setDoNotTouch 0
+    if {[regexp {^scan_trunk_[0-9]+_net$} [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 reroute_changed $before $reports close
 
 # antennas of the rerouted nets, as in the finish stage
 antenna_rounds $reports close 6
+
+foreach net $scan_nets {
+    $net setDoNotTouch 1
+}
 
 # fill
 # Plain fill cells only, since the kit's decap cells break Metal1 spacing

@@ -75,44 +75,55 @@ proc size_new_buffers {before} {
     return $sized
 }
 
-# core_clk at the partitions
+# core_clk branches
 # The tree stage balanced each partition's branch to the middle of its
 # view's clock tree paths (2.445 ns at slow on port-final-13), but the
 # partition's registers sit at 2.617 ns on average behind its pin, so on
 # slice-final-3a they came 0.17 ns after the top's own registers: skew
 # through the hierarchy 0.839 ns and mean 5.121 ns in flat timing, against
-# 0.8 ns and the window of 4.95 to 5.10 ns. Here the partitions' branches
-# lose whole balance stages (about 0.13 ns each at slow), the latest
-# partition first, while that brings the mean over every core_clk register
-# of the slice nearer the window's middle. A partition's registers count at
-# its pin's extracted arrival plus the partition's own mean and register
-# count from its clock report.
-proc partition_core_mean {report} {
+# 0.8 ns and the window of 4.95 to 5.10 ns. The top's own registers read
+# 5.111 ns on extracted wires once the clock muxes' nets were annotated.
+# Here the branches behind the test muxes, the partitions' and the top's
+# regions', lose whole balance stages (about 0.13 ns each at slow), one at a
+# time where it brings the slice's mean and the top's own mean together
+# nearest the window's middle and the spread over every sink within
+# 0.75 ns, and never below the earliest sink. A
+# partition's registers count at its pin's extracted arrival plus the
+# partition's own figures from its clock report.
+proc partition_core_figures {report} {
     if {![file exists $report]} {
         error "the partition's clock report $report is missing"
     }
     set file [open $report]
     set text [read $file]
     close $file
-    if {![regexp {\nclock core_clk\s+slow\s+([0-9]+)\s+[0-9.]+\s+([0-9.]+)\s} $text -> count mean]} {
-        error "$report gives no core_clk mean at slow"
+    if {![regexp {\nclock core_clk\s+slow\s+([0-9]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s} $text -> count least mean most]} {
+        error "$report gives no core_clk figures at slow"
     }
-    return [list $count $mean]
+    return [list $count $least $mean $most]
 }
 
-proc shorten_port_branch {port} {
-    set block [ord::get_db_block]
-    set mux [$block findInst u_clocking/u_core_mux_port$port/u_cell]
+# The balance stage that drives a branch's test mux, or "" when none is left
+proc branch_stage {name} {
+    set mux [[ord::get_db_block] findInst u_clocking/u_core_mux_$name/u_cell]
+    set driver [[[$mux findITerm A0] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set buffer [$driver getInst]
+    if {![regexp "(^|/)${name}_balance_\[0-9\]+\$" [$buffer getName]]} {
+        return ""
+    }
+    return $buffer
+}
+
+proc shorten_branch {name} {
+    set buffer [branch_stage $name]
+    if {$buffer eq ""} {
+        error "core_clk $name has no balance stage left to take out"
+    }
+    set mux [[ord::get_db_block] findInst u_clocking/u_core_mux_$name/u_cell]
     set out_net [[$mux findITerm A0] getNet]
-    set buffer {}
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set buffer [$iterm getInst]
-        }
-    }
-    if {$buffer eq "" || ![regexp "(^|/)port${port}_balance_\[0-9\]+\$" [$buffer getName]]} {
-        return 0
-    }
     set in_net [[$buffer findITerm A] getNet]
     foreach iterm [$out_net getITerms] {
         if {[$iterm getInst] ne $buffer} {
@@ -120,62 +131,98 @@ proc shorten_port_branch {port} {
             $iterm connect $in_net
         }
     }
-    puts "core_clk port$port: balance stage [$buffer getName] taken out"
+    puts "core_clk $name: balance stage [$buffer getName] taken out"
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $out_net
     if {[$in_net getWire] ne "NULL"} {
         odb::dbWire_destroy [$in_net getWire]
     }
-    return 1
 }
 
-lassign [partition_core_mean $::env(SLICE_PORT_CLOCKS)] port_core_count port_core_mean
+lassign [partition_core_figures $::env(SLICE_PORT_CLOCKS)] port_count port_least port_mean port_most
 set core_window_middle 5.025
-set top_pins {}
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-        lappend top_pins [get_full_name $pin]
+# The spread over every sink is held to 0.75 ns, 50 ps inside the limit.
+set core_spread_aim 0.75
+set branches {port0 port1 port2 port3 north middle south}
+foreach name $branches {
+    if {[string match port* $name]} {
+        set pin [arrival u_$name/core_clk core_clk]
+        set figure($name) [list $port_count [expr {$pin + $port_least}] [expr {$pin + $port_mean}] \
+            [expr {$pin + $port_most}]]
+    } else {
+        set sinks [clock_sinks [[sta::sta_to_db_pin [get_pins u_clocking/u_core_mux_$name/u_cell/X]] getNet]]
+        set figure($name) [list [llength $sinks] {*}[spread $sinks core_clk]]
     }
+    set buffer [branch_stage $name]
+    set step($name) [expr {$buffer eq "" ? 0 :
+        [arrival [$buffer getName]/X core_clk] - [arrival [$buffer getName]/A core_clk]}]
+    puts [format "core_clk %s: %d sinks at %.3f to %.3f ns, mean %.3f ns at slow; balance stage %.3f ns" $name \
+        [lindex $figure($name) 0] [lindex $figure($name) 1] [lindex $figure($name) 3] [lindex $figure($name) 2] \
+        $step($name)]
 }
-lassign [spread $top_pins core_clk] top_least top_mean top_most
-puts [format "core_clk at the top's %d registers: %.3f to %.3f ns, mean %.3f ns at slow" [llength $top_pins] \
-    $top_least $top_most $top_mean]
-set before [placement_snapshot]
-global_route -start_incremental
-foreach port {0 1 2 3} {
-    set port_mean($port) [expr {[arrival u_port$port/core_clk core_clk] + $port_core_mean}]
-    set name [[[[[sta::sta_to_db_pin [get_pins u_clocking/u_core_mux_port$port/u_cell/A0]] getNet] getFirstOutput] getInst] getName]
-    set stage_delay($port) [expr {[arrival $name/X core_clk] - [arrival $name/A core_clk]}]
-    puts [format "core_clk port%d: registers' mean %.3f ns at slow (pin %.3f ns plus %.3f ns), stage %.3f ns" \
-        $port $port_mean($port) [arrival u_port$port/core_clk core_clk] $port_core_mean $stage_delay($port)]
-}
-proc slice_core_mean {} {
-    global top_pins top_mean port_core_count port_mean
-    set sum [expr {[llength $top_pins] * $top_mean}]
-    foreach port {0 1 2 3} {
-        set sum [expr {$sum + $port_core_count * $port_mean($port)}]
-    }
-    return [expr {$sum / ([llength $top_pins] + 4 * $port_core_count)}]
-}
-while 1 {
-    set latest 0
-    foreach port {1 2 3} {
-        if {$port_mean($port) > $port_mean($latest)} {
-            set latest $port
+
+# Cost of a set of branch figures: how far the slice's mean and the top's own
+# mean lie from the window's middle
+proc core_means {} {
+    global branches figure
+    set all 0.0
+    set all_count 0
+    set top 0.0
+    set top_count 0
+    foreach name $branches {
+        lassign $figure($name) count least mean most
+        set all [expr {$all + $count * $mean}]
+        incr all_count $count
+        if {![string match port* $name]} {
+            set top [expr {$top + $count * $mean}]
+            incr top_count $count
         }
     }
-    set now [slice_core_mean]
-    set saved $port_mean($latest)
-    set port_mean($latest) [expr {$saved - $stage_delay($latest)}]
-    if {abs([slice_core_mean] - $core_window_middle) >= abs($now - $core_window_middle)} {
-        set port_mean($latest) $saved
+    return [list [expr {$all / $all_count}] [expr {$top / $top_count}]]
+}
+proc core_cost {} {
+    global core_window_middle branches figure
+    lassign [core_means] all top
+    set spread [expr {[tcl::mathfunc::max {*}[lmap name $branches {lindex $figure($name) 3}]] - [earliest]}]
+    return [expr {abs($all - $core_window_middle) + abs($top - $core_window_middle) +
+        2 * max(0.0, $spread - $::core_spread_aim)}]
+}
+proc earliest {} {
+    global branches figure
+    return [tcl::mathfunc::min {*}[lmap name $branches {lindex $figure($name) 1}]]
+}
+
+set before [placement_snapshot]
+global_route -start_incremental
+while 1 {
+    set cost [core_cost]
+    set floor [earliest]
+    set best {}
+    foreach name $branches {
+        if {$step($name) <= 0 || [branch_stage $name] eq ""} continue
+        set saved $figure($name)
+        lassign $saved count least mean most
+        if {$least - $step($name) < $floor} continue
+        set figure($name) [list $count [expr {$least - $step($name)}] [expr {$mean - $step($name)}] \
+            [expr {$most - $step($name)}]]
+        set trial [core_cost]
+        set figure($name) $saved
+        if {$trial < $cost - 0.001 && (![llength $best] || $trial < $best_cost)} {
+            set best $name
+            set best_cost $trial
+        }
+    }
+    if {![llength $best]} {
         break
     }
-    if {![shorten_port_branch $latest]} {
-        error "core_clk port$latest has no balance stage left to take out"
-    }
+    lassign $figure($best) count least mean most
+    set figure($best) [list $count [expr {$least - $step($best)}] [expr {$mean - $step($best)}] \
+        [expr {$most - $step($best)}]]
+    shorten_branch $best
 }
-puts [format "core_clk mean over the slice's registers: %.3f ns at slow, expected from the branches" [slice_core_mean]]
+lassign [core_means] all top
+puts [format "core_clk expected from the branches: mean %.3f ns over the slice, %.3f ns over the top's registers, %.3f to %.3f ns" \
+    $all $top [earliest] [tcl::mathfunc::max {*}[lmap name $branches {lindex $figure($name) 3}]]]
 
 # Repair
 # As after detailed routing: sizing and pin swaps for setup, hold buffers,

@@ -133,14 +133,24 @@ $(SLICE_BUILD)/close/slow.spef: $(SLICE_BUILD)/6_1_finish.odb flow/sar_slice/ext
 	EXTRACT_INPUT=6_1_finish.odb EXTRACT_FOLDER=close $(SLICE_OPENROAD) flow/sar_slice/extract.tcl \
 		> $(SLICE_BUILD)/logs/6_2_extract.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_2_extract.log; exit 1)
 
-$(SLICE_BUILD)/6_final.def: $(SLICE_BUILD)/6_final.odb
-# The partition's clock report gives its registers' mean core_clk latency, to which the partitions' branches are
-# brought.
+# The partition's clock report gives its registers' core_clk figures, to which the partitions' branches are brought.
+# The closing stage runs twice, each round on freshly extracted wires: the first round's repair is measured again by
+# the second.
 PORT_CLOCK_FIGURES ?= build/sar_port/reports/clock_report.txt
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/close/slow.spef flow/sar_slice/close.tcl flow/sar_slice/detour.tcl \
-		flow/sar_slice/trunk.tcl flow/sar_slice/routing.tcl $(PORT_CLOCK_FIGURES) $(SLICE_LATE_STAGES)
-	$(SLICE_ENV) SLICE_PORT_CLOCKS=$(PORT_CLOCK_FIGURES) SLICE_THREADS=4 openroad -no_init -no_splash -exit -threads 4 flow/sar_slice/close.tcl \
-		> $(SLICE_BUILD)/logs/6_2_close.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_2_close.log; exit 1)
+SLICE_CLOSE_INPUTS = flow/sar_slice/close.tcl flow/sar_slice/detour.tcl flow/sar_slice/trunk.tcl flow/sar_slice/routing.tcl \
+	$(PORT_CLOCK_FIGURES) $(SLICE_LATE_STAGES)
+SLICE_CLOSE = $(SLICE_ENV) SLICE_PORT_CLOCKS=$(PORT_CLOCK_FIGURES) SLICE_THREADS=4 openroad -no_init -no_splash -exit \
+	-threads 4 flow/sar_slice/close.tcl
+$(SLICE_BUILD)/6_2_close.odb: $(SLICE_BUILD)/close/slow.spef $(SLICE_CLOSE_INPUTS)
+	CLOSE_ROUND=1 $(SLICE_CLOSE) > $(SLICE_BUILD)/logs/6_2_close.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_2_close.log; exit 1)
+
+$(SLICE_BUILD)/close2/slow.spef: $(SLICE_BUILD)/6_2_close.odb flow/sar_slice/extract.tcl $(SLICE_STAGES)
+	EXTRACT_INPUT=6_2_close.odb EXTRACT_FOLDER=close2 $(SLICE_OPENROAD) flow/sar_slice/extract.tcl \
+		> $(SLICE_BUILD)/logs/6_3_extract.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_3_extract.log; exit 1)
+
+$(SLICE_BUILD)/6_final.def: $(SLICE_BUILD)/6_final.odb
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/close2/slow.spef $(SLICE_CLOSE_INPUTS)
+	CLOSE_ROUND=2 $(SLICE_CLOSE) > $(SLICE_BUILD)/logs/6_3_close.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_3_close.log; exit 1)
 
 # GDS, streamed by KLayout with the partitions' and the calendar SRAMs' layouts merged in. The technology file is a
 # run-time copy of the platform's whose LEF paths count from the DEF's folder, since KLayout drops the vias of LEFs

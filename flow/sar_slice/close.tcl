@@ -8,7 +8,15 @@
 # their nets' span, and routes what it changes.
 set ::clock_tree_built 1
 set ::slice_stage close
-set ::slice_input 6_1_finish.odb
+# The stage runs twice: the first round reads the finished top and writes
+# 6_2_close.odb, the second reads that, extracted again, and writes the final
+# database. CLOSE_ROUND names the round; the make rules set it.
+set close_round [expr {[info exists ::env(CLOSE_ROUND)] ? $::env(CLOSE_ROUND) : 1}]
+if {$close_round ni {1 2}} {
+    error "CLOSE_ROUND must be 1 or 2, not $close_round"
+}
+set close_folder [expr {$close_round == 1 ? "close" : "close2"}]
+set ::slice_input [expr {$close_round == 1 ? "6_1_finish.odb" : "6_2_close.odb"}]
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/clocks.tcl
@@ -41,7 +49,7 @@ foreach net [$block getNets] {
 }
 puts "scan_clk nets held from repair: [llength $scan_nets]"
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $::env(SLICE_BUILD) close $corner.spef]
+    read_spef -corner $corner [file join $::env(SLICE_BUILD) $close_folder $corner.spef]
 }
 report_corners "finished"
 
@@ -224,12 +232,95 @@ lassign [core_means] all top
 puts [format "core_clk expected from the branches: mean %.3f ns over the slice, %.3f ns over the top's registers, %.3f to %.3f ns" \
     $all $top [earliest] [tcl::mathfunc::max {*}[lmap name $branches {lindex $figure($name) 3}]]]
 
+# Drivers near their limits on extracted wires
+# repair_design on a routed database measures the nets it would buffer with
+# wire-load models, and on slice-final-4a it left six buffers and two
+# flip-flops 2 to 33 fF over their 300 fF, which sign-off read within 1% of
+# this stage's extraction, and three SRAM data inputs 19 ps over their
+# 0.595 ns slew limit in shift. So every buffer whose load on the extracted
+# wires passes its capacitance limit less the margin takes the size that
+# holds the load with the margin to spare, every flip-flop so loaded gets a
+# strong buffer beside it that takes its net, and the buffer that drives an
+# SRAM input whose slew passes the limit less the margin goes up a size.
+# Returns the number of cells changed or added.
+proc size_loaded_drivers {margin} {
+    set block [ord::get_db_block]
+    set count 0
+    # design-wide limits below every cell's own make the reports list each pin near its limit
+    set_max_capacitance 0.15 [current_design]
+    utl::teeStringBegin
+    report_check_types -max_capacitance -violators
+    set capacitance [utl::teeStringEnd]
+    set_max_capacitance 100 [current_design]
+    set registers {}
+    foreach line [split $capacitance "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> name load]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        # the report's units are those of the Liberty, pF
+        if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} {
+            set wanted $size
+            while {$wanted < 16 && 0.3 * $wanted * (1 - $margin) < $load} {
+                set wanted [expr {2 * $wanted}]
+            }
+            if {$wanted > $size} {
+                $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$wanted]
+                incr count
+            }
+        } elseif {[[$inst getMaster] isSequential] && $load > 0.3 * (1 - $margin)} {
+            lappend registers $iterm
+        }
+    }
+    set index 0
+    foreach iterm $registers {
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] ok x y
+        set name "close_register_buffer_$index"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        set inner [odb::dbNet_create $block "${name}_net"]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+        incr count
+    }
+    set_max_transition 0.4 [current_design]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set slews [utl::teeStringEnd]
+    set_max_transition 2.51 [current_design]
+    foreach line [split $slews "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> name slew]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} continue
+        if {$slew < 0.5952 * (1 - $margin)} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] && $size < 16} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {2 * $size}]]
+            incr count
+        }
+    }
+    return $count
+}
+
 # Repair
 # As after detailed routing: sizing and pin swaps for setup, hold buffers,
 # and no rebuffering, buffer removal or cloning, which build on global
 # routes that a routed database read afresh does not hold.
 repair_design -cap_margin 10 -slew_margin 10
 puts "new buffers sized by their nets' span: [size_new_buffers $before]"
+puts "drivers sized by their extracted loads: [size_loaded_drivers 0.1]"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
@@ -269,5 +360,9 @@ if {![design_is_routed]} {
 report_trunk
 report_hold_buffers
 report_design_area
-write_db $::env(SLICE_BUILD)/6_final.odb
-write_def $::env(SLICE_BUILD)/6_final.def
+if {$close_round == 1} {
+    write_db $::env(SLICE_BUILD)/6_2_close.odb
+} else {
+    write_db $::env(SLICE_BUILD)/6_final.odb
+    write_def $::env(SLICE_BUILD)/6_final.def
+}

@@ -641,7 +641,10 @@ tester's reset reaches the partitions directly.
        in a column between the grid's strap pairs beside its pins
        (``flow/sar_slice/detour.tcl``); joined to its driver on the top
        layer, it breaks no antenna rule there.
-     - the top's sign-off: setup and electrical checks
+     - the top's sign-off on slice-final-4a: no net longer than the limit
+       is left (13 guided in its closing stage), setup -1.224 to -0.407 ns,
+       slew and capacitance misses 83 to 9; the rest is open under rows 45
+       and 47
    * - 44
      - The tree builder names the drive buffer behind each of the top's eleven
        test muxes, and its net, with the mux's path twice
@@ -655,7 +658,9 @@ tester's reset reaches the partitions directly.
      - Every stage of the top shortens such names as it reads its database
        (``flow/sar_slice/load.tcl``). The stage's extraction then annotates
        every net (no STA-1650 left on the finished top).
-     - the closing stage's log, and flat timing in ``func``
+     - the closing stage's log (no STA-1650), and flat timing in ``func``
+       on slice-final-4a, whose partition pins agree with the stage's own
+       figures to 14 ps
    * - 45
      - The repair on extracted wires gives a new net no parasitics until it
        is routed, so the buffers that its ``repair_design`` put on long spine
@@ -667,7 +672,10 @@ tester's reset reaches the partitions directly.
        finished top, where each of those nets has its own parasitics, and
        sizes every buffer that it adds by its net's half perimeter at
        0.2 fF/um, 1.5 times over (``flow/sar_slice/close.tcl``).
-     - the top's sign-off: electrical check
+     - the top's sign-off: electrical check. On slice-final-4a six buffers
+       and two flip-flops stayed 2 to 33 fF over, since ``repair_design`` on
+       a routed database judges by wire-load models; a second round now
+       sizes drivers by their extracted loads, not yet signed off
    * - 46
      - The tree stage balanced each partition's ``core_clk`` branch to the
        middle of the view's clock tree paths (2.445 ns at slow), but the
@@ -681,7 +689,9 @@ tester's reset reaches the partitions directly.
        while that brings the mean over every ``core_clk`` register of the
        slice, the partitions' counted from their clock report, nearer the
        window's middle (5.025 ns).
-     - flat timing in ``func``
+     - flat timing in ``func`` on slice-final-4a: mean 5.040 ns, skew
+       0.760 ns through the hierarchy (closed). The top's own registers
+       read 5.111 ns there; the stage now weighs the top's own mean too
    * - 47
      - ``scan_clk`` in ``shift`` reached the top's latest register at
        3.047 ns on slice-final-3a against the ceiling of 2.7, where the

@@ -8,12 +8,13 @@ on ``core_clk`` at 140 MHz, talks to the two fabric planes through the
 edges and takes its host bus, clocks, resets and test pins on its south edge.
 
 The slice is **not signed off**. The partition passes sign-off (run
-port-final-13), and the top's latest sign-off (slice-final-3a) ends SIGNOFF
-FAIL on antennas, electrical limits and setup on long nets in the spine (see
-Open items). Every figure below names the run it comes from. Most layout
-figures are still those of slice-final-2 (flow of f595372, sign-off of
-46f2c23) with the partition of port-final-9, and they must be renewed once
-the top signs off.
+port-final-13, and its release run on the same build), and the top's latest
+sign-off (slice-final-4a) passes 26 checks, DRC, LVS and antennas among them,
+and leaves setup, hold in the shift mode, a few electrical limits and the
+mutation score open (see Open items). Every figure below names the run it
+comes from. The pin map is fixed by the floorplan and read from
+slice-final-2's database; the clock, power and IR figures are those of
+slice-final-4a, and a later layout renews them.
 
 Hand-off
 --------
@@ -161,10 +162,13 @@ the same heights as the west ones.
 Layers
 ------
 
-The top routes signals on Metal2 to Metal5 (slice-final-2 sign-off: 1,155 mm
-on Metal2, 945 mm on Metal3, 1,263 mm on Metal4, 142 mm on Metal5), and the
-``scan_clk`` trunk runs up the spine on TopMetal1 between two strap pairs
-(2.4 mm of it on slice-final-3a). Its grid
+The top routes signals on Metal2 to Metal5, and the ``scan_clk`` trunk runs
+up the spine on TopMetal1 between two strap pairs (2.8 mm of it on
+slice-final-4a). Long spine nets that the repair stages' reroutes would take
+around a partition are guided on TopMetal1 in the gaps between the strap
+pairs, beside their pins (design review row 43). The detailed router also
+uses TopMetal1 where it finds room: 70.0 mm of signal wire on it in all on
+slice-final-4a, 63.1 mm before the closing stage. Its grid
 uses Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um pitch, TopMetal2
 straps and Metal5 over the calendar SRAMs. The partitions use Metal1 to
 Metal5 and TopMetal1. The abstract therefore blocks every layer from Metal1
@@ -205,13 +209,14 @@ Clocks
      - the only clock in the shift mode, reaching every tree through the
        test muxes
 
-The insertion delays below are those of slice-final-2 from
+The insertion delays below are those of slice-final-4a from
 ``make clock-report-slice`` (the mean clock arrival at the sinks, without
-derates) and, through the hierarchy, from flat-timing-2. The top's clock
-report measures the slow and fast corners only, so no typical figure is
-given for the top. They are figures of one layout and are renewed with it.
+derates) and, through the hierarchy, from flat-timing-4a on both levels'
+sign-off netlists and SPEF. The top's clock report measures the slow and
+fast corners only, so no typical figure is given for the top. They are
+figures of one layout and are renewed with it.
 
-.. list-table:: Insertion delay from the pin, slice-final-2 (ns, mean with range)
+.. list-table:: Insertion delay from the pin, slice-final-4a (ns, mean with range)
    :header-rows: 1
    :widths: 14 9 33 22 22
 
@@ -222,69 +227,69 @@ given for the top. They are figures of one layout and are renewed with it.
      - Fast
    * - ``core_clk``
      - func
-     - top's registers and SRAMs (2,851)
-     - 5.088 (4.432 to 5.210)
-     - 2.207 (1.921 to 2.292)
+     - top's registers and SRAMs (2,880)
+     - 5.111 (4.513 to 5.273)
+     - 2.180 (1.922 to 2.278)
    * - ``core_clk``
      - func
      - partition pins (4)
-     - 2.336 (2.317 to 2.361)
-     - 0.932 (0.921 to 0.947)
+     - 2.364 to 2.445
+     - 1.003 to 1.026
    * - ``core_clk``
      - func
-     - every sink through the hierarchy (15,139), flat-timing-2
-     - 5.007 (4.432 to 5.233)
-     - not measured
+     - every sink through the hierarchy (15,168), flat-timing-4a
+     - 5.040 (4.513 to 5.273)
+     - 2.186 (1.962 to 2.318)
    * - ``axi_clk``
      - func
      - top's registers (91)
-     - 2.528 (2.503 to 2.542)
-     - 1.066 (1.040 to 1.082)
+     - 2.537 (2.528 to 2.553)
+     - 1.063 (1.055 to 1.076)
    * - ``line_clk0``
      - func
      - top's registers (2); partition pin
-     - 2.420; 1.553
-     - 0.894; 0.576
+     - 2.052; 1.213
+     - 0.813; 0.513
    * - ``line_clk1``
      - func
      - top's registers (2); partition pin
-     - 2.154; 1.345
-     - 0.736; 0.492
+     - 1.627; 0.965
+     - 0.635; 0.411
    * - ``line_clk2``
      - func
      - top's registers (2); partition pin
-     - 2.517; 1.697
-     - 0.904; 0.617
+     - 2.176; 1.402
+     - 0.880; 0.611
    * - ``line_clk3``
      - func
      - top's registers (2); partition pin
-     - 2.233; 1.416
-     - 0.769; 0.518
+     - 1.736; 1.066
+     - 0.693; 0.455
    * - ``rx_clk_a``
      - func
      - top's registers (728)
-     - 2.006 (1.935 to 2.070)
-     - 0.779 (0.746 to 0.814)
+     - 1.317 (1.282 to 1.351)
+     - 0.563 (0.546 to 0.576)
    * - ``rx_clk_b``
      - func
      - top's registers (728)
-     - 1.855 (1.809 to 1.890)
-     - 0.729 (0.693 to 0.787)
+     - 1.305 (1.224 to 1.345)
+     - 0.558 (0.528 to 0.578)
    * - ``scan_clk``
      - shift
-     - top's registers (4,406)
-     - 2.885 (2.053 to 3.434)
-     - 1.189 (0.851 to 1.396)
+     - top's registers and SRAMs (4,435)
+     - 2.480 (2.239 to 2.949)
+     - 1.061 (0.965 to 1.228)
    * - ``scan_clk``
      - shift
-     - partition core trees (3,072 each), flat-timing-2
-     - 4.185 to 4.258, latest 4.463
-     - not measured
+     - every sink through the hierarchy (17,611), flat-timing-4a
+     - 2.729 (2.239 to 3.034)
+     - 1.195 (0.997 to 1.354)
 
 Inside a partition (port-final-13) ``core_clk`` takes another 2.617 ns at
 slow, 1.648 ns at typical and 1.144 ns at fast behind its pin (mean over its
 3,072 sinks, 0.508 ns of skew at slow), and ``line_clk`` 0.612, 0.379 and
-0.261 ns. The functional clock pins carry
+0.261 ns (0.651 ns at the latest sink at slow). The functional clock pins carry
 nothing in the shift mode, and ``scan_clk`` carries nothing in the functional
 mode.
 
@@ -522,20 +527,20 @@ ends, so the chip's own drop up to them is not part of the 3%.
      - Value
      - Run
    * - Static IR drop, partition (limit 2%)
-     - 0.096%
-     - port-final-9
+     - 0.112%
+     - port-final-13
    * - Static IR drop, top (limit 1%)
-     - 0.26%
-     - slice-final-2
+     - 0.377%
+     - slice-final-4a
    * - Power on the workload, typical corner, one partition
-     - 37.8 mW
-     - port-final-5
+     - 37.5 mW
+     - port-final-13
    * - Power on the workload, typical corner, whole slice
-     - 216.1 mW
-     - slice-final-1
+     - 214.7 mW
+     - slice-final-4a
 
 The power figures use the activity of the testbench's workload run and leave
-glitches out. Eight slices come to about 1.73 W at typical (slice-final-1).
+glitches out. Eight slices come to about 1.72 W at typical (slice-final-4a).
 
 Open items and known limits
 ---------------------------
@@ -547,34 +552,35 @@ Open items and known limits
    * - Item
      - Figure
      - Run
-   * - Top's setup and electrical limits
-     - setup -1.224 ns at slow (10 endpoints); 61 pins over their slew
-       limit (worst 6.45 ns) and 22 over capacitance (worst 927 fF), on
-       long nets that detailed routing took around the spine
-     - slice-final-3a sign-off
-   * - Antennas at the top
-     - 2 nets over the limit after three finish rounds (ratios 206 and 599
-       against 200)
-     - slice-final-3a sign-off
+   * - Top's setup
+     - -0.407 ns at slow on 4 endpoints, a path from a configuration
+       register to the plane monitor that carries four hold delay cells
+       (2.5 ns) of the shift stages
+     - slice-final-4a sign-off
+   * - Top's hold in the shift mode
+     - -0.029 ns at slow on 8 paths from ``s_axi_wdata`` to the request
+       registers; met between registers in both modes through the hierarchy
+     - slice-final-4a sign-off, flat-timing-4a
+   * - Top's electrical limits
+     - 6 pins over capacitance (worst 332.5 fF against 300 fF), 3 SRAM data
+       inputs over their slew limit in shift (0.614 ns against 0.595 ns)
+     - slice-final-4a sign-off
    * - ``scan_clk`` at the top (shift)
-     - 3.145 ns at the top's latest sink against 2.7 ns; 0.768 ns of skew
-       through the hierarchy passes
-     - flat-timing-3
-   * - ``core_clk`` through the hierarchy
-     - 0.839 ns of skew against 0.8 ns, mean 5.121 ns against 4.95 to
-       5.10 ns; 0.508 ns inside each partition passes
-     - flat-timing-3, port-final-13
+     - 2.949 ns at the top's latest sink against 2.7 ns; skew through the
+       hierarchy 0.795 ns and latest sink 3.034 ns pass
+     - flat-timing-4a
+   * - ``core_clk`` to the top's own registers
+     - mean 5.111 ns against 4.95 to 5.10 ns; through the hierarchy
+       5.040 ns and 0.760 ns of skew pass
+     - slice-final-4a clock report, flat-timing-4a
    * - Mutants caught at the top
      - 25 of 30 against 26, the five survivors argued unreachable
-     - mutant run on 1703ee0's bench
-   * - Power
-     - the slice's figure is from an earlier layout
-     - slice-final-1
+     - slice-final-4a sign-off
    * - Top's clock report
      - no typical corner
-     - slice-final-2
+     - slice-final-4a
 
-Hold passes in both modes at every corner in the top's sign-off of
-slice-final-3a and through the hierarchy (flat-timing-3, +0.074 ns at slow
-in func). Every open item is also kept in the sign-off pending list. A new layout of either level
-changes every figure in these notes.
+Hold passes in both modes at every corner between registers through the
+hierarchy (flat-timing-4a, +0.074 ns at slow in func). Every open item is
+also kept in the sign-off pending list. A new layout of either level changes
+every figure in these notes.

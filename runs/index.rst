@@ -70,6 +70,19 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-4a
+     - sar_slice
+     - 18df37d
+     - closing stage on the six-round finish of slice-final-3, full sign-off FAIL (only on the stale antenna row)
+     - -0.407
+     - see record
+     - -0.029 (shift, slow)
+     - 0
+     - 0
+     - 558,986
+     - 26 checks pass, antennas among them; open: setup, hold in shift,
+       9 electrical misses, mutants. core_clk through the hierarchy closed
+       (5.040 ns, 0.760 ns). See :doc:`slice_final_4`.
    * - slice-final-3a
      - sar_slice
      - e8ef921
@@ -325,6 +338,16 @@ Other runs that decided something:
      - cafc1d3
      - ``make scan-shift-final`` on port-final-13 and slice-final-3a: every
        bit shifted through in order on 2 and 12 chains.
+   * - flat-timing-4a
+     - 6cce92f
+     - ``scripts/flat_timing.sh`` on port-final-13 and slice-final-4a: setup
+       -0.407 ns in func; core_clk 5.040 ns mean and 0.760 ns of skew through
+       the hierarchy; scan_clk 0.795 ns through the hierarchy, 2.949 ns at the
+       top's latest sink; hold met. See :doc:`slice_final_4`.
+   * - scan-shift-final-3
+     - 6cce92f
+     - ``make scan-shift-final`` on port-final-13 and slice-final-4a: every
+       bit shifted through in order on 2 and 12 chains.
    * - scan-shift-final
      - 218cc59
      - ``make scan-shift-final``: every bit shifted through in order on both
@@ -341,11 +364,12 @@ insertion delay at the slow corner against 2.7 ns, skew 0.508 ns against
 0.6 ns with the SRAM clock pins counted, scan_clk 1.658 ns mean on the core
 tree in shift, and hold buffers at 8.25% of the standard-cell area against
 10%. The top's is ``sar_slice_clock_report.txt``
-(slice-final-2), with every test mux's tree listed: core_clk 5.088 ns mean to
-the top's registers against 4.95 to 5.10 ns, axi_clk 2.528 ns, scan_clk
-2.885 ns in shift against its 2.7 ns ceiling, and hold buffers at 5.14%.
+(slice-final-4a), with every test mux's tree listed: core_clk 5.111 ns mean to
+the top's registers against 4.95 to 5.10 ns, axi_clk 2.553 ns at the latest
+sink, scan_clk 2.949 ns at the latest sink in shift against its 2.7 ns
+ceiling, and hold buffers at 5.67%.
 
 Layout pictures after placement: ``sar_port_place.png`` and
 ``sar_slice_place.png``; of the routed layouts of port-final-13 and
-slice-final-3a: ``sar_port_routed.png`` and ``sar_slice_routed.png``. All are
+slice-final-4a: ``sar_port_routed.png`` and ``sar_slice_routed.png``. All are
 drawn by ``scripts/layout_picture.py``.

@@ -11,19 +11,21 @@ top, with 20 SRAMs in all.
 ![sar_slice routed](runs/sar_slice_routed.png)
 
 The design is **not signed off**. The partition `sar_port` ends SIGNOFF PASS
-(run port-final-13, 68b665a) and meets every limit of its own clock report
-in both modes, with its clock gates moved to earlier taps (core_clk skew
-0.508 ns against 0.6, SRAM clock pins counted); its figures are written to
-`runs/signoff.csv`. The top `sar_slice` (slice-final-3) is routed, repaired
-on extracted wires and trimmed with the redesigned `scan_clk` in shift. On
-the trimmed database the project's clock report puts the top's scan_clk
-sinks at 1.853 to 2.530 ns (0.677 ns wide) against 2.7 and 0.8, after a
-stage that put the trunk back on TopMetal1, where the antenna rounds had
-moved it to Metal2 to Metal4. The top's sign-off on this layout has not
-finished at this landing, so flat timing through the hierarchy is not
-judged yet. Every open item is listed in `signoff/pending`, and the records
-are `runs/slice_final_3.rst`, `runs/port_final_10.rst` and
-`runs/slice_final_2.rst`.
+(run port-final-13, 68b665a; its release run `signoff run --release` passed
+on the same build at 81fafb9) and meets every limit of its own clock report
+in both modes; its figures are written to `runs/signoff.csv`. The top
+`sar_slice` (slice-final-4a, 18df37d) adds a closing stage to the finished
+slice-final-3: long nets that the antenna rounds had sent around the spine
+are guided on TopMetal1, the clock muxes' nets are annotated, repair runs
+again on extracted wires and the core_clk branches lose balance stages. Its
+sign-off passes 26 checks, among them every DRC deck, LVS, antennas, levels,
+IR drop, power and gate-level simulation, and fails only on rows still
+pending: setup -0.407 ns and hold -0.029 ns in shift, 9 electrical misses
+and 25 of 30 mutants. Flat timing closes core_clk through the hierarchy
+(mean 5.040 ns, skew 0.760 ns); scan_clk in shift reaches the top's latest
+register at 2.949 ns against 2.7. Every open item is listed in
+`signoff/pending`, and the records are `runs/slice_final_4.rst`,
+`runs/slice_final_3.rst` and `runs/port_final_10.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 60d654d. From then on `make ci`
 runs coverage (90% of lines and branches at both levels) on every landing,
@@ -40,35 +42,36 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 |---|---|---|---|---|
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
 | Testbench, coverage | all runs pass; 90% lines and branches | 9 of 9 runs (with `+test=window_exit`, design review rows 39 and 40 at 30d4fa1); partition 100% lines and branches; top 99.5% and 99.3% | port-final-13, 68b665a; top bench and coverage at 67f15ad | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 | port-final-13, 68b665a; slice-final-3a, e8ef921 | open at the top (the five survivors are reached by no legal input, argued in `signoff/pending`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 | port-final-13, 68b665a; slice-final-4a, 18df37d | open at the top (the five survivors are reached by no legal input, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
 | Setup at slow, `sar_port`, routed | no negative slack | +0.049 ns | port-final-13, 68b665a | met, signed off |
 | Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.078 ns | port-final-13, 68b665a | met, signed off |
 | core_clk insertion delay in a partition | 2.7 ns | 2.617 ns mean at slow | port-final-13, 68b665a | met |
 | core_clk skew in a partition domain | 0.6 ns | 0.508 ns with the SRAM clock pins counted (2.283 to 2.791 ns), in both modes | port-final-13, 68b665a | met |
-| line_clk and scan_clk insertion in a partition | at most 2.7 ns | 0.612 ns; scan_clk 1.658 ns mean on the core tree (bypass) | port-final-13, 68b665a | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | line_clk 0.651 ns and scan_clk 1.832 ns at the latest sink (core tree, bypass; 1.658 ns mean) | port-final-13, 68b665a | met |
 | Hold buffers, partition | at most 10% of cell area | 8.25% | port-final-13, 68b665a | met |
 | Static IR drop, partition | 2% | 0.112% | port-final-13, 68b665a | met |
 | DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-13, 68b665a | met |
-| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.055 ns mean to the top's registers (clock report); 5.121 ns mean through the hierarchy (flat timing) | slice-final-3a, e8ef921; flat-timing-3 | open through the hierarchy (the partitions' sinks sit 0.17 ns after the views' latency that the top's trees were balanced to) |
-| axi_clk insertion, top | at most 2.7 ns | 2.553 ns at the latest sink | flat-timing-3 on slice-final-3a | met |
-| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.839 ns; axi, line and receive clocks 0.40 ns at most and 2.18 ns latest in func; scan_clk 0.768 ns of skew and 3.198 ns latest in shift | flat-timing-3 (port-final-13, slice-final-3a) | open (core_clk by 39 ps) |
-| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 3.145 ns at the top's latest sink, 0.768 ns through the hierarchy (flat timing); 1.853 to 2.530 ns on the trimmed database before the finish (clock report) | flat-timing-3; slice-final-3 trim | open (the finish's antenna rounds put the partitions' pins 0.45 ns later; not explained) |
-| Setup at slow, `sar_slice`, routed | no negative slack | -1.224 ns (10 endpoints in sign-off, long nets detoured around the spine) | slice-final-3a, e8ef921 | open |
-| Hold, `sar_slice`, both modes | no negative slack | met in sign-off; +0.074 ns at slow in func through the hierarchy | slice-final-3a, e8ef921; flat-timing-3 | met |
-| Hold buffers, top | at most 10% of cell area | 5.68% | slice-final-3a, e8ef921 | met |
-| Static IR drop, top | 1% | 0.26% | slice-final-2, f595372 | met |
-| DRC, LVS and antennas at the top | clean | every DRC deck and LVS pass (the partition judged by its own run); 2 nets over the antenna limit after three finish rounds | slice-final-3a, e8ef921 | open (antennas) |
-| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | scan-shift-final on port-final-13 and slice-final-3a, e8ef921 | met |
+| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.040 ns mean through the hierarchy (flat timing); 5.111 ns mean to the top's own registers (clock report) | slice-final-4a, 18df37d; flat-timing-4a | met through the hierarchy; open on the top's own registers |
+| axi_clk insertion, top | at most 2.7 ns | 2.553 ns at the latest sink | slice-final-4a clock report | met |
+| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.760 ns; scan_clk 0.795 ns of skew and 3.034 ns latest in shift | flat-timing-4a (port-final-13, slice-final-4a) | met |
+| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.949 ns at the top's latest sink (the line0 and line2 synchronizers), skew 0.711 ns at the top | slice-final-4a clock report, flat-timing-4a | open (the trim places trees by their centres; the trunk's run changes tracks through Metal5) |
+| Electrical limits at the top | no pin over its slew or capacitance limit | 6 pins over capacitance (worst 332.5 fF against 300), 3 SRAM inputs over slew in shift (0.614 ns against 0.595) | slice-final-4a, 18df37d | open |
+| Setup at slow, `sar_slice`, routed | no negative slack | -0.407 ns (4 endpoints in sign-off, a path through four hold delay cells of the shift stages) | slice-final-4a, 18df37d | open |
+| Hold, `sar_slice`, both modes | no negative slack | -0.029 ns at slow in shift on 8 input paths (`s_axi_wdata` to `request_data`) in sign-off; met between registers (+0.074 ns at slow in func, flat timing) | slice-final-4a, 18df37d; flat-timing-4a | open |
+| Hold buffers, top | at most 10% of cell area | 5.67% | slice-final-4a, 18df37d | met |
+| Static IR drop, top | 1% | 0.377% | slice-final-4a, 18df37d | met |
+| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-4a, 18df37d | met |
+| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | scan-shift-final on port-final-13 and slice-final-4a, 18df37d | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |
 
 Placed figures use ideal clocks and estimated wires. Every timing figure rests
 on the kit's Liberty views of the SRAMs. Power on the workload at the typical
-corner is 37.8 mW for one partition (port-final-5) and 216.1 mW for the slice
-(slice-final-1), with the activity of the bench's workload run and
+corner is 37.5 mW for one partition (port-final-13) and 214.7 mW for the slice
+(slice-final-4a), with the activity of the bench's workload run and
 glitches left out. Run records are in `runs/`, and `runs/signoff.csv` holds the
 partition's signed-off figures as written by `signoff run --record`.
 

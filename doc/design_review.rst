@@ -659,8 +659,8 @@ tester's reset reaches the partitions directly.
        (``flow/sar_slice/load.tcl``). The stage's extraction then annotates
        every net (no STA-1650 left on the finished top).
      - the closing stage's log (no STA-1650), and flat timing in ``func``
-       on slice-final-4a, whose partition pins agree with the stage's own
-       figures to 14 ps
+       on slice-final-4a, whose partitions' register means agree with the stage's own
+       figures within 28 ps
    * - 45
      - The repair on extracted wires gives a new net no parasitics until it
        is routed, so the buffers that its ``repair_design`` put on long spine

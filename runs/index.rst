@@ -338,6 +338,11 @@ Other runs that decided something:
      - cafc1d3
      - ``make scan-shift-final`` on port-final-13 and slice-final-3a: every
        bit shifted through in order on 2 and 12 chains.
+   * - release-1.0
+     - see README
+     - Release 1.0 from port-final-13 and slice-final-4a, see
+       :doc:`release_1_0`: the partition passes ``signoff run --release``;
+       the top is not signed off.
    * - flat-timing-4a
      - 6cce92f
      - ``scripts/flat_timing.sh`` on port-final-13 and slice-final-4a: setup

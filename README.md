@@ -27,6 +27,11 @@ register at 2.949 ns against 2.7. Every open item is listed in
 `signoff/pending`, and the records are `runs/slice_final_4.rst`,
 `runs/slice_final_3.rst` and `runs/port_final_10.rst`.
 
+**Release 1.0** is commit e1e5258 (record: `runs/release_1_0.rst`): the
+partition port-final-13, which passes `signoff run --release`, and the top
+slice-final-4a, which is not signed off. `make handoff` builds their views,
+netlists, SPEF, constraints and clock reports into `build/handoff/`.
+
 **RTL freeze.** The RTL is frozen at commit 60d654d. From then on `make ci`
 runs coverage (90% of lines and branches at both levels) on every landing,
 and an RTL change needs a reason from a report, a review finding or a

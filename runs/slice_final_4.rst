@@ -1,7 +1,7 @@
-Top closing stage, runs slice-final-4a and slice-final-4b
+Top closing stage, runs slice-final-4a and slice-final-4c
 ========================================================
 
-Both runs start from the six-round finish of slice-final-3 (the finish stage
+The runs start from the six-round finish of slice-final-3 (the finish stage
 of slice-final-3 resumed for up to six more antenna rounds, which left no
 antenna violation in the router's check) and add one stage,
 ``flow/sar_slice/close.tcl``: repair on the extracted wires of the finished
@@ -47,12 +47,12 @@ wires, with every new buffer sized by its net's half perimeter; the changed
 nets and the trunk's run are routed again, every net that the incremental
 global route detours is guided on TopMetal1 first; antenna rounds, fill.
 
-Three closing runs stopped before a database was written and are not
-figures of the design: the first (no hold on the scan nets) put two fanout
-buffers on the trunk's run; the second and third lost the run's link to a
-chain stage by the partition edge in the detailed router (DRT-0206), with
-and without the hold, while the run kept its old wire. Routed afresh on its
-guides, the run came out clean.
+Three earlier closing runs are not figures of the design: the first, with
+no hold on the scan nets, put two fanout buffers on the trunk's run, and its
+database was set aside; the second and third stopped in the detailed router,
+which lost the run's link to a chain stage by the partition edge (DRT-0206),
+with and without the hold, while the run kept its old wire. Routed afresh on
+its guides, the run came out clean.
 
 slice-final-4a is the first closing round at 18df37d, which took balance
 stages out of the partitions' branches only (port3, port2 and port0). Its
@@ -66,8 +66,8 @@ Sign-off of slice-final-4a
 --------------------------
 
 ``signoff run signoff/sar_slice.toml -j 4`` on slice-final-4a, alone on the
-machine but for the closing runs below and the top's clock report, 3,008 s: SIGNOFF FAIL, 26 checks
-passed. The only failed check is antenna, whose failing item is its pending
+machine but for the closing runs below and the top's clock report, 3,008 s:
+SIGNOFF FAIL, 26 checks passed. The only failed check is antenna, whose failing item is its pending
 row: nothing fails under it any more (the check leaves the partitions' inputs
 out, for want of antenna areas in their LEF). Open, each under its pending
 row:
@@ -124,4 +124,28 @@ levels' sign-off netlists and SPEF:
 The top's clock report on slice-final-4a fails the top's own ``core_clk``
 mean (5.111 ns against 4.95 to 5.10; skew 0.760 ns passes) and ``scan_clk``
 at the latest sink in ``shift`` (2.949 ns), with hold buffers at 5.67%.
+
+Region branches and the second round
+------------------------------------
+
+The top's own ``core_clk`` mean (5.111 ns on slice-final-4a) made the stage
+weigh the top's registers as well as the slice's (bd284b7): on the
+six-round finish it then takes one stage each from port3, north and port2,
+expecting 5.030 ns over the slice and 5.004 ns over the top's registers with
+a spread of 0.750 ns. A run of that version (slice-final-4b) was stopped in
+its detailed route in favour of the second round below, which takes the
+same stage out of the north branch.
+
+The six buffers and two flip-flops over 300 fF on slice-final-4a had read
+within 1% in the stage's own extraction, so ``repair_design`` had seen them
+and left them: on a routed database it judges the nets that it would buffer
+by wire-load models. The stage now sizes every buffer whose extracted load
+passes its limit less 10%, puts a strong buffer beside every flip-flop so
+loaded, and sizes up the buffer behind an SRAM input near its slew limit, and
+it runs twice, each round on fresh extraction (b5198a1). slice-final-4c is
+that second round on slice-final-4a: it took the north branch's stage out
+(expected 5.013 ns over the slice, 5.010 ns over the top's registers, 4.508
+to 5.236 ns), changed 102 drivers by their extracted loads, and guided 43
+rerouted nets on TopMetal1. Its detailed route was still converging at this
+record (110 markers after its eighth pass); it has not been signed off.
 

@@ -155,7 +155,7 @@ ci: check-spef-opens
 .PHONY: check-spef-opens
 check-spef-opens:
 	mkdir -p build/checks
-	python3 scripts/spef_opens.py tests/cases/spef_open.spef > build/checks/spef_open.log 2>&1; test $$? -eq 1
+	python3 scripts/spef_opens.py tests/cases/open_load_case.txt > build/checks/spef_open.log 2>&1; test $$? -eq 1
 	grep -qx 'open run far:A' build/checks/spef_open.log
 	grep -qx '1 open loads on 1 of 2 nets with a resistor network' build/checks/spef_open.log
 

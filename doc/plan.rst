@@ -923,7 +923,21 @@ within 0.8 ns. The window's end is the latest centre plus half the widest
 tree. The north end sets the latest centre: the trunk reaches it in about
 0.7 ns, and its tap, mux and receive tree must then bring the receive
 registers to about 2.3 ns, which is why the receive trees must come down from
-1.9 ns to about 1.4 ns behind their muxes.
+1.9 ns to about 1.4 ns behind their muxes. Centring every tree on one time
+does not keep a wide tree under the ceiling: on slice-final-4a the window
+was 0.711 ns wide and ended at 2.949 ns, with the two synchronizers behind
+``line0`` and ``line2`` and the 0.567 ns middle tree the latest (design
+review row 47). The trim must instead place each tree by its latest sink
+against 2.7 ns and its earliest against the window; that change is open.
+
+The ``core_clk`` balance chains in front of the test muxes are sized on
+placement estimates when the trees are built, and set again on the routed
+top by the closing stage (``flow/sar_slice/close.tcl``), which takes whole
+stages out of the partitions' and the regions' branches while that brings
+the mean over every sink of the slice, and over the top's own registers,
+nearer the middle of the 4.95 to 5.10 ns window and keeps the spread over
+every sink within 0.75 ns. A partition counts there with its pin's arrival
+plus the mean, earliest and latest sink of its own clock report.
 
 The partitions' core reset stages are clocked by the north region's tree,
 which also clocks the row stages around them, so in ``shift`` they land in

@@ -146,6 +146,10 @@ it runs twice, each round on fresh extraction (b5198a1). slice-final-4c is
 that second round on slice-final-4a: it took the north branch's stage out
 (expected 5.013 ns over the slice, 5.010 ns over the top's registers, 4.508
 to 5.236 ns), changed 102 drivers by their extracted loads, and guided 43
-rerouted nets on TopMetal1. Its detailed route was still converging at this
-record (110 markers after its eighth pass); it has not been signed off.
+rerouted nets on TopMetal1. Its detailed route reached 78 markers after its
+ninth pass and then sat in one single-threaded guides-tiles pass for over 40
+minutes; it was stopped there, and it has not been signed off. The stall
+points at the number of TopMetal1 detour guides in one region (43 nets, two
+a routing-cell column, each with a via stack at every pin), which the next
+round has to bound.
 

@@ -20,7 +20,8 @@ What was run
      - Run time
    * - ``sar_port``
      - ``signoff run signoff/sar_port.toml --release -j 6`` on the build of
-       port-final-13, flow at 68b665a, checkout at 81fafb9
+       port-final-13, flow at 68b665a, started from the checkout at c385504
+       (the partition's sign-off inputs are the same at the release)
      - ``SIGNOFF PASS sar_port: 30 passed; not applicable: frozen, rebuilt,
        levels, faults``
      - 1,648 s

@@ -11,8 +11,8 @@ top, with 20 SRAMs in all.
 ![sar_slice routed](runs/sar_slice_routed.png)
 
 The design is **not signed off**. The partition `sar_port` ends SIGNOFF PASS
-(run port-final-13, 68b665a; its release run `signoff run --release` passed
-on the same build at 81fafb9) and meets every limit of its own clock report
+(run port-final-13, 68b665a; `signoff run --release` passed on the same
+build, whose sign-off inputs are unchanged from c385504 to the release) and meets every limit of its own clock report
 in both modes; its figures are written to `runs/signoff.csv`. The top
 `sar_slice` (slice-final-4a, 18df37d) adds a closing stage to the finished
 slice-final-3: long nets that the antenna rounds had sent around the spine

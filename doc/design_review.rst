@@ -794,3 +794,28 @@ tester's reset reaches the partitions directly.
      - minor
      - Open. Not yet traced.
      - none yet
+   * - 52
+     - The partitions' timing views read the boundary too kindly. Their input
+       checks leave out the partitions' own variation derate (5% each way in
+       their constraints): at ``reg_request`` the view's setup check is
+       0.25 ns below the derated internal paths (2.75 ns of data and 2.46 ns
+       of clock at slow). Their checks are scalars taken with a
+       ``sg13g2_buf_4`` at the pin, while the first cell behind the pin slows
+       with the transition the top brings: a ``sg13g2_buf_1`` hold buffer
+       drove ``u_port2/reg_request`` with 1.45 ns of transition, which cost
+       0.36 ns inside the partition. On slice-final-6 flat timing read
+       ``reg_request`` and ``cal_slice`` into u_port0 and u_port2 0.47 to
+       0.63 ns worse than the top, and u_port1's transmit beats 0.14 ns
+       worse, which is the flat setup miss of -0.179 ns on 6 paths.
+     - serious
+     - The flow's own constraints (``flow/sar_slice/flow.sdc``, not sign-off's)
+       add 0.28 ns of setup uncertainty at the partitions' ``core_clk`` pins
+       and 3.5% of late derate on the partitions' arcs. The closing stage
+       sizes up each buffer that brings more than 0.4 ns of transition to a
+       partition input within 0.5 ns of setup, and takes hold delay cells off
+       every such input as it did on the register bus
+       (``flow/sar_slice/close.tcl``). On slice-final-6's closed database the
+       sizing moved ``u_port2/reg_request`` to 0.30 ns of transition and
+       0.81 ns earlier, and the delay-cell rule took 1.3 ns off the slice
+       number into u_port2.
+     - flat timing on the next top layout built with the margins

@@ -1235,9 +1235,10 @@ Timing exceptions
 -----------------
 
 Every exception in the constraints is listed here by mode, with its reason,
-which is also written beside it in the constraints. Neither level has a
-multicycle path, a minimum delay, a disabled arc or a clock group. In both
-signed-off modes each false path removes only the hold check. The setup side
+which is also written beside it in the constraints. The top has one
+multicycle path (the ready outputs below), and neither level has a minimum
+delay, a disabled arc or a clock group. In both signed-off modes each false
+path removes only the hold check. The setup side
 stays timed, and where the path crosses between clocks a maximum delay
 without clock latency bounds it. A false path inside one clock needs a proof
 that the path cannot matter. A false path between clocks is a crossing, which
@@ -1283,6 +1284,16 @@ their own repair, which sign-off does not read.
      - asynchronous crossing into synchronizers and pointer-qualified data
      - between clocks. Synchronizer and qualified schemes of the crossings
        check, ``+test=phase``
+   * - top
+     - multicycle of two ``core_clk`` cycles for setup (from the start
+       clock, hold back at one) from ``u_host_if/core_active`` to
+       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+     - ``core_active`` gates the ready outputs, rises only on a core edge
+       that is also an ``axi_clk`` edge and falls only at the asynchronous
+       core reset, so the outputs change as an ``axi_clk`` register would
+     - between ``core_clk`` and ``axi_clk``. The bench fails any run in
+       which a ready output rises after a core edge between two ``axi_clk``
+       edges; it was seen to fail on ``tests/cases/ready_between_edges.patch``
    * - partition
      - ``scan_mode`` held at 0
      - each FIFO side waits for the other domain's start flag

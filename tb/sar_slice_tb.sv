@@ -321,6 +321,19 @@ module sar_slice_tb;
             $display("%t ERROR %s: %s", $realtime, test, text);
     endtask
 
+    // Ready outputs
+    // The constraints time the ready outputs' path from core_active over a
+    // whole axi_clk cycle, so no ready may rise after a core_clk edge that
+    // falls between two axi_clk edges.
+    logic [2:0] ready_before = 3'b000;
+    always @(posedge core_clk) begin
+        #1;
+        if (rst_axi_n && rst_core_n && !axi_clk
+            && ({s_axi_awready, s_axi_wready, s_axi_arready} & ~ready_before) != 3'b000)
+            fail("an AXI ready output rose after a core_clk edge between axi_clk edges");
+        ready_before = {s_axi_awready, s_axi_wready, s_axi_arready};
+    end
+
     task automatic expect_equal(input string what, input longint seen, input longint expected);
         if (seen != expected)
             fail($sformatf("%s is %0d (0x%0x), expected %0d (0x%0x)", what, seen, seen, expected, expected));

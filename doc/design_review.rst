@@ -788,12 +788,21 @@ tester's reset reaches the partitions directly.
    * - 51
      - With plane B's receive clock at a phase of exactly 0.0 ns against
        ``core_clk``, the unchanged design loses plane B's alignment (about
-       0x1d3 parity errors) and delivers nothing. ``+test=phase`` keeps
-       0.05 ns away from it. This is probably a race of coincident edges in
-       the zero-delay simulation, but that is not confirmed.
+       0x1d3 parity errors) and delivers nothing. ``+test=phase`` kept
+       0.05 ns away from it. Traced to the bench, not the design: the
+       receive clock rose in a forked process after ``#(phase_ns)``, and
+       behind a ``#0`` Verilator let the receive tree rise only at the next
+       event of the simulation, up to 1 ns late (9,521 of 25,200 edges
+       exactly 1 ns late, when the next beat is driven), so the capture
+       register took the new beat on some edges and the old one on others.
+       The pointer and reset crossings were not involved.
      - minor
-     - Open. Not yet traced.
-     - none yet
+     - At a phase of 0 the receive clock is driven by the ``core_clk``
+       process itself (``tb/plane_loop.sv``), and ``+test=phase`` starts
+       both planes at 0.0 ns and sweeps plane B from 0.0 ns.
+     - ``+test=phase``: fails with the old receive clock (plane B at
+       0.00 ns not aligned, 267 parity errors), passes with the fix; all 11
+       bench runs pass
    * - 52
      - The partitions' timing views read the boundary too kindly. Their input
        checks leave out the partitions' own variation derate (5% each way in

@@ -52,11 +52,18 @@ module plane_loop (
         $readmemh("tests/cases/header_code.hex", code_table);
     end
 
+    // At phase 0 the edge is driven by the core_clk process itself. Behind a
+    // #0 in a forked process Verilator let the receive tree rise only at the
+    // next event of the simulation, up to 1 ns late.
     always @(posedge core_clk) begin
+        if (phase_ns == 0.0)
+            rx_clk = 1;
         fork
             begin
-                #(phase_ns);
-                rx_clk = 1;
+                if (phase_ns != 0.0) begin
+                    #(phase_ns);
+                    rx_clk = 1;
+                end
                 #(period_ns / 2);
                 rx_clk = 0;
             end

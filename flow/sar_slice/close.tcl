@@ -403,52 +403,6 @@ proc size_loaded_drivers {margin} {
     return $count
 }
 
-# Transitions at the partitions' inputs
-# The views' checks are scalars, taken with a sg13g2_buf_4 at each input, while
-# a partition's first cell behind the pin slows with the transition that the
-# top brings: on slice-final-6, 1.45 ns at u_port2/reg_request (a sg13g2_buf_1
-# driving 0.23 pF) cost 0.36 ns inside the partition that neither level saw.
-# Each buffer that drives a partition input with less than the window of setup
-# slack at slow and more than the limit of transition there is sized up until
-# the transition falls within the limit; other drivers are listed. Returns the
-# number of buffers changed.
-proc partition_inputs_within {window} {
-    set pins {}
-    foreach pin [get_pins u_port*/*] {
-        if {[get_property $pin direction] ne "input"} continue
-        if {[regexp {/(core_clk|line_clk|scan_clk\w*)$} [get_full_name $pin]]} continue
-        set path [lindex [sta::find_timing_paths -to $pin -path_delay max -corner slow] 0]
-        if {$path ne "" && [$path slack] * 1e9 <= $window} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
-proc size_partition_input_drivers {slew_limit window} {
-    set count 0
-    foreach pin [partition_inputs_within $window] {
-        set name [get_full_name $pin]
-        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-        if {$driver eq ""} continue
-        set inst [sta::sta_to_db_inst [$driver instance]]
-        while {[get_property $pin slew_max] > $slew_limit} {
-            set master [[$inst getMaster] getName]
-            if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] || $size >= 16} {
-                puts [format "close: %s at %.3f ns into %s, driver %s (%s) left" \
-                    [get_full_name $driver] [get_property $pin slew_max] $name [$inst getName] $master]
-                break
-            }
-            set wanted [expr {$size < 4 ? 4 : 2 * $size}]
-            puts [format "close: %s sg13g2_buf_%d to sg13g2_buf_%d for %.3f ns at %s" [$inst getName] $size $wanted \
-                [get_property $pin slew_max] $name]
-            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$wanted]
-            incr count
-        }
-    }
-    return $count
-}
-
 # Repair
 # As after detailed routing: sizing and pin swaps for setup, hold buffers,
 # and no rebuffering, buffer removal or cloning, which build on global

@@ -1,4 +1,4 @@
-# Hold delay cells on failing setup paths
+# Hold delay cells on failing setup paths, and drivers of the partitions' inputs
 #
 # The shift stages put hold delay cells on functional paths between trees
 # that were far apart before the trim. On slice-final-4a four such cells
@@ -10,21 +10,33 @@
 # in shift, which this session does not time. Must run inside an
 # incremental global route. Returns the number of cells taken out.
 
-# A buffer comes out, its loads join its input net, and that net's wire is
-# taken up for the next route.
+# A buffer comes out, its loads join its input net (or its driver joins the
+# output net where that is a port's), and the net's wire is taken up for the
+# next route.
 proc take_out_buffer {buffer} {
     set in_net [[$buffer findITerm A] getNet]
     set out_net [[$buffer findITerm X] getNet]
-    foreach iterm [$out_net getITerms] {
+    # A port's net must stay, so the pins of the other net join it.
+    if {[llength [$out_net getBTerms]]} {
+        if {[llength [$in_net getBTerms]]} {
+            error "[$buffer getName] joins two ports"
+        }
+        set kept $out_net
+        set dropped $in_net
+    } else {
+        set kept $in_net
+        set dropped $out_net
+    }
+    foreach iterm [$dropped getITerms] {
         if {[$iterm getInst] ne $buffer} {
             $iterm disconnect
-            $iterm connect $in_net
+            $iterm connect $kept
         }
     }
     odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out_net
-    if {[$in_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$in_net getWire]
+    odb::dbNet_destroy $dropped
+    if {[$kept getWire] ne "NULL"} {
+        odb::dbWire_destroy [$kept getWire]
     }
 }
 
@@ -88,4 +100,50 @@ proc remove_surplus_delay_cells {setup_margin hold_keep {ends {}}} {
         incr removed
     }
     return $removed
+}
+
+# Transitions at the partitions' inputs
+# The views' checks are scalars, taken with a sg13g2_buf_4 at each input, while
+# a partition's first cell behind the pin slows with the transition that the
+# top brings: on slice-final-6, 1.45 ns at u_port2/reg_request (a sg13g2_buf_1
+# driving 0.23 pF) cost 0.36 ns inside the partition that neither level saw.
+# Each buffer that drives a partition input with less than the window of setup
+# slack at slow and more than the limit of transition there is sized up until
+# the transition falls within the limit; other drivers are listed. Returns the
+# number of buffers changed.
+proc partition_inputs_within {window} {
+    set pins {}
+    foreach pin [get_pins u_port*/*] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[regexp {/(core_clk|line_clk|scan_clk\w*)$} [get_full_name $pin]]} continue
+        set path [lindex [sta::find_timing_paths -to $pin -path_delay max -corner slow] 0]
+        if {$path ne "" && [$path slack] * 1e9 <= $window} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc size_partition_input_drivers {slew_limit window} {
+    set count 0
+    foreach pin [partition_inputs_within $window] {
+        set name [get_full_name $pin]
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+        if {$driver eq ""} continue
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        while {[get_property $pin slew_max] > $slew_limit} {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] || $size >= 16} {
+                puts [format "close: %s at %.3f ns into %s, driver %s (%s) left" \
+                    [get_full_name $driver] [get_property $pin slew_max] $name [$inst getName] $master]
+                break
+            }
+            set wanted [expr {$size < 4 ? 4 : 2 * $size}]
+            puts [format "close: %s sg13g2_buf_%d to sg13g2_buf_%d for %.3f ns at %s" [$inst getName] $size $wanted \
+                [get_property $pin slew_max] $name]
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$wanted]
+            incr count
+        }
+    }
+    return $count
 }

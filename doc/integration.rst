@@ -9,14 +9,15 @@ edges and takes its host bus, clocks, resets and test pins on its south edge.
 
 The slice is **not signed off**. The partition passes sign-off (run
 port-final-13, and its release run on the same build), and the top's latest
-sign-off (slice-final-6) passes 29 checks, setup and hold in both modes, the
-electrical limits, DRC, LVS and antennas among them, and leaves the mutation
-score open. Flat timing misses setup on a few paths into and out of the partitions,
-and the host interface has an open RTL fault at a core reset (see Open
-items). Every figure below names the run it
-comes from. The pin map is fixed by the floorplan and read from
-slice-final-2's database; the clock, power and IR figures are those of
-slice-final-6, and a later layout renews them.
+sign-off (slice-final-7) passes every check but the mutation score and the
+record: setup and hold in both modes, the electrical limits, DRC, LVS,
+antennas, gate-level simulation and the RTL comparison among them. Flat
+timing through both levels passes in both modes at slow and fast. Every
+figure below names the run it comes from. The pin map is fixed by the
+floorplan and read from slice-final-2's database. The clock figures are
+those of slice-final-6; slice-final-7 is that layout with two ECO stages
+that touched no clock net, and its clock report differs from them by at most
+0.003 ns. The power and IR figures are slice-final-7's.
 
 Hand-off
 --------
@@ -533,16 +534,16 @@ ends, so the chip's own drop up to them is not part of the 3%.
      - port-final-13
    * - Static IR drop, top (limit 1%)
      - 0.376%
-     - slice-final-6
+     - slice-final-7
    * - Power on the workload, typical corner, one partition
      - 37.5 mW
      - port-final-13
    * - Power on the workload, typical corner, whole slice
      - 214.7 mW
-     - slice-final-6
+     - slice-final-7
 
 The power figures use the activity of the testbench's workload run and leave
-glitches out. Eight slices come to about 1.72 W at typical (slice-final-6).
+glitches out. Eight slices come to about 1.72 W at typical (slice-final-7).
 
 Open items and known limits
 ---------------------------
@@ -554,26 +555,14 @@ Open items and known limits
    * - Item
      - Figure
      - Run
-   * - Setup across the partition boundary, through the hierarchy
-     - -0.179 ns at slow on 6 paths: the host interface's request and slice
-       number into ``u_port0`` and ``u_port2``, and two transmit beats of
-       ``u_port1``; sign-off, which times the partitions by their views,
-       reads them as met
-     - flat-timing-6
-   * - AXI ready at a core reset
-     - a ready output that is high when the core reset asserts stays high
-       until the next ``axi_clk`` edge, so one transfer can complete with
-       the core in reset (answered SLVERR); the RTL fix needs a new top
-       layout
-     - ``make bench-ready-reset``
    * - Mutants caught at the top
      - 25 of 30 against 26, the five survivors argued unreachable
-     - slice-final-6 sign-off
+     - slice-final-7 sign-off
    * - Top's clock report
      - no typical corner
      - slice-final-6
 
-Hold passes in both modes at every corner between registers through the
-hierarchy (flat-timing-6, +0.067 ns at fast). Every open item is
+Setup and hold pass in both modes at slow and fast through the hierarchy
+(flat-timing-7: setup +0.057 ns at slow, hold +0.067 ns at fast). Every open item is
 also kept in the sign-off pending list. A new layout of either level changes
 every figure in these notes.

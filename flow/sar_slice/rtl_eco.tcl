@@ -77,8 +77,41 @@ proc gate_register {register gate enable_net} {
     lassign [[$inst findITerm Q] getAvgXY] ok x y
     $and setLocation $x $y
     $and setPlacementStatus PLACED
-    puts "rtl_eco: $register gated by [$enable_net getName]: $moved loads moved, $kept scan loads kept"
+
+    # A scan input behind a buffer that also drives functional loads went behind the gate with them. It comes
+    # back to the register through a delay cell of its own, which keeps some of the shift hold that the buffers
+    # gave it.
+    set scan_pins [scan_inputs_behind $gated]
+    if {[llength $scan_pins]} {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] "${gate}_scan_delay"]
+        set scan_net [odb::dbNet_create $block "${gate}_scan_net"]
+        [$delay findITerm A] connect $raw
+        [$delay findITerm X] connect $scan_net
+        foreach iterm $scan_pins {
+            $iterm disconnect
+            $iterm connect $scan_net
+        }
+        lassign [[lindex $scan_pins 0] getAvgXY] ok x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+    }
+    puts "rtl_eco: $register gated by [$enable_net getName]: $moved loads moved, $kept scan loads kept,\
+        [llength $scan_pins] scan loads behind shared buffers taken back"
     return $moved
+}
+
+proc scan_inputs_behind {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend pins $iterm
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            lappend pins {*}[scan_inputs_behind [[$inst findITerm X] getNet]]
+        }
+    }
+    return $pins
 }
 set core_active [$block findInst {u_host_if/core_active$_DFFE_PN0P_}]
 if {$core_active eq "NULL"} {

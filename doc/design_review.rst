@@ -780,13 +780,13 @@ tester's reset reaches the partitions directly.
        reset is taken after it. The test ``+test=ready_reset`` (and
        ``+write``) asserts the core reset 1 ns after a ready rises; it failed
        on the RTL of 85a2a1a and now runs in design.json's bench. The top's
-       layouts up to slice-final-6 predate the fix; slice-final-7 holds it
+       layouts up to slice-final-6 predate the fix; slice-final-8 holds it
        by an ECO stage (``flow/sar_slice/rtl_eco.tcl``), and the ready
        outputs' path from ``core_active`` is a two-cycle path with a bench
        check behind it.
      - bench runs ``test=ready_reset`` and ``test=ready_reset,write``: failed
        at 85a2a1a's RTL (``make bench-ready-reset`` at 6c6f34c), pass with
-       the fix; sign-off of slice-final-7 (bench, gatesim, rtl and equiv)
+       the fix; sign-off of slice-final-8 (bench, gatesim, rtl and equiv)
    * - 51
      - With plane B's receive clock at a phase of exactly 0.0 ns against
        ``core_clk``, the unchanged design loses plane B's alignment (about
@@ -829,6 +829,6 @@ tester's reset reaches the partitions directly.
        sizing moved ``u_port2/reg_request`` to 0.30 ns of transition and
        0.81 ns earlier, and the delay-cell rule took 1.3 ns off the slice
        number into u_port2.
-     - flat timing on slice-final-7, where an ECO stage applied the
+     - flat timing on slice-final-8, where an ECO stage applied the
        closing stage's rules (``flow/sar_slice/boundary_eco.tcl``): setup
        +0.057 ns, +0.073 ns across the boundary, every line passes

@@ -9,15 +9,16 @@ edges and takes its host bus, clocks, resets and test pins on its south edge.
 
 The slice is **not signed off**. The partition passes sign-off (run
 port-final-13, and its release run on the same build), and the top's latest
-sign-off (slice-final-7) passes every check but the mutation score and the
+sign-off (slice-final-8) passes every check but the mutation score and the
 record: setup and hold in both modes, the electrical limits, DRC, LVS,
 antennas, gate-level simulation and the RTL comparison among them. Flat
-timing through both levels passes in both modes at slow and fast. Every
+timing through both levels passes in both modes at slow and fast, and scan
+shift passes every chain. Every
 figure below names the run it comes from. The pin map is fixed by the
 floorplan and read from slice-final-2's database. The clock figures are
-those of slice-final-6; slice-final-7 is that layout with two ECO stages
+those of slice-final-6; slice-final-8 is that layout with two ECO stages
 that touched no clock net, and its clock report differs from them by at most
-0.003 ns. The power and IR figures are slice-final-7's.
+0.003 ns. The power and IR figures are slice-final-8's.
 
 Hand-off
 --------
@@ -534,16 +535,16 @@ ends, so the chip's own drop up to them is not part of the 3%.
      - port-final-13
    * - Static IR drop, top (limit 1%)
      - 0.376%
-     - slice-final-7
+     - slice-final-8
    * - Power on the workload, typical corner, one partition
      - 37.5 mW
      - port-final-13
    * - Power on the workload, typical corner, whole slice
      - 214.7 mW
-     - slice-final-7
+     - slice-final-8
 
 The power figures use the activity of the testbench's workload run and leave
-glitches out. Eight slices come to about 1.72 W at typical (slice-final-7).
+glitches out. Eight slices come to about 1.72 W at typical (slice-final-8).
 
 Open items and known limits
 ---------------------------
@@ -557,12 +558,12 @@ Open items and known limits
      - Run
    * - Mutants caught at the top
      - 25 of 30 against 26, the five survivors argued unreachable
-     - slice-final-7 sign-off
+     - slice-final-8 sign-off
    * - Top's clock report
      - no typical corner
      - slice-final-6
 
 Setup and hold pass in both modes at slow and fast through the hierarchy
-(flat-timing-7: setup +0.057 ns at slow, hold +0.067 ns at fast). Every open item is
+(flat-timing-8: setup +0.057 ns at slow, hold +0.067 ns at fast). Every open item is
 also kept in the sign-off pending list. A new layout of either level changes
 every figure in these notes.

@@ -70,10 +70,23 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-8
+     - sar_slice
+     - c010221
+     - slice-final-6 with the host interface fix (scan link kept) and the boundary rules as ECO stages, full sign-off OPEN
+     - +0.057
+     - 0
+     - +0.057 (shift, fast)
+     - 0
+     - 0
+     - 559,060
+     - 29 checks pass; open: mutants (25 of 30) and the record. The clock
+       report, flat timing and scan shift pass every line. See
+       :doc:`slice_final_8`.
    * - slice-final-7
      - sar_slice
      - a0077d8
-     - slice-final-6 with the host interface fix and the boundary rules as ECO stages, full sign-off
+     - as slice-final-8 before the scan-link rule, full sign-off
      - +0.057
      - 0
      - +0.057 (shift, fast)
@@ -82,8 +95,8 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - 559,044
      - 27 checks pass, and gatesim and rtl fail only on their stale pending
        rows (removed; both pass alone in signoff_7_recheck); open: mutants
-       (25 of 30) and the record. The clock report and flat timing pass
-       every line. See :doc:`slice_final_7`.
+       and the record. Scan shift fails chain 9, which the ECO had put
+       behind core_active. See :doc:`slice_final_8`.
    * - slice-final-6e
      - sar_slice
      - 6d33cbd
@@ -96,7 +109,7 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - not recorded
      - FAIL: the ready outputs and 29 capture enables, now started by
        core_active, ran through the ready registers' surplus hold cells.
-       equiv passed. See :doc:`slice_final_7`.
+       equiv passed. See :doc:`slice_final_8`.
    * - slice-h
      - sar_slice
      - bea0f9c
@@ -108,7 +121,7 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - 0 (routed)
      - see record
      - The repair stage stopped on a clock pin with no leaf within 100 um.
-       See :doc:`slice_final_7`.
+       See :doc:`slice_final_8`.
    * - port-h
      - sar_port
      - ec6e7a3
@@ -120,7 +133,7 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - 0
      - 348,510
      - Every database, the DEF, the GDS (strmcmp) and the views equal
-       port-final-13's. See :doc:`slice_final_7`.
+       port-final-13's. See :doc:`slice_final_8`.
    * - port-final-13 at 09c9a89
      - sar_port
      - 09c9a89
@@ -460,12 +473,21 @@ Other runs that decided something:
      - ``make scan-shift-final`` on port-final-13 and slice-final-6: every
        bit shifted through in order on 2 and 12 chains (and on
        slice-final-5 at eebf822).
+   * - flat-timing-8
+     - c010221
+     - ``scripts/flat_timing.sh`` on port-final-13 and slice-final-8: every
+       line passes in both modes at slow and fast (91 lines); setup +0.057
+       ns in func at slow, +0.073 ns across the boundary. See
+       :doc:`slice_final_8`.
+   * - scan-shift-final-5
+     - c010221
+     - ``make scan-shift-final`` on port-final-13 and slice-final-8: every
+       bit shifted through in order on 2 and 12 chains. On slice-final-7
+       (a0077d8) chain 9 failed, 778 of 3,090 bits wrong.
    * - flat-timing-7
      - a0077d8
      - ``scripts/flat_timing.sh`` on port-final-13 and slice-final-7: every
-       line passes in both modes at slow and fast (91 lines); setup +0.057
-       ns in func at slow, +0.073 ns across the boundary. See
-       :doc:`slice_final_7`.
+       line passes (91 lines).
    * - flat-timing-6
      - 6c6f34c
      - ``scripts/flat_timing.sh`` on port-final-13 and slice-final-6: every
@@ -500,12 +522,12 @@ insertion delay at the slow corner against 2.7 ns, skew 0.508 ns against
 0.6 ns with the SRAM clock pins counted, scan_clk 1.658 ns mean on the core
 tree in shift, and hold buffers at 8.25% of the standard-cell area against
 10%. The top's is ``sar_slice_clock_report.txt``
-(slice-final-7), with every test mux's tree listed: core_clk 5.024 ns mean to
-the top's registers against 4.95 to 5.10 ns and 0.532 ns of skew, axi_clk
-2.557 ns at the latest sink, scan_clk 2.680 ns at the latest sink in shift
+(slice-final-8), with every test mux's tree listed: core_clk 5.024 ns mean to
+the top's registers against 4.95 to 5.10 ns and 0.533 ns of skew, axi_clk
+2.558 ns at the latest sink, scan_clk 2.682 ns at the latest sink in shift
 against its 2.7 ns ceiling with 0.419 ns of skew, and hold buffers at 5.68%.
 
 Layout pictures after placement: ``sar_port_place.png`` and
 ``sar_slice_place.png``; of the routed layouts of port-final-13 and
-slice-final-7: ``sar_port_routed.png`` and ``sar_slice_routed.png``. All are
+slice-final-8: ``sar_port_routed.png`` and ``sar_slice_routed.png``. All are
 drawn by ``scripts/layout_picture.py``.

@@ -37,8 +37,9 @@ proc report_corners {label} {
 # took the partition's skew over 0.6 ns. So each clock pin of a register whose slew at the slow corner passes
 # 0.15 ns moves to the nearest leaf buffer below its branch, one that drives only clock pins and fewer than the
 # fanout limit of 8, which gives it a leaf's edge and arrival. The routes of both nets are taken up. Returns the
-# number of pins moved; a pin with no such leaf within 100 um stops the stage. Pins on leaf nets and the clock pins
-# of SRAMs and partitions are left alone.
+# number of pins moved. A pin with no such leaf within 100 um gets a new leaf beside it, a copy of the nearest leaf
+# buffer on its branch; a branch without leaf buffers stops the stage. Pins on leaf nets and the clock pins of SRAMs
+# and partitions are left alone.
 proc rehang_slow_clock_pins {} {
     set count 0
     foreach pin [all_registers -clock_pins] {
@@ -105,8 +106,30 @@ proc rehang_slow_clock_pins {} {
             set frontier $next
         }
         if {![llength $best] || [lindex $best 0] > [ord::microns_to_dbu 100]} {
-            error "clock pin [get_full_name $pin] has [format %.3f $slew] ns of slew and no leaf below its branch\
-                within 100 um"
+            # With every nearby leaf full, the pin gets a leaf of its own: a copy of the nearest leaf buffer on the
+            # pin's branch, beside the pin, which is a sibling of those leaves and arrives as they do.
+            set sibling [nearest_leaf_on $branch $x $y]
+            if {$sibling eq ""} {
+                error "clock pin [get_full_name $pin] has [format %.3f $slew] ns of slew and no leaf below its branch\
+                    within 100 um"
+            }
+            set name "clock_pin_leaf_$count"
+            set buffer [odb::dbInst_create [ord::get_db_block] [$sibling getMaster] $name]
+            set leaf_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+            $leaf_net setSigType CLOCK
+            [$buffer findITerm A] connect $branch
+            [$buffer findITerm X] connect $leaf_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            puts [format "clock pin %s: %.3f ns of slew, no leaf with room within 100 um, given %s (%s) on %s" \
+                [get_full_name $pin] $slew $name [[$sibling getMaster] getName] [$branch getName]]
+            $iterm disconnect
+            $iterm connect $leaf_net
+            if {[$branch getWire] ne "NULL"} {
+                odb::dbWire_destroy [$branch getWire]
+            }
+            incr count
+            continue
         }
         set leaf_net [lindex $best 1]
         puts [format "clock pin %s: %.3f ns of slew, moved from %s to %s, %.0f um away" [get_full_name $pin] $slew \
@@ -121,6 +144,24 @@ proc rehang_slow_clock_pins {} {
         incr count
     }
     return $count
+}
+
+proc nearest_leaf_on {net x y} {
+    set nearest ""
+    set best 0
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [[$inst findITerm X] getAvgXY] ok leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $inst
+            set best $distance
+        }
+    }
+    return $nearest
 }
 
 # Macro outputs

@@ -29,7 +29,9 @@ with two scripted ECO stages, the host interface fix of design review row 50
 (`flow/sar_slice/rtl_eco.tcl`) and the boundary rules of row 52
 (`flow/sar_slice/boundary_eco.tcl`), so `make slice` on this commit does not
 rebuild it: a `make` of the top from the fixed RTL (run slice-h) stopped in
-the repair stage after detailed routing. Every open item is listed in
+the repair stage after detailed routing, on a clock pin that the stage could
+not hang on a leaf (fixed in the flow since, and not yet run through to the
+end). Every open item is listed in
 `signoff/pending`, and the records are `runs/slice_final_8.rst`,
 `runs/slice_final_6.rst`, `runs/slice_final_5.rst` and
 `runs/port_final_10.rst`.

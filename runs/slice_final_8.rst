@@ -115,9 +115,13 @@ most of an hour at 50 to 90 markers. The repair stage on extracted wires then
 stopped: ``rehang_slow_clock_pins`` found a clock pin
 (``u_plane_tx/idle_header[5]``) with 0.198 ns of slew and no leaf within
 100 um. The routed database read -7.6 ns of setup before repair, as
-slice-final-6's chain did (-7.2 ns) at that point. The chain has not been
-taken further, so the flow from RTL to a closed top is not shown on this
-commit.
+slice-final-6's chain did (-7.2 ns) at that point. With the stage's new
+rule for such a pin (0ccd7bb, a sibling leaf buffer beside it) the repair
+stage was run again by hand on the routed database: it gave the pin
+``clock_pin_leaf_0``, buffered 37 SRAM outputs, repaired to +0.051 ns of
+setup on its own estimate, and routed the 1,275 changed nets clean in 6
+minutes. The chain has not been taken further, so the flow from RTL to a
+closed top is not shown on this commit.
 
 The partition rebuilt
 ---------------------

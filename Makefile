@@ -74,7 +74,8 @@ $(PORT_BUILD)/5_4_eco.odb: $(PORT_BUILD)/eco/slow_2.spef $(PORT_FLOW)/eco.tcl fl
 
 final-port: $(PORT_BUILD)/6_final.odb
 $(PORT_BUILD)/6_final.def: $(PORT_BUILD)/6_final.odb
-$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/5_4_eco.odb $(PORT_FLOW)/finish.tcl $(PORT_STAGE_INPUTS)
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/5_4_eco.odb $(PORT_FLOW)/finish.tcl flow/routed_repair.tcl $(PORT_FLOW)/legalize.tcl \
+		$(PORT_STAGE_INPUTS)
 	$(call port_stage,finish)
 
 # GDS, streamed by KLayout as the stock flow does. The technology file is a run-time copy of the platform's whose

@@ -117,7 +117,7 @@ PORT_CLOCK_FIGURES ?= build/sar_port/reports/clock_report.txt
 SLICE_TRIM = $(SLICE_ENV) SLICE_SDC=constraints/sar_slice.shift.sdc PORT_LIB_SLOW=$(PORT_SHIFT_LIB_SLOW) \
 	PORT_LIB_FAST=$(PORT_SHIFT_LIB_FAST) SLICE_PORT_CLOCKS=$(PORT_CLOCK_FIGURES) SLICE_THREADS=8 \
 	openroad -no_init -no_splash -exit -threads 8 flow/sar_slice/scan_trim.tcl
-SLICE_TRIM_INPUTS = flow/sar_slice/scan_trim.tcl flow/sar_slice/routing.tcl constraints/sar_slice.shift.sdc \
+SLICE_TRIM_INPUTS = flow/sar_slice/scan_trim.tcl flow/sar_slice/partition_diodes.tcl flow/sar_slice/routing.tcl constraints/sar_slice.shift.sdc \
 	$(PORT_SHIFT_LIB_SLOW) $(PORT_SHIFT_LIB_FAST) $(PORT_CLOCK_FIGURES) $(SLICE_LATE_STAGES)
 $(SLICE_BUILD)/trim/slow.spef: $(SLICE_BUILD)/5_3_trunk.odb flow/sar_slice/extract.tcl $(SLICE_STAGES)
 	EXTRACT_INPUT=5_3_trunk.odb EXTRACT_FOLDER=trim $(SLICE_OPENROAD) flow/sar_slice/extract.tcl \
@@ -139,7 +139,7 @@ $(SLICE_BUILD)/close/slow.spef: $(SLICE_BUILD)/6_1_finish.odb flow/sar_slice/ext
 
 # The closing stage runs twice, each round on freshly extracted wires: the first round's repair is measured again by
 # the second.
-SLICE_CLOSE_INPUTS = flow/sar_slice/close.tcl flow/sar_slice/delay_cells.tcl flow/sar_slice/detour.tcl flow/sar_slice/trunk.tcl flow/sar_slice/routing.tcl \
+SLICE_CLOSE_INPUTS = flow/sar_slice/close.tcl flow/sar_slice/delay_cells.tcl flow/sar_slice/partition_diodes.tcl flow/sar_slice/detour.tcl flow/sar_slice/trunk.tcl flow/sar_slice/routing.tcl \
 	$(PORT_CLOCK_FIGURES) $(SLICE_LATE_STAGES)
 SLICE_CLOSE = $(SLICE_ENV) SLICE_PORT_CLOCKS=$(PORT_CLOCK_FIGURES) SLICE_THREADS=4 openroad -no_init -no_splash -exit \
 	-threads 4 flow/sar_slice/close.tcl

@@ -7,6 +7,68 @@ set block [ord::get_db_block]
 set reports [file join $build reports]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Diodes at the SRAM inputs
+# check_antennas leaves out the SRAM's own Metal2 from an input pin to its gate (the LEF's partial metal area, up to
+# 16.4 um2 on an address pin), and on port-final-14 it passed four nets into the SRAMs that the kit's rule, with a
+# driver counted from the layer that joins it, puts at 220.3 to 258.8: B_ADDR[5] of both deskew SRAMs ran on about
+# 385 um of Metal2 and met its driver only through Metal3. Every SRAM input that a cell drives gets an
+# sg13g2_antennanp in the first row past the SRAM's keep-out, so that the pin's Metal2 reaches a diode before the net
+# climbs. Tie-offs and clocks are left alone. They go in here, on the routed and repaired database, so that no later
+# repair puts a buffer between a diode and its SRAM pin, and only the nets that get one are routed again: placed
+# before global routing (a trial on port-final-14), they moved the placement and its repairs enough to lose 0.11 ns
+# of setup on an unrelated reset path.
+proc sram_input_diodes {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set count 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driven 0
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    set driven 1
+                }
+            }
+            if {!$driven} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                set y [expr {[$box yMin] - 10 * $dbu - $height}]
+            } else {
+                set y [expr {[$box yMax] + 10 * $dbu}]
+            }
+            set diode [odb::dbInst_create $block $master "sram_diode_$count"]
+            $diode setLocation [expr {$x - $width / 2}] $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr count
+        }
+    }
+    return $count
+}
+
+source [file join $::env(PORT_FLOW) .. routed_repair.tcl]
+source [file join $::env(PORT_FLOW) legalize.tcl]
+set before [cell_snapshot]
+set masters_before [master_names]
+global_route -start_incremental
+puts "antenna cells at the SRAM inputs: [sram_input_diodes]"
+global_connect
+legalize_changed $masters_before
+reroute_changed $before $reports sram_diodes
+
 # Antennas
 # Each round adds diodes and routes again. Three rounds are allowed. A net that still violates after them is written
 # out and left to sign-off's antenna check, which reads the layout: on port-final-12 one net kept one violation

@@ -35,6 +35,7 @@ source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/trunk.tcl
 source [file dirname [info script]]/detour.tcl
 source [file dirname [info script]]/delay_cells.tcl
+source [file dirname [info script]]/partition_diodes.tcl
 set ::after_global_route_command guard_routes
 
 # Same hold exception as the stages before
@@ -431,6 +432,7 @@ puts "delay cells taken off paths into the partitions: [remove_surplus_delay_cel
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+puts "antenna cells put back at partition inputs: [restore_partition_diodes 60]"
 legalize_changed $before
 # The hold is lifted for the routes, as the antenna rounds lift it, and set
 # again before the database is written.

@@ -19,6 +19,7 @@ set spef_folder [expr {$final ? "close3" : "trim"}]
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/partition_diodes.tcl
 
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -178,6 +179,7 @@ foreach {name mux} $scan_trees {
 # Hold in shift between the trees, and the routes of what changed
 set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
+puts "antenna cells put back at partition inputs: [restore_partition_diodes 60]"
 legalize_changed $before
 if {$final} {
     # The trunk's runs are routed afresh, as in the closing stage. With the

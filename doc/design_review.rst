@@ -15,9 +15,9 @@ the first pass's layouts and reports, rows 38 to 42 from the review of the
 planes-outside-the-window change, rows 43 to 47 from reading the routed
 top slice-final-3a against its sign-off and flat timing, rows 48 and 49 from
 slice-final-4a and 4c, rows 50 and 51 from a bench study of the top's
-mutation survivors, row 52 from flat timing of slice-final-6, and row 53
-from a stricter antenna reading of the
-partition's layout. No requirement was eased
+mutation survivors, row 52 from flat timing of slice-final-6, and rows 53
+and 54 from a stricter antenna reading of the partition's and the top's
+layouts. No requirement was eased
 by a fix. A row whose test has run names the commit at which it passed, and the
 rest are still planned.
 
@@ -849,11 +849,34 @@ tester's reset reaches the partitions directly.
        deck, which sign-off runs, passes them, since it takes a diode
        anywhere on a net.
      - moderate
-     - An ``sg13g2_antennanp`` beside every SRAM input that a cell drives,
-       placed before global routing (208 diodes), so that the pin's Metal2
-       reaches a diode before the net climbs. A trial of the partition with
-       them passed the strict reading (none over 220, highest 203.4) but
-       lost 0.11 ns of setup on a reset recovery path through a hold delay
-       cell of that run, so the change waits for a closure run of the
-       partition and the top.
-     - planned: ``make antenna-strict-port`` and the partition's sign-off
+     - An ``sg13g2_antennanp`` beside every SRAM input that a cell drives
+       (208 diodes), so that the pin's Metal2 reaches a diode before the
+       net climbs. A first trial placed them before global routing; it
+       passed the strict reading but lost 0.11 ns of setup on a reset
+       recovery path through a hold delay cell of that run, since the
+       placement and its repairs moved. The partition's finish stage now
+       puts them on the routed and repaired database and routes only the
+       198 nets that get one (``flow/sar_port/finish.tcl``), so no later
+       repair can put a buffer between a diode and its SRAM pin.
+     - ``make antenna-strict-port`` on port-final-15 at ca124ba: 18
+       markers, none over 220; the partition's sign-off of that run (see
+       ``runs/slice_final_11.rst``)
+   * - 54
+     - The top's strict antenna reading of slice-final-10 puts hold delay
+       cells just inside ``u_port0`` and ``u_port2`` at 252.9 to 727.7
+       (``reg_address[1]`` and ``reg_address[2]``). The global routing
+       stage puts an ``sg13g2_antennanp`` beside every partition input, but
+       later hold repair and the closing stage's sizing put
+       ``sg13g2_buf_16`` cells at the spine's foot on ``reg_address[0..2]``
+       and ``reg_request`` of both partitions, which left those diodes on
+       the buffers' input side: about 2 mm of top wire reached the
+       partitions' gates with no diode at all. ``check_antennas`` cannot see
+       it, since the partition's abstract carries no antenna values.
+     - moderate
+     - The closing and scan trim stages, after their repair and before
+       their routes, put a diode back beside every partition input whose
+       net has none within 60 um of the pin
+       (``flow/sar_slice/partition_diodes.tcl``). On slice-final-10's
+       closed database that adds the 8 missing diodes and no others.
+     - ``make antenna-strict-slice`` on slice-final-11 (see
+       ``runs/slice_final_11.rst``)

@@ -70,6 +70,18 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - port-final-15
+     - sar_port
+     - ca124ba
+     - port-final-14's repaired database through a new finish stage with antenna cells at the SRAM inputs, full sign-off PASS
+     - +0.048
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 349,633
+     - SIGNOFF PASS, 30 passed; the strict antenna reading passes (18
+       markers, none over 220). See :doc:`slice_final_11`.
    * - slice-final-10
      - sar_slice
      - 2ab4869
@@ -549,6 +561,10 @@ Other runs that decided something:
      - ``make scan-shift-final`` on port-final-13 and slice-final-6: every
        bit shifted through in order on 2 and 12 chains (and on
        slice-final-5 at eebf822).
+   * - antenna-strict-2
+     - ca124ba
+     - ``make antenna-strict-port`` on port-final-15: 18 markers, none over
+       220, PASS. See :doc:`slice_final_11`.
    * - antenna-strict-1
      - 2ab4869
      - ``make antenna-strict-port`` on port-final-14: 122 markers, 68 over
@@ -622,10 +638,10 @@ Other runs that decided something:
        ``doc/model.rst``.
 
 The partition's clock and hold-buffer report for the hand-off is
-``sar_port_clock_report.txt`` (port-final-13): core_clk 2.617 ns mean
-insertion delay at the slow corner against 2.7 ns, skew 0.508 ns against
+``sar_port_clock_report.txt`` (port-final-15): core_clk 2.617 ns mean
+insertion delay at the slow corner against 2.7 ns, skew 0.507 ns against
 0.6 ns with the SRAM clock pins counted, scan_clk 1.658 ns mean on the core
-tree in shift, and hold buffers at 8.25% of the standard-cell area against
+tree in shift, and hold buffers at 8.22% of the standard-cell area against
 10%. The top's is ``sar_slice_clock_report.txt``
 (slice-final-9), with every test mux's tree listed: core_clk 4.970 ns mean to
 the top's registers against 4.95 to 5.10 ns and 0.476 ns of skew, axi_clk
@@ -633,7 +649,7 @@ the top's registers against 4.95 to 5.10 ns and 0.476 ns of skew, axi_clk
 against its 2.7 ns ceiling with 0.541 ns of skew, and hold buffers at 5.27%.
 
 Layout pictures after placement: ``sar_port_place.png`` and
-``sar_slice_place.png``; of the routed layouts of port-final-13 and
-slice-final-9: ``sar_port_routed.png`` and ``sar_slice_routed.png``, whose
-pixels the routed layouts of port-final-14 and slice-final-10 repeat. All are
-drawn by ``scripts/layout_picture.py``.
+``sar_slice_place.png``; of the routed layouts of port-final-15
+(``sar_port_routed.png``) and slice-final-9 (``sar_slice_routed.png``, whose
+pixels slice-final-10 repeats). All are drawn by
+``scripts/layout_picture.py``.

@@ -11,9 +11,9 @@ top, with 20 SRAMs in all.
 ![sar_slice routed](runs/sar_slice_routed.png)
 
 The design is **not signed off**. The partition `sar_port` ends SIGNOFF PASS
-(run port-final-13, 68b665a; `signoff run --release` passed on the same
-build, and its sign-off passed again at c152736 on the same database with
-its views written again) and meets every limit of its own clock report in
+(run port-final-15, ca124ba, which adds antenna cells at its SRAM inputs to
+port-final-13's layout; port-final-13, 68b665a, also passed
+`signoff run --release`) and meets every limit of its own clock report in
 both modes; its figures are written to `runs/signoff.csv`. A `make` of the
 partition into an empty build folder gives the same layout and views byte
 for byte. The top `sar_slice` (slice-final-9, e5bce28) is built by `make`
@@ -34,12 +34,13 @@ One `make signoff` into an empty build folder on a new machine at
 2ab4869 (port-final-14 and slice-final-10, 5 h 52 min) gave both verdicts
 again with every sign-off figure equal to the last digit, and the same
 results from the clock reports, flat timing, scan shift, floorplan checks
-and reset simulation. The new strict antenna reading fails at both levels, where the kit's deck
-and sign-off pass: four partition nets into the SRAMs reach 220 to 259
-against the limit of 200 (design review row 53, fix not yet built), and at
-the top three gates just inside two partitions reach up to 728 on nets from
-the top (not yet traced).
-Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_10.rst`,
+and reset simulation. The strict antenna reading (an own check, stricter than the kit's deck
+that sign-off runs) found four partition nets into the SRAMs at 220 to 259
+against the limit of 200 (design review row 53) and, at the top, four nets
+into two partitions with no diode left after hold repair, up to 728 (row
+54). Port-final-15 passes it (none over 220); the top's fix is in the
+top's flow, whose run slice-final-11 was not finished at this landing.
+Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
 `runs/port_final_10.rst`.
@@ -72,14 +73,14 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-13, 68b665a; slice-final-9, e5bce28 | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
-| Setup at slow, `sar_port`, routed | no negative slack | +0.049 ns | port-final-13, 68b665a | met, signed off |
-| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.078 ns | port-final-13, 68b665a | met, signed off |
-| core_clk insertion delay in a partition | 2.7 ns | 2.617 ns mean at slow | port-final-13, 68b665a | met |
-| core_clk skew in a partition domain | 0.6 ns | 0.508 ns with the SRAM clock pins counted (2.283 to 2.791 ns), in both modes | port-final-13, 68b665a | met |
-| line_clk and scan_clk insertion in a partition | at most 2.7 ns | line_clk 0.651 ns and scan_clk 1.832 ns at the latest sink (core tree, bypass; 1.658 ns mean) | port-final-13, 68b665a | met |
-| Hold buffers, partition | at most 10% of cell area | 8.25% | port-final-13, 68b665a | met |
-| Static IR drop, partition | 2% | 0.112% | port-final-13, 68b665a | met |
-| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-13, 68b665a | met |
+| Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-15, ca124ba | met, signed off |
+| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.070 ns | port-final-15, ca124ba | met, signed off |
+| core_clk insertion delay in a partition | 2.7 ns | 2.617 ns mean at slow | port-final-15, ca124ba | met |
+| core_clk skew in a partition domain | 0.6 ns | 0.507 ns with the SRAM clock pins counted (2.282 to 2.790 ns), in both modes | port-final-15, ca124ba | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | line_clk 0.651 ns and scan_clk 1.831 ns at the latest sink (core tree, bypass; 1.658 ns mean) | port-final-15, ca124ba | met |
+| Hold buffers, partition | at most 10% of cell area | 8.22% | port-final-15, ca124ba | met |
+| Static IR drop, partition | 2% | 0.112% | port-final-15, ca124ba | met |
+| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-15, ca124ba (the clip on port-final-13) | met |
 | core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.009 ns mean through the hierarchy (flat timing), 4.970 ns to the top's own registers (clock report) | slice-final-9, e5bce28; flat-timing-9 | met |
 | axi_clk insertion, top | at most 2.7 ns | 2.561 ns at the latest sink | slice-final-9 clock report | met |
 | Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.625 ns; scan_clk 0.797 ns of skew (3 ps to spare) and 2.875 ns latest in shift | flat-timing-9 (port-final-13, slice-final-9) | met |
@@ -90,7 +91,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Hold buffers, top | at most 10% of cell area | 5.27% | slice-final-9, e5bce28 | met |
 | Static IR drop, top | 1% | 0.355% | slice-final-9, e5bce28 | met |
 | DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-9, e5bce28 | met |
-| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 4 nets into the SRAMs at 220.3 to 258.8 (68 markers); top: the same and three gates just inside two partitions on nets from the top, up to 727.7 (98 markers) | antenna-strict-1 on port-final-14 and slice-final-10, 2ab4869 | open at both levels |
+| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 18 markers, none over 220; top (slice-final-10, before the fix): the partition's four nets and four nets from the top into two partitions, up to 727.7 (98 markers) | antenna-strict-2 on port-final-15, ca124ba; antenna-strict-1 on slice-final-10, 2ab4869 | met at the partition; open at the top until slice-final-11 is read |
 | Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | scan-shift-final-9 on port-final-13 and slice-final-9, e5bce28 | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
@@ -98,7 +99,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 
 Placed figures use ideal clocks and estimated wires. Every timing figure rests
 on the kit's Liberty views of the SRAMs. Power on the workload at the typical
-corner is 37.5 mW for one partition (port-final-13) and 214.1 mW for the slice
+corner is 37.5 mW for one partition (port-final-15) and 214.1 mW for the slice
 (slice-final-9), with the activity of the bench's workload run and
 glitches left out. Run records are in `runs/`, and `runs/signoff.csv` holds the
 partition's signed-off figures as written by `signoff run --record`.

@@ -42,6 +42,11 @@ views had changed.
    * - partition sign-off (``-j 4``)
      - 25 min
      - SIGNOFF PASS, 30 passed
+   * - partition sign-off with ``--record`` (``-j 2``, beside the top's
+       detailed routing)
+     - 45 min
+     - SIGNOFF PASS, 29 passed, the record written; every figure equal to
+       the run before it
 
 Partition
 ---------

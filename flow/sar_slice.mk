@@ -139,7 +139,8 @@ $(SLICE_BUILD)/close/slow.spef: $(SLICE_BUILD)/6_1_finish.odb flow/sar_slice/ext
 
 # The closing stage runs twice, each round on freshly extracted wires: the first round's repair is measured again by
 # the second.
-SLICE_CLOSE_INPUTS = flow/sar_slice/close.tcl flow/sar_slice/delay_cells.tcl flow/sar_slice/partition_diodes.tcl flow/sar_slice/detour.tcl flow/sar_slice/trunk.tcl flow/sar_slice/routing.tcl \
+SLICE_CLOSE_INPUTS = flow/sar_slice/close.tcl flow/sar_slice/delay_cells.tcl flow/sar_slice/partition_diodes.tcl \
+	flow/sar_slice/loaded_drivers.tcl flow/sar_slice/detour.tcl flow/sar_slice/trunk.tcl flow/sar_slice/routing.tcl \
 	$(PORT_CLOCK_FIGURES) $(SLICE_LATE_STAGES)
 SLICE_CLOSE = $(SLICE_ENV) SLICE_PORT_CLOCKS=$(PORT_CLOCK_FIGURES) SLICE_THREADS=4 openroad -no_init -no_splash -exit \
 	-threads 4 flow/sar_slice/close.tcl
@@ -160,7 +161,7 @@ $(SLICE_BUILD)/close3/slow.spef: $(SLICE_BUILD)/6_3_close.odb flow/sar_slice/ext
 
 $(SLICE_BUILD)/6_final.def: $(SLICE_BUILD)/6_final.odb
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/close3/slow.spef $(SLICE_TRIM_INPUTS) flow/sar_slice/detour.tcl \
-		flow/sar_slice/trunk.tcl
+		flow/sar_slice/trunk.tcl flow/sar_slice/loaded_drivers.tcl
 	SCAN_TRIM_FINAL=1 $(SLICE_TRIM) > $(SLICE_BUILD)/logs/6_4_trim.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/6_4_trim.log; exit 1)
 
 # GDS, streamed by KLayout with the partitions' and the calendar SRAMs' layouts merged in. The technology file is a

@@ -29,6 +29,7 @@ source [file dirname [info script]]/routing.tcl
 if {$final} {
     source [file dirname [info script]]/trunk.tcl
     source [file dirname [info script]]/detour.tcl
+    source [file dirname [info script]]/loaded_drivers.tcl
     set ::after_global_route_command guard_routes
 }
 
@@ -178,6 +179,10 @@ foreach {name mux} $scan_trees {
 
 # Hold in shift between the trees, and the routes of what changed
 set_false_path -hold -from [get_ports scan_en]
+if {$final} {
+    # Drivers that the closing stage's routes left over their limits, as that stage sizes and buffers them
+    puts "drivers sized by their extracted loads: [size_loaded_drivers 0.04]"
+}
 repair_timing -hold -hold_margin 0.05
 puts "antenna cells put back at partition inputs: [restore_partition_diodes 60]"
 legalize_changed $before

@@ -16,7 +16,7 @@ planes-outside-the-window change, rows 43 to 47 from reading the routed
 top slice-final-3a against its sign-off and flat timing, rows 48 and 49 from
 slice-final-4a and 4c, rows 50 and 51 from a bench study of the top's
 mutation survivors, row 52 from flat timing of slice-final-6, and rows 53
-and 54 from a stricter antenna reading of the partition's and the top's
+to 55 from a stricter antenna reading of the partition's and the top's
 layouts. No requirement was eased
 by a fix. A row whose test has run names the commit at which it passed, and the
 rest are still planned.
@@ -878,5 +878,22 @@ tester's reset reaches the partitions directly.
        net has none within 60 um of the pin
        (``flow/sar_slice/partition_diodes.tcl``). On slice-final-10's
        closed database that adds the 8 missing diodes and no others.
-     - ``make antenna-strict-slice`` on slice-final-11 (see
+     - strict reading of slice-final-11 at ca124ba: the four nets pass,
+       and every partition input has a diode on its net (see
        ``runs/slice_final_11.rst``)
+   * - 55
+     - A diode beside a partition pin does not promise the layer at which
+       it joins the net. On slice-final-11 the router joined the top's
+       diode on ``u_port0/cell_rx_a_data[84]`` through a Metal4 stub, while
+       the partition's Metal3 route from the pin to its hold delay cell
+       ``hold5522`` and the top's 340 um Metal3 run to the spine put the
+       gate at 777.5 at Metal3 in the strict reading. ``check_antennas``
+       sees neither side of the edge, since the abstract carries no antenna
+       values.
+     - moderate
+     - planned: the partition protects its own input gates (a diode beside
+       the first gate on each input net, placed on the routed database as
+       the SRAM diodes are), or the abstract carries the pins' gate and
+       metal areas so that the top's repair counts them; either changes
+       the partition's views and needs a full top build.
+     - planned: ``make antenna-strict-slice``

@@ -70,6 +70,20 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-11
+     - sar_slice
+     - ca124ba
+     - ``make signoff`` on port-final-15's views, the top built again from its floorplan, full sign-off FAIL
+     - -0.420
+     - -2.652
+     - +0.046 (shift, fast)
+     - 0
+     - 0
+     - 553,434
+     - Setup misses on 17 plane transmit registers behind a
+       ``sg13g2_nand2_2`` that drives 1.4 mm at 370 fF, and one flip-flop
+       output is at 306.4 fF; every other check passes but mutants and
+       record. Flow 3 h 36 min. See :doc:`slice_final_11`.
    * - port-final-15
      - sar_port
      - ca124ba
@@ -561,6 +575,12 @@ Other runs that decided something:
      - ``make scan-shift-final`` on port-final-13 and slice-final-6: every
        bit shifted through in order on 2 and 12 chains (and on
        slice-final-5 at eebf822).
+   * - antenna-strict-3
+     - ca124ba
+     - ``scripts/antenna_strict.sh`` on slice-final-11: 86 markers, 10 over
+       220, FAIL, on one gate inside ``u_port0`` whose top diode joins
+       through Metal4 (design review row 55); the SRAM nets and the nets of
+       row 54 pass. See :doc:`slice_final_11`.
    * - antenna-strict-2
      - ca124ba
      - ``make antenna-strict-port`` on port-final-15: 18 markers, none over

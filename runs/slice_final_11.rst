@@ -97,10 +97,58 @@ SHA-256 prefixes: ``sar_port/6_final.gds`` e0b2cfa484424ee0,
 7b269dbe3d6be791, ``views/sar_port.lef`` d0109003dce447fa (the LEF is the
 same as port-final-14's).
 
-Top
----
+Top, slice-final-11
+-------------------
 
-The top's flow was running at this landing. Its global routing stage,
-built on the new views, reads setup -0.008 ns and hold +0.051 ns at slow
-on routed estimates (slice-final-10: +0.059 and +0.103 ns); the repair on
-extracted wires and the closing stages follow.
+The top was built again from its floorplan on the new views by ``make
+signoff`` at ca124ba: 3 h 36 min from the floorplan to the GDS (22:11 to
+01:47), against 4 h 26 min for slice-final-10. Detailed routing took
+2 h 4 min: its first pass 1 h 29 min (24 min on slice-final-10), most of it
+in two guides-tiles passes of 47 and 12 minutes on one thread, on markers at
+the spine where the north band meets it (x 1200 to 1340 um, y 1900 to
+2000 um); its three antenna rounds then took 35 min (2 h 10 min before),
+and the finish stage's antenna rounds 6 min (50 min before).
+The global routing stage read setup -0.008 ns and hold +0.051 ns at slow on
+routed estimates, and no overflow.
+
+::
+
+    FAIL  electrical   14 of 16 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_grid_timer/misplaced_count[4]$_DFFE_PN0P_/Q 306.4 fF (at most 300)
+            fail capacitance/shift/shift_slow: 1 pins over; worst u_grid_timer/misplaced_count[4]$_DFFE_PN0P_/Q 308.3 fF (at most 300)
+    FAIL  slack        34 of 35 items passed
+            fail setup/func/slow_1p08V_125C: -0.41988 ns (at least 0), u_grid_timer/cycle[1]$_DFF_PN0_/Q to u_plane_tx/tx_a_side[6]$_DFF_PN0_/D; 17 of 10329 endpoints miss, by 2.652 ns in all
+    OPEN  mutants      1 of 2 items passed
+    OPEN  record       0 of 1 items passed
+    SIGNOFF FAIL sar_slice (not signed off): 27 passed; failed: slack, electrical; open: mutants, record; not applicable: frozen, rebuilt, faults
+
+Every other check passes, DRC and LVS among them; hold +0.046 ns (shift,
+fast), 214.24 mW, IR drop 0.358%, cell area 553,434 um2, mutants 25 of 30
+with the same five survivors.
+
+The setup miss is a drive fault that every earlier top had too: the
+``sg13g2_nand2_2`` that forms ``u_plane_tx/merged_side[6]`` sits in the
+middle of the spine (y = 1561 um) and drives the transmit register at the
+north edge (y = 2956 um) over 1.4 mm of wire, 370 fF at slow, within the
+gate's own capacitance limit, so no repair buffered it; its transition of
+1.8 ns costs 1.3 ns of delay and 0.69 ns of setup time at the register. On
+slice-final-10 the rest of the path was 0.43 ns faster. The flip-flop
+``misplaced_count[4]`` came back over its 300 fF in the routes after the
+closing stage. Commit e63492b gives each logic gate that drives more than
+150 fF on extracted wires a strong buffer beside it, as the closing stage
+already did for loaded flip-flops, and runs the same sizing once more in
+the final scan trim on the closed top's extraction. The top was then built
+again from its closing stage (slice-final-11b, below).
+
+The strict antenna reading of slice-final-11 (``scripts/antenna_strict.sh``
+on a copy of its GDS): 86 markers, 10 over 220, FAIL, against 98 over 220 on
+slice-final-10. The partition's SRAM nets and the four nets of row 54 pass.
+One new gate fails: ``hold5522``, a hold delay cell 200 um inside
+``u_port0`` on ``cell_rx_a_data[84]``, at 777.5 from Metal3 up. Its Metal3
+(the partition's route from the pin, and the top's 340 um Metal3 run from
+the pin to the spine) reaches the top's diode beside the pin only through a
+Metal4 stub, which the router chose; the deck counts a diode from the layer
+that joins it, so the Metal3 charge stands. A diode beside a partition pin
+cannot promise the layer of its joint; the partition protecting its own
+input gates, or antenna values in its abstract for the top's repair, would
+(design review row 55, planned).

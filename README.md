@@ -11,35 +11,37 @@ top, with 20 SRAMs in all.
 ![sar_slice routed](runs/sar_slice_routed.png)
 
 The design is **not signed off**. The partition `sar_port` ends SIGNOFF PASS
-(run port-final-15, ca124ba, which adds antenna cells at its SRAM inputs to
-port-final-13's layout; port-final-13, 68b665a, also passed
-`signoff run --release`) and meets every limit of its own clock report in
-both modes; its figures are written to `runs/signoff.csv`. A `make` of the
-partition into an empty build folder gives the same layout and views byte
-for byte. The top `sar_slice` (slice-final-9, e5bce28) is built by `make`
-from the RTL with no stage run by hand on its final database, and ends
+(run port-final-15, ca124ba, which adds antenna cells at its SRAM inputs on
+its routed database; its stages before the finish are those of
+port-final-14, which a `make` into an empty build folder repeated byte for
+byte from port-final-13) and meets every limit of its own clock report in
+both modes; its figures are written to `runs/signoff.csv`.
+
+The top `sar_slice` has no signed-off layout. Its best, slice-final-9
+(e5bce28, repeated to the last digit by slice-final-10 at 2ab4869 from an
+empty build folder), is built by `make` on port-final-13's views and ends
 SIGNOFF OPEN: every check passes but the mutants (25 of 30 against 26) and
 its record, among them setup and hold in both modes (+0.008 ns and
 +0.052 ns), the electrical limits, antennas, every DRC deck, LVS, levels, IR
-drop, power, gate-level simulation and the RTL comparison. The top's clock
-report passes every line in both modes (`scan_clk` 2.668 ns at the latest
-sink, core_clk 4.970 ns mean), flat timing passes every line in both modes
-at slow and fast (setup +0.008 ns, +0.424 ns across the partition
-boundary), scan shift passes every chain of both levels, and the floorplan
-checks and the four-state reset simulation pass. Two margins are thin:
-setup, where slice-final-8 (c010221), the earlier layout with two ECO
-stages run by hand, had +0.057 ns, and `scan_clk` skew through the
-hierarchy in shift, 0.797 ns against 0.8 (0.753 ns on slice-final-8).
-One `make signoff` into an empty build folder on a new machine at
-2ab4869 (port-final-14 and slice-final-10, 5 h 52 min) gave both verdicts
-again with every sign-off figure equal to the last digit, and the same
-results from the clock reports, flat timing, scan shift, floorplan checks
-and reset simulation. The strict antenna reading (an own check, stricter than the kit's deck
-that sign-off runs) found four partition nets into the SRAMs at 220 to 259
-against the limit of 200 (design review row 53) and, at the top, four nets
-into two partitions with no diode left after hold repair, up to 728 (row
-54). Port-final-15 passes it (none over 220); the top's fix is in the
-top's flow, whose run slice-final-11 was not finished at this landing.
+drop, power, gate-level simulation and the RTL comparison; its clock
+report, flat timing (setup +0.008 ns, +0.424 ns across the partition
+boundary), scan shift, floorplan checks and four-state reset simulation
+pass. Two of its margins are thin: setup, and `scan_clk` skew through the
+hierarchy in shift, 0.797 ns against 0.8. The top built on port-final-15's
+views by the current flow, slice-final-11 (ca124ba), ends SIGNOFF FAIL:
+setup -0.420 ns at slow behind a `sg13g2_nand2_2` that drives 1.4 mm of
+wire at 370 fF, a drive fault that every earlier top carried with less
+slack elsewhere, and one flip-flop output at 306.4 fF. The fix (e63492b,
+a strong buffer on every logic gate that drives over 150 fF on extracted
+wires, and the loaded-driver sizing again in the final stage) was being
+built from the closing stage (slice-final-11b) at this landing.
+
+The strict antenna reading (an own check, stricter than the kit's deck that
+sign-off runs: a diode counts from the layer that joins it) passes on the
+partition (port-final-15, none over 220, against 68 over on port-final-14)
+and fails on the top: slice-final-11 has one gate over, inside `u_port0`,
+whose top diode joins through Metal4 (design review row 55, fix planned),
+against 98 markers over on slice-final-10 (rows 53 and 54, fixed).
 Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
@@ -70,7 +72,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
 | Testbench, coverage | all runs pass; 90% lines and branches | 11 of 11 runs at the top, every run also checking that no AXI ready rises between `axi_clk` edges; partition 100% lines and branches; top 99.5% and 99.3% | port-final-13, 68b665a; slice-final-9 sign-off, e5bce28 | met |
 | AXI ready outputs low while the core is in reset | no ready high after the core reset asserts | high for up to one `axi_clk` cycle at 85a2a1a; low at once with the fix (`+test=ready_reset`), in RTL and in both netlists of slice-final-9 | slice-final-9 sign-off (bench, gatesim, rtl), e5bce28 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-13, 68b665a; slice-final-9, e5bce28 | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-15, ca124ba; slice-final-9, e5bce28, and slice-final-11, ca124ba | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
 | Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-15, ca124ba | met, signed off |
@@ -85,13 +87,13 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | axi_clk insertion, top | at most 2.7 ns | 2.561 ns at the latest sink | slice-final-9 clock report | met |
 | Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.625 ns; scan_clk 0.797 ns of skew (3 ps to spare) and 2.875 ns latest in shift | flat-timing-9 (port-final-13, slice-final-9) | met |
 | scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.668 ns at the top's latest sink, skew 0.541 ns at the top | slice-final-9 clock report, flat-timing-9 | met |
-| Electrical limits at the top | no pin over its slew or capacitance limit | none over | slice-final-9, e5bce28 | met |
-| Setup at slow, `sar_slice`, routed | no negative slack | +0.008 ns in sign-off; +0.008 ns in flat timing, +0.424 ns across the partition boundary | slice-final-9, e5bce28; flat-timing-9 | met, with a thin margin |
-| Hold, `sar_slice`, both modes | no negative slack | +0.052 ns (shift, fast) in sign-off; +0.061 ns in flat timing | slice-final-9, e5bce28; flat-timing-9 | met |
+| Electrical limits at the top | no pin over its slew or capacitance limit | none over on slice-final-9; one flip-flop output at 306.4 fF on slice-final-11 | slice-final-9, e5bce28; slice-final-11, ca124ba | met on slice-final-9; missed on the current flow's build, fix being built |
+| Setup at slow, `sar_slice`, routed | no negative slack | +0.008 ns in sign-off; +0.008 ns in flat timing, +0.424 ns across the partition boundary (slice-final-9); -0.420 ns on 17 endpoints (slice-final-11) | slice-final-9, e5bce28; flat-timing-9; slice-final-11, ca124ba | met on slice-final-9 with a thin margin; missed on the current flow's build, fix being built |
+| Hold, `sar_slice`, both modes | no negative slack | +0.052 ns (shift, fast) in sign-off; +0.061 ns in flat timing; +0.046 ns on slice-final-11 | slice-final-9, e5bce28; flat-timing-9; slice-final-11, ca124ba | met |
 | Hold buffers, top | at most 10% of cell area | 5.27% | slice-final-9, e5bce28 | met |
 | Static IR drop, top | 1% | 0.355% | slice-final-9, e5bce28 | met |
 | DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-9, e5bce28 | met |
-| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 18 markers, none over 220; top (slice-final-10, before the fix): the partition's four nets and four nets from the top into two partitions, up to 727.7 (98 markers) | antenna-strict-2 on port-final-15, ca124ba; antenna-strict-1 on slice-final-10, 2ab4869 | met at the partition; open at the top until slice-final-11 is read |
+| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 18 markers, none over 220; top: 10 markers over 220 on one gate inside `u_port0` at 777.5 (slice-final-11), against 98 over on slice-final-10 | antenna-strict-2 on port-final-15 and antenna-strict-3 on slice-final-11, ca124ba | met at the partition; open at the top (design review row 55) |
 | Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | scan-shift-final-9 on port-final-13 and slice-final-9, e5bce28 | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |

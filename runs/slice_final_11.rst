@@ -152,3 +152,20 @@ that joins it, so the Metal3 charge stands. A diode beside a partition pin
 cannot promise the layer of its joint; the partition protecting its own
 input gates, or antenna values in its abstract for the top's repair, would
 (design review row 55, planned).
+
+Top, slice-final-11b (in progress at this landing)
+--------------------------------------------------
+
+``make signoff`` was stopped once the top's sign-off had started (the
+sign-off itself ran to its end), so the project's checks did not run on
+slice-final-11. The fix of e63492b changes the closing stage and the final
+scan trim only; its edit of ``scan_trim.tcl`` sits inside the final trim's
+branch, so the earlier, non-final trim would write the same database. The
+dates of ``5_4_trim.odb``, ``6_1_finish.odb`` and ``close/slow.spef`` were
+therefore moved forward by hand and ``make slice`` restarted at the closing
+stage at 02:16. Its first round buffered 117 drivers (the
+``sg13g2_nand2_2`` of ``merged_side[6]`` among them, at 370 fF) and
+sized 14 more; the reroute of their nets took 32 min in detailed routing,
+again in guides-tiles passes at the spine, and its antenna rounds were
+running at this landing. A clean ``make`` at e63492b builds the same stages
+from the start.

@@ -70,6 +70,20 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-11b
+     - sar_slice
+     - e63492b
+     - slice-final-11 built again from its closing stage with the loaded-driver rules, full sign-off OPEN
+     - +0.043
+     - 0
+     - +0.046 (shift, fast)
+     - 0
+     - 0
+     - 556,569
+     - 29 checks pass; open: mutants (25 of 30) and the record. The clock
+       report, flat timing (flat-timing-11), scan shift, floorplan checks
+       and xcheck pass; the strict antenna reading fails on one gate (row
+       55). See :doc:`slice_final_11`.
    * - slice-final-11
      - sar_slice
      - ca124ba
@@ -575,6 +589,14 @@ Other runs that decided something:
      - ``make scan-shift-final`` on port-final-13 and slice-final-6: every
        bit shifted through in order on 2 and 12 chains (and on
        slice-final-5 at eebf822).
+   * - flat-timing-11
+     - e63492b
+     - ``scripts/flat_timing.sh`` on port-final-15 and slice-final-11b:
+       91 lines pass; setup +0.043 ns, +0.120 ns across the boundary;
+       core_clk 5.012 ns mean and 0.662 ns through the hierarchy; scan_clk
+       0.797 ns through the hierarchy. ``make scan-shift-final``: 2 and 12
+       chains pass. ``make antenna-strict-slice``: 10 over 220 on the gate
+       of row 55. See :doc:`slice_final_11`.
    * - antenna-strict-3
      - ca124ba
      - ``scripts/antenna_strict.sh`` on slice-final-11: 86 markers, 10 over
@@ -663,13 +685,12 @@ insertion delay at the slow corner against 2.7 ns, skew 0.507 ns against
 0.6 ns with the SRAM clock pins counted, scan_clk 1.658 ns mean on the core
 tree in shift, and hold buffers at 8.22% of the standard-cell area against
 10%. The top's is ``sar_slice_clock_report.txt``
-(slice-final-9), with every test mux's tree listed: core_clk 4.970 ns mean to
-the top's registers against 4.95 to 5.10 ns and 0.476 ns of skew, axi_clk
-2.561 ns at the latest sink, scan_clk 2.668 ns at the latest sink in shift
-against its 2.7 ns ceiling with 0.541 ns of skew, and hold buffers at 5.27%.
+(slice-final-11b), with every test mux's tree listed: core_clk 5.027 ns mean to
+the top's registers against 4.95 to 5.10 ns and 0.624 ns of skew, axi_clk
+2.555 ns at the latest sink, scan_clk 2.638 ns at the latest sink in shift
+against its 2.7 ns ceiling with 0.506 ns of skew, and hold buffers at 5.41%.
 
 Layout pictures after placement: ``sar_port_place.png`` and
 ``sar_slice_place.png``; of the routed layouts of port-final-15
-(``sar_port_routed.png``) and slice-final-9 (``sar_slice_routed.png``, whose
-pixels slice-final-10 repeats). All are drawn by
+(``sar_port_routed.png``) and slice-final-11b (``sar_slice_routed.png``). All are drawn by
 ``scripts/layout_picture.py``.

@@ -153,8 +153,8 @@ cannot promise the layer of its joint; the partition protecting its own
 input gates, or antenna values in its abstract for the top's repair, would
 (design review row 55, planned).
 
-Top, slice-final-11b (in progress at this landing)
---------------------------------------------------
+Top, slice-final-11b
+--------------------
 
 ``make signoff`` was stopped once the top's sign-off had started (the
 sign-off itself ran to its end), so the project's checks did not run on
@@ -163,9 +163,79 @@ scan trim only; its edit of ``scan_trim.tcl`` sits inside the final trim's
 branch, so the earlier, non-final trim would write the same database. The
 dates of ``5_4_trim.odb``, ``6_1_finish.odb`` and ``close/slow.spef`` were
 therefore moved forward by hand and ``make slice`` restarted at the closing
-stage at 02:16. Its first round buffered 117 drivers (the
-``sg13g2_nand2_2`` of ``merged_side[6]`` among them, at 370 fF) and
-sized 14 more; the reroute of their nets took 32 min in detailed routing,
-again in guides-tiles passes at the spine, and its antenna rounds were
-running at this landing. A clean ``make`` at e63492b builds the same stages
-from the start.
+stage at 02:16; it ended with the GDS at 03:58 (1 h 42 min). The first
+closing round buffered 117 drivers (the ``sg13g2_nand2_2`` of
+``merged_side[6]`` among them, at 370 fF) and sized 14 more; the reroute of
+their nets took 32 min in detailed routing, again in guides-tiles passes at
+the spine. The second round buffered or sized 5, and the final trim none. A
+clean ``make`` at e63492b builds the same stages from the start; that was
+not run.
+
+The sign-off (``-j 8``, 38 min, nothing else on the machine but the checks
+below):
+
+::
+
+    PASS  electrical   16 of 16 items passed
+    PASS  slack        35 of 35 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  mutants      1 of 2 items passed
+    OPEN  record       0 of 1 items passed
+    SIGNOFF OPEN sar_slice (not signed off): 29 passed; open: mutants, record; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - slice-final-10
+     - slice-final-11b
+   * - Setup at slow, hold (shift, fast)
+     - +0.007504, +0.051573 ns
+     - +0.043197, +0.046184 ns
+   * - Power, IR drop, cell area
+     - 214.14 mW, 0.355%, 551,512 um2
+     - 214.33 mW, 0.355%, 556,569 um2
+   * - Mutants
+     - 25 of 30
+     - 25 of 30, the same survivors
+
+The project's checks on port-final-15 and slice-final-11b:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``make clock-report-slice``
+     - every line passes; core_clk 5.027 ns mean to the top's registers,
+       skew 0.624 ns; scan_clk 2.638 ns at the latest sink in shift, skew
+       0.506 ns; hold buffers 5.41%; committed as
+       ``sar_slice_clock_report.txt``
+   * - ``make flat-timing`` (flat-timing-11)
+     - 91 lines pass, none fail; setup +0.043 ns, +0.120 ns across the
+       boundary, hold +0.056 ns (func, fast); core_clk 5.012 ns mean and
+       0.662 ns through the hierarchy; scan_clk 0.797 ns through the
+       hierarchy and 2.871 ns at the latest sink in shift
+   * - ``make scan-shift-final``
+     - 2 and 12 chains pass
+   * - ``make antenna-strict-slice``
+     - 86 markers, 10 over 220, FAIL, on the same gate as slice-final-11
+       (row 55)
+   * - ``make xcheck``, ``make check-floorplan-port``,
+       ``make check-floorplan-slice``
+     - pass (the placed top is slice-final-11's, which the restart kept),
+       and their damaged cases fail
+
+The layout picture ``sar_slice_routed.png`` is drawn again from this
+database. SHA-256 prefix of ``sar_slice/6_final.gds``: a432cb8ca3a824d6.
+
+Not done
+--------
+
+The top is not signed off: mutants 25 of 30 with the five survivors
+argued in ``signoff/pending``, and therefore no record. The strict antenna
+reading fails at the top on one gate (row 55). The top's margins: setup
++0.043 ns, and scan_clk skew through the hierarchy 0.797 ns against 0.8.

@@ -17,24 +17,24 @@ port-final-14, which a `make` into an empty build folder repeated byte for
 byte from port-final-13) and meets every limit of its own clock report in
 both modes; its figures are written to `runs/signoff.csv`.
 
-The top `sar_slice` has no signed-off layout. Its best, slice-final-9
-(e5bce28, repeated to the last digit by slice-final-10 at 2ab4869 from an
-empty build folder), is built by `make` on port-final-13's views and ends
-SIGNOFF OPEN: every check passes but the mutants (25 of 30 against 26) and
-its record, among them setup and hold in both modes (+0.008 ns and
-+0.052 ns), the electrical limits, antennas, every DRC deck, LVS, levels, IR
-drop, power, gate-level simulation and the RTL comparison; its clock
-report, flat timing (setup +0.008 ns, +0.424 ns across the partition
-boundary), scan shift, floorplan checks and four-state reset simulation
-pass. Two of its margins are thin: setup, and `scan_clk` skew through the
-hierarchy in shift, 0.797 ns against 0.8. The top built on port-final-15's
-views by the current flow, slice-final-11 (ca124ba), ends SIGNOFF FAIL:
-setup -0.420 ns at slow behind a `sg13g2_nand2_2` that drives 1.4 mm of
-wire at 370 fF, a drive fault that every earlier top carried with less
-slack elsewhere, and one flip-flop output at 306.4 fF. The fix (e63492b,
-a strong buffer on every logic gate that drives over 150 fF on extracted
-wires, and the loaded-driver sizing again in the final stage) was being
-built from the closing stage (slice-final-11b) at this landing.
+The top `sar_slice` is not signed off. Its current build, slice-final-11b
+(e63492b, on port-final-15's views; placed and routed by `make signoff` at
+ca124ba and built again by `make slice` from its closing stage after the
+fix below), ends SIGNOFF OPEN: every check passes but the mutants (25 of 30
+against 26) and its record, among them setup and hold in both modes
+(+0.043 ns and +0.046 ns), the electrical limits, antennas, every DRC deck,
+LVS, levels, IR drop, power, gate-level simulation and the RTL comparison.
+Its clock report, flat timing (setup +0.043 ns, +0.120 ns across the
+partition boundary), scan shift through all 12 chains, the floorplan checks
+and the four-state reset simulation pass. One margin is thin: `scan_clk`
+skew through the hierarchy in shift, 0.797 ns against 0.8. The first build
+on the new views, slice-final-11, failed setup by 0.420 ns behind a
+`sg13g2_nand2_2` that drove 1.4 mm of wire at 370 fF, within its own limit,
+and had one flip-flop at 306.4 fF; the closing stage now buffers every logic
+gate that drives over 150 fF on extracted wires, and the final stage sizes
+loaded drivers again. The earlier top slice-final-9 (e5bce28, repeated to
+the last digit from an empty folder as slice-final-10) had the same
+verdict with setup +0.008 ns.
 
 The strict antenna reading (an own check, stricter than the kit's deck that
 sign-off runs: a diode counts from the layer that joins it) passes on the
@@ -72,7 +72,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
 | Testbench, coverage | all runs pass; 90% lines and branches | 11 of 11 runs at the top, every run also checking that no AXI ready rises between `axi_clk` edges; partition 100% lines and branches; top 99.5% and 99.3% | port-final-13, 68b665a; slice-final-9 sign-off, e5bce28 | met |
 | AXI ready outputs low while the core is in reset | no ready high after the core reset asserts | high for up to one `axi_clk` cycle at 85a2a1a; low at once with the fix (`+test=ready_reset`), in RTL and in both netlists of slice-final-9 | slice-final-9 sign-off (bench, gatesim, rtl), e5bce28 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-15, ca124ba; slice-final-9, e5bce28, and slice-final-11, ca124ba | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-15, ca124ba; slice-final-11b, e63492b | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
 | Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-15, ca124ba | met, signed off |
@@ -83,26 +83,26 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Hold buffers, partition | at most 10% of cell area | 8.22% | port-final-15, ca124ba | met |
 | Static IR drop, partition | 2% | 0.112% | port-final-15, ca124ba | met |
 | DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-15, ca124ba (the clip on port-final-13) | met |
-| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.009 ns mean through the hierarchy (flat timing), 4.970 ns to the top's own registers (clock report) | slice-final-9, e5bce28; flat-timing-9 | met |
+| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.012 ns mean through the hierarchy (flat timing), 5.027 ns to the top's own registers (clock report) | slice-final-11b, e63492b; flat-timing-11 | met |
 | axi_clk insertion, top | at most 2.7 ns | 2.561 ns at the latest sink | slice-final-9 clock report | met |
-| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.625 ns; scan_clk 0.797 ns of skew (3 ps to spare) and 2.875 ns latest in shift | flat-timing-9 (port-final-13, slice-final-9) | met |
-| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.668 ns at the top's latest sink, skew 0.541 ns at the top | slice-final-9 clock report, flat-timing-9 | met |
-| Electrical limits at the top | no pin over its slew or capacitance limit | none over on slice-final-9; one flip-flop output at 306.4 fF on slice-final-11 | slice-final-9, e5bce28; slice-final-11, ca124ba | met on slice-final-9; missed on the current flow's build, fix being built |
-| Setup at slow, `sar_slice`, routed | no negative slack | +0.008 ns in sign-off; +0.008 ns in flat timing, +0.424 ns across the partition boundary (slice-final-9); -0.420 ns on 17 endpoints (slice-final-11) | slice-final-9, e5bce28; flat-timing-9; slice-final-11, ca124ba | met on slice-final-9 with a thin margin; missed on the current flow's build, fix being built |
-| Hold, `sar_slice`, both modes | no negative slack | +0.052 ns (shift, fast) in sign-off; +0.061 ns in flat timing; +0.046 ns on slice-final-11 | slice-final-9, e5bce28; flat-timing-9; slice-final-11, ca124ba | met |
-| Hold buffers, top | at most 10% of cell area | 5.27% | slice-final-9, e5bce28 | met |
-| Static IR drop, top | 1% | 0.355% | slice-final-9, e5bce28 | met |
-| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-9, e5bce28 | met |
-| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 18 markers, none over 220; top: 10 markers over 220 on one gate inside `u_port0` at 777.5 (slice-final-11), against 98 over on slice-final-10 | antenna-strict-2 on port-final-15 and antenna-strict-3 on slice-final-11, ca124ba | met at the partition; open at the top (design review row 55) |
-| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | scan-shift-final-9 on port-final-13 and slice-final-9, e5bce28 | met |
+| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.662 ns; scan_clk 0.797 ns of skew (3 ps to spare) and 2.871 ns latest in shift | flat-timing-11 (port-final-15, slice-final-11b) | met |
+| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.638 ns at the top's latest sink, skew 0.506 ns at the top | slice-final-11b clock report, flat-timing-11 | met |
+| Electrical limits at the top | no pin over its slew or capacitance limit | none over (one flip-flop at 306.4 fF on slice-final-11, before the fix) | slice-final-11b, e63492b | met |
+| Setup at slow, `sar_slice`, routed | no negative slack | +0.043 ns in sign-off and in flat timing, +0.120 ns across the partition boundary (-0.420 ns on slice-final-11, before the fix) | slice-final-11b, e63492b; flat-timing-11 | met |
+| Hold, `sar_slice`, both modes | no negative slack | +0.046 ns (shift, fast) in sign-off; +0.056 ns in flat timing | slice-final-11b, e63492b; flat-timing-11 | met |
+| Hold buffers, top | at most 10% of cell area | 5.41% | slice-final-11b, e63492b | met |
+| Static IR drop, top | 1% | 0.355% | slice-final-11b, e63492b | met |
+| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-11b, e63492b | met |
+| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 18 markers, none over 220; top: 10 markers over 220 on one gate inside `u_port0` at 777.5, against 98 over on slice-final-10 | antenna-strict-2 on port-final-15; flat-timing-11 run on slice-final-11b, e63492b | met at the partition; open at the top (design review row 55) |
+| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-15 and slice-final-11b, e63492b | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |
 
 Placed figures use ideal clocks and estimated wires. Every timing figure rests
 on the kit's Liberty views of the SRAMs. Power on the workload at the typical
-corner is 37.5 mW for one partition (port-final-15) and 214.1 mW for the slice
-(slice-final-9), with the activity of the bench's workload run and
+corner is 37.5 mW for one partition (port-final-15) and 214.3 mW for the slice
+(slice-final-11b), with the activity of the bench's workload run and
 glitches left out. Run records are in `runs/`, and `runs/signoff.csv` holds the
 partition's signed-off figures as written by `signoff run --record`.
 

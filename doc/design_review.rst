@@ -17,7 +17,7 @@ top slice-final-3a against its sign-off and flat timing, rows 48 and 49 from
 slice-final-4a and 4c, rows 50 and 51 from a bench study of the top's
 mutation survivors, row 52 from flat timing of slice-final-6, and rows 53
 to 55 from a stricter antenna reading of the partition's and the top's
-layouts. No requirement was eased
+layouts, and row 56 from the sign-off of slice-final-11. No requirement was eased
 by a fix. A row whose test has run names the commit at which it passed, and the
 rest are still planned.
 
@@ -897,3 +897,21 @@ tester's reset reaches the partitions directly.
        metal areas so that the top's repair counts them; either changes
        the partition's views and needs a full top build.
      - planned: ``make antenna-strict-slice``
+   * - 56
+     - A logic gate may drive a long wire within its own capacitance
+       limit. On slice-final-11 the ``sg13g2_nand2_2`` that forms
+       ``u_plane_tx/merged_side[6]`` in the middle of the spine drove
+       1.4 mm to its transmit register at the north edge, 370 fF at slow,
+       with 1.8 ns of transition: 1.3 ns of delay and 0.69 ns of setup time
+       at the register, and setup missed by 0.420 ns on 17 endpoints. No
+       stage buffered it, since the repairs on routed databases do not
+       buffer and the gate's limit was not passed. The same run left one
+       flip-flop at 306.4 fF after the closing stage.
+     - serious
+     - The closing stage gives every logic gate that drives more than
+       150 fF on extracted wires a strong buffer beside it, as it did for
+       loaded flip-flops, and the final scan trim sizes and buffers loaded
+       drivers again on the closed top's extraction
+       (``flow/sar_slice/loaded_drivers.tcl``, e63492b).
+     - slice-final-11b at e63492b: setup +0.043 ns, electrical limits
+       pass (``runs/slice_final_11.rst``)

@@ -59,15 +59,71 @@ proc sram_input_diodes {} {
     return $count
 }
 
+# Diodes at the gates that the partition's inputs drive
+# In the top's GDS a partition input's Metal3 runs on from the top's route to the gate inside the partition, and the
+# diode that the top puts beside the pin counts only from the layer that joins it. On slice-final-11 the router
+# joined one such diode through Metal4, so that hold5522, a delay cell that cell_rx_a_data[84] drives 200 um inside
+# u_port0, read 777.5 from Metal3 up in the strict antenna reading. Each cell input that an input port drives gets an
+# sg13g2_antennanp beside it, unless a diode on that net already stands within 10 um, so that the gate's own wire
+# reaches a diode whatever layers the top uses. Clock ports and the SRAMs' pins (above) are left out.
+proc input_gate_diodes {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set reach [expr {10 * $dbu}]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set gates {}
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                lappend diodes [list $x $y]
+            } else {
+                lappend gates [list $x $y]
+            }
+        }
+        foreach gate $gates {
+            lassign $gate x y
+            set near 0
+            foreach diode $diodes {
+                lassign $diode dx dy
+                if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+                    set near 1
+                }
+            }
+            if {$near} {
+                continue
+            }
+            set diode [odb::dbInst_create $block $master "input_diode_$count"]
+            $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            lappend diodes [list $x $y]
+            incr count
+        }
+    }
+    return $count
+}
+
 source [file join $::env(PORT_FLOW) .. routed_repair.tcl]
 source [file join $::env(PORT_FLOW) legalize.tcl]
 set before [cell_snapshot]
 set masters_before [master_names]
 global_route -start_incremental
 puts "antenna cells at the SRAM inputs: [sram_input_diodes]"
+puts "antenna cells at the gates that inputs drive: [input_gate_diodes]"
 global_connect
 legalize_changed $masters_before
-reroute_changed $before $reports sram_diodes
+reroute_changed $before $reports diodes
 
 # Antennas
 # Each round adds diodes and routes again. Three rounds are allowed. A net that still violates after them is written

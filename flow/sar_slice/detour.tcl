@@ -22,6 +22,8 @@ set ::detour_allowance 150.0
 set ::detour_min_span 150.0
 # nets that share one routing-cell column of TopMetal1 (three tracks at its pitch of 2.28 um)
 set ::detour_column_limit 2
+# farthest a new column may stand from the middle of a net's pins, in um
+set ::detour_reach 300.0
 
 # Route length of a net in um: its wire where it has one, else its guides
 proc route_length {net} {
@@ -125,7 +127,7 @@ proc column_clear {column y0 y1} {
 }
 
 # Takes up every detoured net and guides it on TopMetal1. Returns the number
-# of nets taken up; a detoured net that finds no column stops the stage.
+# of nets guided.
 proc guard_detours {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -146,8 +148,24 @@ proc guard_detours {} {
             }
         }
     }
+    set guided 0
     foreach item $found {
         lassign $item net length span
+        # A net keeps the column that an earlier round gave it. Routed there, it can read longer than the limit by
+        # its detour alone: on slice-final-12 the second antenna round of the closing stage took three such nets
+        # up again, found the spine's columns counted full, and sent them to the west edge strip beyond the
+        # partitions, and the detailed route then ended no pass below 200 shorts.
+        set property [odb::dbIntProperty_find $net detour_column]
+        if {$property ne "NULL"} {
+            if {[$net getWire] ne "NULL"} {
+                continue
+            }
+            column_guides $net [$property getValue]
+            incr guided
+            puts [format "detoured net %s: guided again on its TopMetal1 column at x %.1f um" [$net getName] \
+                [expr {([lindex $edges [$property getValue]] + [lindex $edges [expr {[$property getValue] + 1}]]) / 2.0 / $dbu}]]
+            continue
+        }
         set xs {}
         set low {}
         set high {}
@@ -165,30 +183,30 @@ proc guard_detours {} {
             if {$use >= $::detour_column_limit} continue
             if {![column_clear $column $low $high]} continue
             set centre [expr {([lindex $edges $column] + [lindex $edges [expr {$column + 1}]]) / 2}]
+            if {abs($centre - $middle) > $::detour_reach * $dbu} continue
             if {![llength $best] || abs($centre - $middle) < $best_distance} {
                 set best $column
                 set best_distance [expr {abs($centre - $middle)}]
             }
         }
+        # A column beyond the reach is worse than the global router's detour, which at least stays routable.
         if {![llength $best]} {
-            error "detoured net [$net getName] finds no free TopMetal1 column"
+            puts [format "detoured net %s: %.0f um for a half perimeter of %.0f um, no free TopMetal1 column within %.0f um, left to the global router" \
+                [$net getName] $length $span $::detour_reach]
+            continue
         }
         dict incr ::detour_column_use $best
-        set property [odb::dbIntProperty_find $net detour_column]
-        if {$property eq "NULL"} {
-            odb::dbIntProperty_create $net detour_column $best
-        } else {
-            $property setValue $best
-        }
+        odb::dbIntProperty_create $net detour_column $best
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         column_guides $net $best
         puts [format "detoured net %s: %.0f um routed for a half perimeter of %.0f um, guided on TopMetal1 at x %.1f um" \
             [$net getName] $length $span [expr {([lindex $edges $best] + [lindex $edges [expr {$best + 1}]]) / 2.0 / $dbu}]]
+        incr guided
     }
-    puts "detoured nets: [llength $found]"
-    return [llength $found]
+    puts "detoured nets: $guided"
+    return $guided
 }
 
 # Rounds of antenna repair on the routed top, each followed by both guards

@@ -891,12 +891,17 @@ tester's reset reaches the partitions directly.
        sees neither side of the edge, since the abstract carries no antenna
        values.
      - moderate
-     - planned: the partition protects its own input gates (a diode beside
-       the first gate on each input net, placed on the routed database as
-       the SRAM diodes are), or the abstract carries the pins' gate and
-       metal areas so that the top's repair counts them; either changes
-       the partition's views and needs a full top build.
-     - planned: ``make antenna-strict-slice``
+     - The partition protects its own input gates: its finish stage puts
+       an ``sg13g2_antennanp`` beside each cell input that an input port
+       drives, unless a diode on that net already stands within 10 um, on
+       the routed and repaired database as for the SRAM diodes, and routes
+       only those nets again (``flow/sar_port/finish.tcl``, 4449cd1). On
+       port-final-16 that adds 85 diodes, ``hold5522`` among them, abutting
+       its gate. The views change, so the top was built again from its
+       floorplan.
+     - ``make antenna-strict-port`` on port-final-16: 8 markers, none over
+       220; ``make antenna-strict-slice`` on slice-final-12 (see
+       ``runs/slice_final_12.rst``)
    * - 56
      - A logic gate may drive a long wire within its own capacitance
        limit. On slice-final-11 the ``sg13g2_nand2_2`` that forms
@@ -915,3 +920,21 @@ tester's reset reaches the partitions directly.
        (``flow/sar_slice/loaded_drivers.tcl``, e63492b).
      - slice-final-11b at e63492b: setup +0.043 ns, electrical limits
        pass (``runs/slice_final_11.rst``)
+   * - 57
+     - The guard for long nets on the routed top gave a net a new TopMetal1
+       column in every antenna round in which its route read over the
+       detour limit, and a net routed on its column can read over it by the
+       detour alone. The columns it left were still counted as used, so on
+       slice-final-12 the closing stage's second round found the spine's
+       columns full and sent three nets to columns in the west edge strip,
+       beyond ``u_port0`` and ``u_port1``, where no route can reach them.
+       Its detailed route then stalled between 204 and 971 shorts on Metal4
+       and Metal5.
+     - serious
+     - A net keeps the column that an earlier round gave it: it is left
+       alone while it has a wire, and is guided on the same column when a
+       repair takes its wire up. A new column must stand within 300 um of
+       the middle of the net's pins, and a net that finds none keeps the
+       global router's route (``flow/sar_slice/detour.tcl``, 80ceafc).
+     - slice-final-12, closing stage resumed at 80ceafc (see
+       ``runs/slice_final_12.rst``)

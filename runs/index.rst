@@ -70,6 +70,32 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-12
+     - sar_slice
+     - 4449cd1, 80ceafc
+     - ``make signoff`` on port-final-16's views from the floorplan; closing stage stalled, resumed with the fixed detour guard
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - The closing stage's second antenna round sent three nets to
+       TopMetal1 columns beyond the partitions and its detailed route
+       stalled above 200 shorts (design review row 57). See
+       :doc:`slice_final_12`.
+   * - port-final-16
+     - sar_port
+     - 4449cd1
+     - port-final-15's repaired database through the finish stage with diodes beside the gates that its inputs drive, full sign-off PASS
+     - +0.048
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 350,096
+     - SIGNOFF PASS, 30 passed, and 29 with ``--release``; 85 diodes at
+       input gates; the record rewritten. See :doc:`slice_final_12`.
    * - slice-final-11b
      - sar_slice
      - e63492b
@@ -597,6 +623,10 @@ Other runs that decided something:
        0.797 ns through the hierarchy. ``make scan-shift-final``: 2 and 12
        chains pass. ``make antenna-strict-slice``: 10 over 220 on the gate
        of row 55. See :doc:`slice_final_11`.
+   * - antenna-strict-4
+     - 4449cd1
+     - ``scripts/antenna_strict.sh`` on port-final-16: 8 markers, none over
+       220, PASS. See :doc:`slice_final_12`.
    * - antenna-strict-3
      - ca124ba
      - ``scripts/antenna_strict.sh`` on slice-final-11: 86 markers, 10 over
@@ -680,10 +710,10 @@ Other runs that decided something:
        ``doc/model.rst``.
 
 The partition's clock and hold-buffer report for the hand-off is
-``sar_port_clock_report.txt`` (port-final-15): core_clk 2.617 ns mean
-insertion delay at the slow corner against 2.7 ns, skew 0.507 ns against
-0.6 ns with the SRAM clock pins counted, scan_clk 1.658 ns mean on the core
-tree in shift, and hold buffers at 8.22% of the standard-cell area against
+``sar_port_clock_report.txt`` (port-final-16): core_clk 2.618 ns mean
+insertion delay at the slow corner against 2.7 ns, skew 0.496 ns against
+0.6 ns with the SRAM clock pins counted, scan_clk 1.659 ns mean on the core
+tree in shift, and hold buffers at 8.21% of the standard-cell area against
 10%. The top's is ``sar_slice_clock_report.txt``
 (slice-final-11b), with every test mux's tree listed: core_clk 5.027 ns mean to
 the top's registers against 4.95 to 5.10 ns and 0.624 ns of skew, axi_clk
@@ -691,6 +721,6 @@ the top's registers against 4.95 to 5.10 ns and 0.624 ns of skew, axi_clk
 against its 2.7 ns ceiling with 0.506 ns of skew, and hold buffers at 5.41%.
 
 Layout pictures after placement: ``sar_port_place.png`` and
-``sar_slice_place.png``; of the routed layouts of port-final-15
+``sar_slice_place.png``; of the routed layouts of port-final-16
 (``sar_port_routed.png``) and slice-final-11b (``sar_slice_routed.png``). All are drawn by
 ``scripts/layout_picture.py``.

@@ -11,13 +11,15 @@ top, with 20 SRAMs in all.
 ![sar_slice routed](runs/sar_slice_routed.png)
 
 The design is **not signed off**. The partition `sar_port` ends SIGNOFF PASS
-(run port-final-15, ca124ba, which adds antenna cells at its SRAM inputs on
-its routed database; its stages before the finish are those of
-port-final-14, which a `make` into an empty build folder repeated byte for
-byte from port-final-13) and meets every limit of its own clock report in
-both modes; its figures are written to `runs/signoff.csv`.
+(run port-final-16, 4449cd1, which adds antenna cells at its SRAM inputs and
+beside every gate that a partition input drives, on its routed database;
+its stages before the finish are those of port-final-14, which a `make`
+into an empty build folder repeated byte for byte from port-final-13),
+passes `signoff run --release` on the same build, and meets every limit of
+its own clock report in both modes; its figures are written to
+`runs/signoff.csv` by `signoff run --record`.
 
-The top `sar_slice` is not signed off. Its current build, slice-final-11b
+The top `sar_slice` is not signed off. Its latest finished build, slice-final-11b
 (e63492b, on port-final-15's views; placed and routed by `make signoff` at
 ca124ba and built again by `make slice` from its closing stage after the
 fix below), ends SIGNOFF OPEN: every check passes but the mutants (25 of 30
@@ -34,15 +36,20 @@ and had one flip-flop at 306.4 fF; the closing stage now buffers every logic
 gate that drives over 150 fF on extracted wires, and the final stage sizes
 loaded drivers again. The earlier top slice-final-9 (e5bce28, repeated to
 the last digit from an empty folder as slice-final-10) had the same
-verdict with setup +0.008 ns.
+verdict with setup +0.008 ns. A new top on port-final-16's views,
+slice-final-12, stalled in its closing stage, where the guard for long nets
+moved three nets to TopMetal1 columns beyond the partitions; the guard is
+fixed (80ceafc) and the stage was started again from its routed database
+(`runs/slice_final_12.rst`).
 
 The strict antenna reading (an own check, stricter than the kit's deck that
 sign-off runs: a diode counts from the layer that joins it) passes on the
-partition (port-final-15, none over 220, against 68 over on port-final-14)
-and fails on the top: slice-final-11 has one gate over, inside `u_port0`,
-whose top diode joins through Metal4 (design review row 55, fix planned),
-against 98 markers over on slice-final-10 (rows 53 and 54, fixed).
-Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
+partition (port-final-16, 8 markers, none over 220) and failed on the top
+slice-final-11 at one gate inside `u_port0`, whose top diode joined through
+Metal4 (design review row 55). The partition now protects its own input
+gates, and the top is being built again on its new views (slice-final-12,
+`runs/slice_final_12.rst`).
+Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
 `runs/port_final_10.rst`.
@@ -72,17 +79,17 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
 | Testbench, coverage | all runs pass; 90% lines and branches | 11 of 11 runs at the top, every run also checking that no AXI ready rises between `axi_clk` edges; partition 100% lines and branches; top 99.5% and 99.3% | port-final-13, 68b665a; slice-final-9 sign-off, e5bce28 | met |
 | AXI ready outputs low while the core is in reset | no ready high after the core reset asserts | high for up to one `axi_clk` cycle at 85a2a1a; low at once with the fix (`+test=ready_reset`), in RTL and in both netlists of slice-final-9 | slice-final-9 sign-off (bench, gatesim, rtl), e5bce28 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-15, ca124ba; slice-final-11b, e63492b | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-16, 4449cd1; slice-final-11b, e63492b | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
-| Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-15, ca124ba | met, signed off |
-| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.070 ns | port-final-15, ca124ba | met, signed off |
-| core_clk insertion delay in a partition | 2.7 ns | 2.617 ns mean at slow | port-final-15, ca124ba | met |
-| core_clk skew in a partition domain | 0.6 ns | 0.507 ns with the SRAM clock pins counted (2.282 to 2.790 ns), in both modes | port-final-15, ca124ba | met |
-| line_clk and scan_clk insertion in a partition | at most 2.7 ns | line_clk 0.651 ns and scan_clk 1.831 ns at the latest sink (core tree, bypass; 1.658 ns mean) | port-final-15, ca124ba | met |
-| Hold buffers, partition | at most 10% of cell area | 8.22% | port-final-15, ca124ba | met |
-| Static IR drop, partition | 2% | 0.112% | port-final-15, ca124ba | met |
-| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-15, ca124ba (the clip on port-final-13) | met |
+| Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-16, 4449cd1 | met, signed off |
+| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.064 ns | port-final-16, 4449cd1 | met, signed off |
+| core_clk insertion delay in a partition | 2.7 ns | 2.618 ns mean at slow | port-final-16, 4449cd1 | met |
+| core_clk skew in a partition domain | 0.6 ns | 0.496 ns with the SRAM clock pins counted (2.286 to 2.782 ns), in both modes | port-final-16, 4449cd1 | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | line_clk 0.651 ns and scan_clk 1.823 ns at the latest sink (core tree, bypass; 1.659 ns mean) | port-final-16, 4449cd1 | met |
+| Hold buffers, partition | at most 10% of cell area | 8.21% | port-final-16, 4449cd1 | met |
+| Static IR drop, partition | 2% | 0.112% | port-final-16, 4449cd1 | met |
+| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-16, 4449cd1 (the clip on port-final-13) | met |
 | core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.012 ns mean through the hierarchy (flat timing), 5.027 ns to the top's own registers (clock report) | slice-final-11b, e63492b; flat-timing-11 | met |
 | axi_clk insertion, top | at most 2.7 ns | 2.561 ns at the latest sink | slice-final-9 clock report | met |
 | Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.662 ns; scan_clk 0.797 ns of skew (3 ps to spare) and 2.871 ns latest in shift | flat-timing-11 (port-final-15, slice-final-11b) | met |
@@ -93,7 +100,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Hold buffers, top | at most 10% of cell area | 5.41% | slice-final-11b, e63492b | met |
 | Static IR drop, top | 1% | 0.355% | slice-final-11b, e63492b | met |
 | DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-11b, e63492b | met |
-| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 18 markers, none over 220; top: 10 markers over 220 on one gate inside `u_port0` at 777.5, against 98 over on slice-final-10 | antenna-strict-2 on port-final-15; flat-timing-11 run on slice-final-11b, e63492b | met at the partition; open at the top (design review row 55) |
+| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 8 markers, none over 220; top: 10 markers over 220 on one gate inside `u_port0` at 777.5, against 98 over on slice-final-10 | make antenna-strict-port on port-final-16; flat-timing-11 run on slice-final-11b, e63492b | met at the partition; open at the top (design review row 55) |
 | Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-15 and slice-final-11b, e63492b | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
@@ -101,7 +108,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 
 Placed figures use ideal clocks and estimated wires. Every timing figure rests
 on the kit's Liberty views of the SRAMs. Power on the workload at the typical
-corner is 37.5 mW for one partition (port-final-15) and 214.3 mW for the slice
+corner is 37.5 mW for one partition (port-final-16) and 214.3 mW for the slice
 (slice-final-11b), with the activity of the bench's workload run and
 glitches left out. Run records are in `runs/`, and `runs/signoff.csv` holds the
 partition's signed-off figures as written by `signoff run --record`.

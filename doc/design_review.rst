@@ -900,8 +900,9 @@ tester's reset reaches the partitions directly.
        its gate. The views change, so the top was built again from its
        floorplan.
      - ``make antenna-strict-port`` on port-final-16: 8 markers, none over
-       220; ``make antenna-strict-slice`` on slice-final-12 (see
-       ``runs/slice_final_12.rst``)
+       220; ``make antenna-strict-slice`` on slice-final-12: the gate of
+       ``cell_rx_a_data[84]`` passes, while one top-level gate in the spine
+       is over 220 and not yet traced (see ``runs/slice_final_12.rst``)
    * - 56
      - A logic gate may drive a long wire within its own capacitance
        limit. On slice-final-11 the ``sg13g2_nand2_2`` that forms
@@ -936,5 +937,6 @@ tester's reset reaches the partitions directly.
        repair takes its wire up. A new column must stand within 300 um of
        the middle of the net's pins, and a net that finds none keeps the
        global router's route (``flow/sar_slice/detour.tcl``, 80ceafc).
-     - slice-final-12, closing stage resumed at 80ceafc (see
+     - slice-final-12, closing stage resumed at 80ceafc: two antenna rounds,
+       no net guided twice, 0 router markers, sign-off DRC passes (see
        ``runs/slice_final_12.rst``)

@@ -73,17 +73,18 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
    * - slice-final-12
      - sar_slice
      - 4449cd1, 80ceafc
-     - ``make signoff`` on port-final-16's views from the floorplan; closing stage stalled, resumed with the fixed detour guard
-     - n/a
-     - n/a
-     - n/a
+     - ``make signoff`` on port-final-16's views from the floorplan; closing stage stalled, resumed with the fixed detour guard, full sign-off OPEN
+     - +0.069
      - 0
-     - n/a
-     - n/a
-     - The closing stage's second antenna round sent three nets to
-       TopMetal1 columns beyond the partitions and its detailed route
-       stalled above 200 shorts (design review row 57). See
-       :doc:`slice_final_12`.
+     - +0.048
+     - 0
+     - 0
+     - 556,248
+     - 29 checks pass; open: mutants (25 of 30) and the record. The clock
+       report, flat timing (flat-timing-12), scan shift, floorplan checks
+       and xcheck pass; the strict antenna reading fails on one top-level
+       gate in the spine. The first closing run stalled above 200 shorts
+       (design review row 57). See :doc:`slice_final_12`.
    * - port-final-16
      - sar_port
      - 4449cd1
@@ -623,6 +624,18 @@ Other runs that decided something:
        0.797 ns through the hierarchy. ``make scan-shift-final``: 2 and 12
        chains pass. ``make antenna-strict-slice``: 10 over 220 on the gate
        of row 55. See :doc:`slice_final_11`.
+   * - flat-timing-12
+     - 80ceafc
+     - ``scripts/flat_timing.sh`` on port-final-16 and slice-final-12: 91
+       lines pass; setup +0.069 ns, +0.141 ns across the boundary; core_clk
+       5.024 ns mean and 0.669 ns through the hierarchy; scan_clk 0.770 ns
+       through the hierarchy. ``make scan-shift-final``: 2 and 12 chains
+       pass. See :doc:`slice_final_12`.
+   * - antenna-strict-5
+     - 80ceafc
+     - ``make antenna-strict-slice`` on slice-final-12: 66 markers, 10 over
+       220, FAIL, on one top-level gate in the spine at (1100.8, 1230) um;
+       the ``u_port0`` gate of row 55 passes. See :doc:`slice_final_12`.
    * - antenna-strict-4
      - 4449cd1
      - ``scripts/antenna_strict.sh`` on port-final-16: 8 markers, none over
@@ -715,12 +728,12 @@ insertion delay at the slow corner against 2.7 ns, skew 0.496 ns against
 0.6 ns with the SRAM clock pins counted, scan_clk 1.659 ns mean on the core
 tree in shift, and hold buffers at 8.21% of the standard-cell area against
 10%. The top's is ``sar_slice_clock_report.txt``
-(slice-final-11b), with every test mux's tree listed: core_clk 5.027 ns mean to
-the top's registers against 4.95 to 5.10 ns and 0.624 ns of skew, axi_clk
-2.555 ns at the latest sink, scan_clk 2.638 ns at the latest sink in shift
-against its 2.7 ns ceiling with 0.506 ns of skew, and hold buffers at 5.41%.
+(slice-final-12), with every test mux's tree listed: core_clk 5.038 ns mean to
+the top's registers against 4.95 to 5.10 ns and 0.632 ns of skew, axi_clk
+2.570 ns at the latest sink, scan_clk 2.615 ns at the latest sink in shift
+against its 2.7 ns ceiling with 0.481 ns of skew, and hold buffers at 5.27%.
 
 Layout pictures after placement: ``sar_port_place.png`` and
 ``sar_slice_place.png``; of the routed layouts of port-final-16
-(``sar_port_routed.png``) and slice-final-11b (``sar_slice_routed.png``). All are drawn by
+(``sar_port_routed.png``) and slice-final-12 (``sar_slice_routed.png``). All are drawn by
 ``scripts/layout_picture.py``.

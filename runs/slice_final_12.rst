@@ -108,6 +108,91 @@ trims never took a net up twice, so the new guard gives them the same
 databases, but the finish stage did, so a clean ``make`` at 80ceafc will
 not give the finish stage of this build.
 
+Result
+------
+
+The resumed closing stage guided 20 nets in its first antenna round and
+none in its second, and routed clean in two rounds. The second closing
+round started from setup +0.004 ns, and ``make slice`` ended with the GDS
+at 10:55. ``make -t`` moved the dates of the earlier stages forward before
+it, since their scripts' only change was the guard.
+
+The top's sign-off (``-j 8``, 18 min, beside the project's checks):
+
+::
+
+    PASS  electrical   16 of 16 items passed
+    PASS  slack        35 of 35 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    OPEN  mutants      1 of 2 items passed
+    OPEN  record       0 of 1 items passed
+    SIGNOFF OPEN sar_slice (not signed off): 29 passed; open: mutants, record; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - slice-final-11b
+     - slice-final-12
+   * - Setup at slow, hold (worst of modes and corners)
+     - +0.043197, +0.046184 ns
+     - +0.069312, +0.047628 ns
+   * - Power, IR drop, cell area
+     - 214.33 mW, 0.355%, 556,569 um2
+     - 214.32 mW, 0.357%, 556,248 um2
+   * - Mutants
+     - 25 of 30, 17 of 20
+     - 25 of 30, 17 of 20, the same survivors
+   * - Hold buffers
+     - 5.41%
+     - 5.27%
+
+The project's checks on port-final-16 and slice-final-12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``make clock-report-slice``
+     - every line passes; core_clk 5.038 ns mean to the top's registers,
+       skew 0.632 ns; scan_clk 2.615 ns at the latest sink in shift, skew
+       0.481 ns; committed as ``sar_slice_clock_report.txt``
+   * - ``make flat-timing`` (flat-timing-12)
+     - 91 lines pass, none fail; setup +0.069 ns, +0.141 ns across the
+       boundary, hold +0.057 ns (func, fast); core_clk 5.024 ns mean and
+       0.669 ns through the hierarchy; scan_clk 0.770 ns through the
+       hierarchy (0.797 ns on flat-timing-11) and 2.872 ns at the latest
+       sink in shift
+   * - ``make scan-shift-port``, ``scan-shift-slice``, ``scan-shift-final``
+     - 2 and 12 chains pass
+   * - ``make xcheck``, ``make check-floorplan-port``,
+       ``make check-floorplan-slice``
+     - pass, and their damaged cases fail
+   * - ``make antenna-strict-port``
+     - 8 markers, none over 220, PASS
+   * - ``make antenna-strict-slice`` (antenna-strict-5)
+     - 66 markers, 10 over 220, FAIL. The gate of ``cell_rx_a_data[84]``
+       inside ``u_port0`` now passes; the ten markers are one gate in the
+       spine at (1100.8, 1229.1 to 1231.5) um, at 285.3 from Metal3 up, not
+       yet traced to its net
+
+The routed picture is drawn again from this database. SHA-256 prefix of
+``sar_slice/6_final.gds``: 6ab83144acdb0fc6.
+
+Not done
+--------
+
+The top is not signed off: mutants 25 of 30 with the five survivors argued
+in ``signoff/pending``, and therefore no record. The strict antenna reading
+fails on one top-level gate in the spine, which is not yet traced. This
+build is not what a clean ``make`` at 80ceafc gives, since its finish
+stage ran with the old guard. ``signoff run --record`` was not run on the
+top, whose record stays open.
+
 Routing time at the spine
 -------------------------
 

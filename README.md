@@ -19,36 +19,28 @@ passes `signoff run --release` on the same build, and meets every limit of
 its own clock report in both modes; its figures are written to
 `runs/signoff.csv` by `signoff run --record`.
 
-The top `sar_slice` is not signed off. Its latest finished build, slice-final-11b
-(e63492b, on port-final-15's views; placed and routed by `make signoff` at
-ca124ba and built again by `make slice` from its closing stage after the
-fix below), ends SIGNOFF OPEN: every check passes but the mutants (25 of 30
+The top `sar_slice` is not signed off. Its latest build, slice-final-12
+(on port-final-16's views; placed and routed by `make signoff` at 4449cd1,
+its closing stage started again at 80ceafc after the guard for long nets
+sent three nets beyond the partitions and stalled the router, design review
+row 57), ends SIGNOFF OPEN: every check passes but the mutants (25 of 30
 against 26) and its record, among them setup and hold in both modes
-(+0.043 ns and +0.046 ns), the electrical limits, antennas, every DRC deck,
+(+0.069 ns and +0.048 ns), the electrical limits, antennas, every DRC deck,
 LVS, levels, IR drop, power, gate-level simulation and the RTL comparison.
-Its clock report, flat timing (setup +0.043 ns, +0.120 ns across the
-partition boundary), scan shift through all 12 chains, the floorplan checks
-and the four-state reset simulation pass. One margin is thin: `scan_clk`
-skew through the hierarchy in shift, 0.797 ns against 0.8. The first build
-on the new views, slice-final-11, failed setup by 0.420 ns behind a
-`sg13g2_nand2_2` that drove 1.4 mm of wire at 370 fF, within its own limit,
-and had one flip-flop at 306.4 fF; the closing stage now buffers every logic
-gate that drives over 150 fF on extracted wires, and the final stage sizes
-loaded drivers again. The earlier top slice-final-9 (e5bce28, repeated to
-the last digit from an empty folder as slice-final-10) had the same
-verdict with setup +0.008 ns. A new top on port-final-16's views,
-slice-final-12, stalled in its closing stage, where the guard for long nets
-moved three nets to TopMetal1 columns beyond the partitions; the guard is
-fixed (80ceafc) and the stage was started again from its routed database
-(`runs/slice_final_12.rst`).
+Its clock report, flat timing (setup +0.069 ns, +0.141 ns across the
+partition boundary, `scan_clk` skew through the hierarchy 0.770 ns against
+0.8), scan shift through all 12 chains, the floorplan checks and the
+four-state reset simulation pass. Its finish stage ran with the old guard,
+so a clean `make` at 80ceafc would not repeat this build exactly. The
+previous top slice-final-11b (e63492b) had the same verdict with setup
++0.043 ns.
 
 The strict antenna reading (an own check, stricter than the kit's deck that
 sign-off runs: a diode counts from the layer that joins it) passes on the
-partition (port-final-16, 8 markers, none over 220) and failed on the top
-slice-final-11 at one gate inside `u_port0`, whose top diode joined through
-Metal4 (design review row 55). The partition now protects its own input
-gates, and the top is being built again on its new views (slice-final-12,
-`runs/slice_final_12.rst`).
+partition (port-final-16, 8 markers, none over 220). On the top the gate
+inside `u_port0` of design review row 55 now passes, but slice-final-12
+has 10 markers over 220 on one top-level gate in the spine at (1100.8,
+1230) um, not yet traced.
 Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
@@ -79,7 +71,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
 | Testbench, coverage | all runs pass; 90% lines and branches | 11 of 11 runs at the top, every run also checking that no AXI ready rises between `axi_clk` edges; partition 100% lines and branches; top 99.5% and 99.3% | port-final-13, 68b665a; slice-final-9 sign-off, e5bce28 | met |
 | AXI ready outputs low while the core is in reset | no ready high after the core reset asserts | high for up to one `axi_clk` cycle at 85a2a1a; low at once with the fix (`+test=ready_reset`), in RTL and in both netlists of slice-final-9 | slice-final-9 sign-off (bench, gatesim, rtl), e5bce28 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-16, 4449cd1; slice-final-11b, e63492b | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-16, 4449cd1; slice-final-12, 80ceafc | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
 | Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-16, 4449cd1 | met, signed off |
@@ -90,18 +82,18 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Hold buffers, partition | at most 10% of cell area | 8.21% | port-final-16, 4449cd1 | met |
 | Static IR drop, partition | 2% | 0.112% | port-final-16, 4449cd1 | met |
 | DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-16, 4449cd1 (the clip on port-final-13) | met |
-| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.012 ns mean through the hierarchy (flat timing), 5.027 ns to the top's own registers (clock report) | slice-final-11b, e63492b; flat-timing-11 | met |
+| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.024 ns mean through the hierarchy (flat timing), 5.038 ns to the top's own registers (clock report) | slice-final-12, 80ceafc; flat-timing-12 | met |
 | axi_clk insertion, top | at most 2.7 ns | 2.561 ns at the latest sink | slice-final-9 clock report | met |
-| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.662 ns; scan_clk 0.797 ns of skew (3 ps to spare) and 2.871 ns latest in shift | flat-timing-11 (port-final-15, slice-final-11b) | met |
-| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.638 ns at the top's latest sink, skew 0.506 ns at the top | slice-final-11b clock report, flat-timing-11 | met |
-| Electrical limits at the top | no pin over its slew or capacitance limit | none over (one flip-flop at 306.4 fF on slice-final-11, before the fix) | slice-final-11b, e63492b | met |
-| Setup at slow, `sar_slice`, routed | no negative slack | +0.043 ns in sign-off and in flat timing, +0.120 ns across the partition boundary (-0.420 ns on slice-final-11, before the fix) | slice-final-11b, e63492b; flat-timing-11 | met |
-| Hold, `sar_slice`, both modes | no negative slack | +0.046 ns (shift, fast) in sign-off; +0.056 ns in flat timing | slice-final-11b, e63492b; flat-timing-11 | met |
-| Hold buffers, top | at most 10% of cell area | 5.41% | slice-final-11b, e63492b | met |
-| Static IR drop, top | 1% | 0.355% | slice-final-11b, e63492b | met |
-| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-11b, e63492b | met |
-| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 8 markers, none over 220; top: 10 markers over 220 on one gate inside `u_port0` at 777.5, against 98 over on slice-final-10 | make antenna-strict-port on port-final-16; flat-timing-11 run on slice-final-11b, e63492b | met at the partition; open at the top (design review row 55) |
-| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-15 and slice-final-11b, e63492b | met |
+| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.669 ns; scan_clk 0.770 ns of skew and 2.872 ns latest in shift | flat-timing-12 (port-final-16, slice-final-12) | met |
+| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.615 ns at the top's latest sink, skew 0.481 ns at the top | slice-final-12 clock report, flat-timing-12 | met |
+| Electrical limits at the top | no pin over its slew or capacitance limit | none over | slice-final-12, 80ceafc | met |
+| Setup at slow, `sar_slice`, routed | no negative slack | +0.069 ns in sign-off and in flat timing, +0.141 ns across the partition boundary | slice-final-12, 80ceafc; flat-timing-12 | met |
+| Hold, `sar_slice`, both modes | no negative slack | +0.048 ns in sign-off; +0.057 ns in flat timing | slice-final-12, 80ceafc; flat-timing-12 | met |
+| Hold buffers, top | at most 10% of cell area | 5.27% | slice-final-12, 80ceafc | met |
+| Static IR drop, top | 1% | 0.357% | slice-final-12, 80ceafc | met |
+| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-12, 80ceafc | met |
+| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 8 markers, none over 220; top: 66 markers, 10 over 220 on one top-level gate in the spine at 285.3 (the `u_port0` gate of row 55 passes) | antenna-strict-4 on port-final-16; antenna-strict-5 on slice-final-12, 80ceafc | met at the partition; open at the top |
+| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-16 and slice-final-12, 80ceafc | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |
@@ -109,7 +101,7 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 Placed figures use ideal clocks and estimated wires. Every timing figure rests
 on the kit's Liberty views of the SRAMs. Power on the workload at the typical
 corner is 37.5 mW for one partition (port-final-16) and 214.3 mW for the slice
-(slice-final-11b), with the activity of the bench's workload run and
+(slice-final-12), with the activity of the bench's workload run and
 glitches left out. Run records are in `runs/`, and `runs/signoff.csv` holds the
 partition's signed-off figures as written by `signoff run --record`.
 

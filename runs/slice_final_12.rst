@@ -177,8 +177,10 @@ The project's checks on port-final-16 and slice-final-12:
    * - ``make antenna-strict-slice`` (antenna-strict-5)
      - 66 markers, 10 over 220, FAIL. The gate of ``cell_rx_a_data[84]``
        inside ``u_port0`` now passes; the ten markers are one gate in the
-       spine at (1100.8, 1229.1 to 1231.5) um, at 285.3 from Metal3 up, not
-       yet traced to its net
+       spine at (1100.8, 1229.1 to 1231.5) um, at 285.3 from Metal3 up: the hold
+       delay cell ``u_plane_tx/hold10500`` on ``cell_tx_data[1][61]``, an
+       output of ``u_port1``, whose net has one diode, not the one beside
+       this gate (its distance and layer not yet read)
 
 The routed picture is drawn again from this database. SHA-256 prefix of
 ``sar_slice/6_final.gds``: 6ab83144acdb0fc6.
@@ -188,7 +190,9 @@ Not done
 
 The top is not signed off: mutants 25 of 30 with the five survivors argued
 in ``signoff/pending``, and therefore no record. The strict antenna reading
-fails on one top-level gate in the spine, which is not yet traced. This
+fails on one hold delay cell in the spine, ``u_plane_tx/hold10500``, on a
+partition output net whose one diode is not beside it; why the closing or
+trim stage left it so is not yet traced. This
 build is not what a clean ``make`` at 80ceafc gives, since its finish
 stage ran with the old guard. ``signoff run --record`` was not run on the
 top, whose record stays open.

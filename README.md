@@ -39,8 +39,9 @@ The strict antenna reading (an own check, stricter than the kit's deck that
 sign-off runs: a diode counts from the layer that joins it) passes on the
 partition (port-final-16, 8 markers, none over 220). On the top the gate
 inside `u_port0` of design review row 55 now passes, but slice-final-12
-has 10 markers over 220 on one top-level gate in the spine at (1100.8,
-1230) um, not yet traced.
+has 10 markers over 220 on one hold delay cell in the spine
+(`u_plane_tx/hold10500` on `cell_tx_data[1][61]`, a partition output), whose
+net's one diode is not beside it; its cause is not yet traced.
 Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and

@@ -86,8 +86,8 @@ $(SLICE_BUILD)/5_0_grt.odb: $(SLICE_BUILD)/4_cts.odb flow/sar_slice/global_route
 	$(SLICE_OPENROAD) flow/sar_slice/global_route.tcl > $(SLICE_BUILD)/logs/5_0_grt.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/5_0_grt.log; exit 1)
 
 $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/5_0_grt.odb flow/sar_slice/shift_hold.tcl flow/sar_slice/routing.tcl \
-		flow/sar_slice/trunk.tcl constraints/sar_slice.shift.sdc $(PORT_SHIFT_LIB_SLOW) $(PORT_SHIFT_LIB_FAST) \
-		$(SLICE_LATE_STAGES)
+		flow/sar_slice/trunk.tcl flow/sar_slice/partition_diodes.tcl constraints/sar_slice.shift.sdc \
+		$(PORT_SHIFT_LIB_SLOW) $(PORT_SHIFT_LIB_FAST) $(SLICE_LATE_STAGES)
 	SHIFT_AFTER=global_route $(SLICE_SHIFT_OPENROAD) flow/sar_slice/shift_hold.tcl > $(SLICE_BUILD)/logs/5_1_shift_hold.log 2>&1 || \
 		(tail -40 $(SLICE_BUILD)/logs/5_1_shift_hold.log; exit 1)
 

@@ -323,6 +323,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -sk
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 puts "antenna cells put back at partition inputs: [restore_partition_diodes 60]"
+puts "antenna cells put back beside gates that partitions drive: [restore_partition_gate_diodes 60]"
 legalize_changed $before
 # The hold is lifted for the routes, as the antenna rounds lift it, and set
 # again before the database is written.

@@ -185,6 +185,7 @@ if {$final} {
 }
 repair_timing -hold -hold_margin 0.05
 puts "antenna cells put back at partition inputs: [restore_partition_diodes 60]"
+puts "antenna cells put back beside gates that partitions drive: [restore_partition_gate_diodes 60]"
 legalize_changed $before
 if {$final} {
     # The trunk's runs are routed afresh, as in the closing stage. With the

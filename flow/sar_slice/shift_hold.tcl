@@ -13,6 +13,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/trunk.tcl
+source [file dirname [info script]]/partition_diodes.tcl
 
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -154,6 +155,7 @@ foreach corner {slow fast} {
 set before [placement_snapshot]
 repair_timing -hold -hold_margin 0.05
 if {$after eq "global_route"} {
+    puts "antenna cells put back beside gates that partitions drive: [restore_partition_gate_diodes 60]"
     global_route -start_incremental
     legalize_changed $before
     global_route -end_incremental

@@ -901,8 +901,8 @@ tester's reset reaches the partitions directly.
        floorplan.
      - ``make antenna-strict-port`` on port-final-16: 8 markers, none over
        220; ``make antenna-strict-slice`` on slice-final-12: the gate of
-       ``cell_rx_a_data[84]`` passes, while one top-level gate in the spine
-       is over 220 and not yet traced (see ``runs/slice_final_12.rst``)
+       ``cell_rx_a_data[84]`` passes, while one top-level gate is over 220
+       (row 58)
    * - 56
      - A logic gate may drive a long wire within its own capacitance
        limit. On slice-final-11 the ``sg13g2_nand2_2`` that forms
@@ -940,3 +940,26 @@ tester's reset reaches the partitions directly.
      - slice-final-12, closing stage resumed at 80ceafc: two antenna rounds,
        no net guided twice, 0 router markers, sign-off DRC passes (see
        ``runs/slice_final_12.rst``)
+   * - 58
+     - A repair that puts a buffer on a partition output's net takes the
+       place of the gate beside which the global routing stage put that
+       net's diode, and the diode stays on the partition's side of the
+       buffer. On slice-final-12 the shift stage's hold repair after
+       global routing put the delay cell ``u_plane_tx/hold10500`` on
+       ``cell_tx_data[1][61]`` (a ``u_port1`` output) about 140 um from the
+       net's only diode, and the strict reading put its gate at 285.3 at
+       Metal3. On that run's databases 141 gates on partition output nets
+       stood 60 um or more from any diode after the shift stage, and 65
+       still did on the final database.
+     - moderate
+     - The shift stage after global routing, the scan trim stages and the
+       closing stage, after their repair and before their routes, give
+       every gate on a partition output's net a diode within 60 um: a diode
+       of that net standing as far from all its gates and partition pins is
+       moved beside the gate, or else a new one is added
+       (``restore_partition_gate_diodes`` in
+       ``flow/sar_slice/partition_diodes.tcl``, 93eb3ca). Run on
+       slice-final-12's 5_0 database, the shift stage moves 141 diodes,
+       adds none, and leaves no such gate 60 um or more from a diode.
+     - strict reading of the clean build at 93eb3ca (see the run record of
+       that build)

@@ -118,7 +118,7 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (exit 0 in a clean worktree of 8292950 with an empty HOME and an empty `build/`, about 17 minutes beside a top run; `.ci/run` itself last rehearsed at 91c0361) |
+| `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (`.ci/run` exit 0 in a clean worktree of 93eb3ca with an empty HOME and no `build/`, 11 minutes beside the partition's build) |
 | `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks (5 h 52 min on 15 cores from an empty folder, slice-final-10; outside CI) |
 | `make port` | `sar_port` from RTL to GDS through the project's own stages |
 | `make abstract-port` | the partition's LEF and Liberty of both modes (slow, typical, fast, one corner and mode per session) |

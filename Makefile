@@ -142,7 +142,7 @@ CI := build/ci
 # The mutant runs repeat the bench many times, so they take every core the runner has
 CI_CORES := $(shell nproc)
 .PHONY: ci
-ci: check-spef-opens antenna-strict-case
+ci: check-spef-opens antenna-strict-case pin-timing-case
 	mkdir -p $(CI)
 	signoff run signoff/sar_port.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/sar_port_function
 	signoff run signoff/sar_slice.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/sar_slice_function
@@ -159,6 +159,27 @@ check-spef-opens:
 	python3 scripts/spef_opens.py tests/cases/open_load_case.txt > build/checks/spef_open.log 2>&1; test $$? -eq 1
 	grep -qx 'open run far:A' build/checks/spef_open.log
 	grep -qx '1 open loads on 1 of 2 nets with a resistor network' build/checks/spef_open.log
+
+# Timing at the top's plane and frame pins, read from its Liberty views for the integration notes, and the
+# hand-written case whose figures the report must give, with a copy of it that it must refuse.
+PIN_TIMING_GROUPS = 'receive=rx_[ab]_(data|side).*' 'transmit=tx_[ab]_(data|side).*' frame=frame_pulse
+.PHONY: pin-timing pin-timing-case
+pin-timing:
+	mkdir -p build/checks
+	for corner in slow typ fast; do \
+		python3 scripts/pin_timing.py $(SLICE_VIEWS)/sar_slice_$$corner.lib $(PIN_TIMING_GROUPS) \
+			> build/checks/pin_timing_$$corner.txt || exit 1; \
+		sed "s/^/$$corner /" build/checks/pin_timing_$$corner.txt; \
+	done
+pin-timing-case:
+	mkdir -p build/checks
+	python3 scripts/pin_timing.py tests/cases/pin_timing_case.lib 'din=din.*' dout=dout > build/checks/pin_timing_case.txt
+	grep -qx 'din: setup to clk worst 0.900 ns' build/checks/pin_timing_case.txt
+	grep -qx 'din: hold to clk worst 0.025 ns' build/checks/pin_timing_case.txt
+	grep -qx 'dout: clock to output from clk 1.250 to 1.400 ns at the smallest load' build/checks/pin_timing_case.txt
+	python3 scripts/pin_timing.py tests/cases/pin_timing_bad_value.lib 'din=din.*' dout=dout \
+		> build/checks/pin_timing_bad.log 2>&1; test $$? -eq 2
+	grep -q 'not a number' build/checks/pin_timing_bad.log
 
 # Four-state reset check of the RTL, and the unreset case that must fail
 .PHONY: xcheck scan-shift-port scan-shift-slice

@@ -324,6 +324,26 @@ foreach {side kind} {max setup min hold} {
     list_paths $kind "boundary " [lrange $paths 0 4]
 }
 
+# Register paths between axi_clk and core_clk
+# The two clocks come from one source at the slice pins and the host interface crosses between them with no
+# synchronizer, so the integration notes give the chip the skew it may allow between the pins from these figures.
+# Reported only; the lines above judge these paths with the rest.
+if {[llength [get_clocks -quiet axi_clk]] && [llength [get_clocks -quiet core_clk]]} {
+    foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+        foreach {side kind} {max setup min hold} {
+            set paths [find_timing_paths -path_delay $side -from [all_registers -clock_pins -clock $from] \
+                -to [all_registers -data_pins -clock $to] -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $paths]} {
+                set path [lindex $paths 0]
+                say "clock pair $from to $to $kind $mode $corner: worst [sta::format_time [$path slack] 3] ns,\
+                    [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+            } else {
+                say "clock pair $from to $to $kind $mode $corner: no path"
+            }
+        }
+    }
+}
+
 # Clock figures
 # Insertion delay is the late rising arrival at every register and SRAM clock pin, measured from the top's clock
 # port without derates. Partition sinks are grouped by instance.

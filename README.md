@@ -40,8 +40,10 @@ sign-off runs: a diode counts from the layer that joins it) passes on the
 partition (port-final-16, 8 markers, none over 220). On the top the gate
 inside `u_port0` of design review row 55 now passes, but slice-final-12
 has 10 markers over 220 on one hold delay cell in the spine
-(`u_plane_tx/hold10500` on `cell_tx_data[1][61]`, a partition output), whose
-net's one diode is not beside it; its cause is not yet traced.
+(`u_plane_tx/hold10500` on `cell_tx_data[1][61]`, a partition output): the
+shift stage's hold repair put it about 140 um from its net's one diode.
+93eb3ca keeps a diode beside every gate that a partition drives through the
+repairs after global routing (design review row 58).
 Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
@@ -127,6 +129,7 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 | `make xcheck` | four-state reset simulation of the top RTL in Icarus |
 | `make scan-shift-port`, `make scan-shift-slice`, `make scan-shift-final` | shift through every scan chain of the placed netlists, and of both routed levels |
 | `make antenna-strict-port`, `make antenna-strict-slice` | the kit's antenna deck made stricter at run time (every net held to the no-diode limit unless a diode joins it on the layer counted; a ratio up to 220 against the limit of 200 stands), on each level's GDS; `make antenna-strict-case` (in `make ci`) must fail on a drawn case of three gates on long wires, one of which the kit's own deck passes |
+| `make pin-timing` | worst setup and hold at the top's plane and frame pins and the range of their clock-to-output delay, read from the top's Liberty views at each corner (`scripts/pin_timing.py`); `make pin-timing-case` (in `make ci`) checks its figures on a hand-written view and its refusal of a damaged one |
 | `make model` | the Murphi model of the plane switch rule (outside CI) |
 | `flow/sar_slice/rtl_eco.tcl`, `flow/sar_slice/boundary_eco.tcl` | ECO stages on a routed top, run by hand for slice-final-8 (commands in `runs/slice_final_8.rst`); `make slice` does not run them, and slice-final-9 needs neither |
 | `make abstract-slice`, `make handoff` | the top's LEF and Liberty; both routed levels' views, netlists, SPEF, constraints and clock reports copied to `build/handoff/` with a manifest, refused when a view is missing or older than its database |

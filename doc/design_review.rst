@@ -961,5 +961,7 @@ tester's reset reaches the partitions directly.
        ``flow/sar_slice/partition_diodes.tcl``, 93eb3ca). Run on
        slice-final-12's 5_0 database, the shift stage moves 141 diodes,
        adds none, and leaves no such gate 60 um or more from a diode.
-     - strict reading of the clean build at 93eb3ca (see the run record of
-       that build)
+     - ``make antenna-strict-slice`` on slice-final-13, built at 93eb3ca
+       from a clean checkout: 66 markers, none over 220; the shift stage
+       moved 141 diodes beside its hold cells (see
+       ``runs/slice_final_13.rst``)

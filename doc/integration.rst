@@ -8,18 +8,16 @@ on ``core_clk`` at 140 MHz, talks to the two fabric planes through the
 edges and takes its host bus, clocks, resets and test pins on its south edge.
 
 The slice is **not signed off**. The partition passes sign-off (run
-port-final-13, and its release run on the same build), and the top's latest
-sign-off (slice-final-9) passes every check but the mutation score and the
+port-final-17, and its release run on the same build), and the top's
+sign-off (slice-final-13) passes every check but the mutation score and the
 record: setup and hold in both modes, the electrical limits, DRC, LVS,
-antennas, gate-level simulation and the RTL comparison among them. Flat
-timing through both levels passes in both modes at slow and fast, and scan
-shift passes every chain. Every figure below names the run it comes from.
-The pin map is fixed by the floorplan and read from slice-final-2's
-database. The top's clock, timing, power and IR figures are those of
-slice-final-9, the top that ``make`` built from the RTL with the host
-interface fix (design review row 50). Two older figures remain, each with
-its run where it is given: the slack between ``axi_clk`` and ``core_clk``
-and the Liberty figures at the plane pins (both slice-final-2).
+antennas, gate-level simulation and the RTL comparison among them. Both
+levels of this release were built by one ``make signoff`` from a fresh
+checkout with an empty build folder. Flat timing through both levels passes
+in both modes at slow and fast (flat-timing-13), scan shift passes every
+chain, and the project's strict antenna reading passes at both levels.
+Every figure below names the run it comes from; all are from port-final-17
+and slice-final-13 unless a run is named.
 
 Hand-off
 --------
@@ -73,12 +71,13 @@ Outline and pins
 The outline is 2,415.36 by 3,020.22 um (7.295 mm2), with its origin at the
 south-west corner. The partitions stand two by two on either side of a
 420 um spine, and every plane, host and test pin sits in front of the spine.
-Positions below are read from the routed database of slice-final-2 by
-``scripts/pin_map.tcl`` and are measured along the edge from the west or the
+Positions below are read from the routed database of slice-final-13 by
+``scripts/pin_map.tcl`` (the same as on slice-final-2, since the floorplan
+fixes them) and are measured along the edge from the west or the
 south corner. The pins of one bus alternate between Metal2 and Metal4 where
 two layers are given.
 
-.. list-table:: Pins of ``sar_slice`` by edge (slice-final-2)
+.. list-table:: Pins of ``sar_slice`` by edge (slice-final-13)
    :header-rows: 1
    :widths: 10 38 16 36
 
@@ -168,12 +167,12 @@ Layers
 ------
 
 The top routes signals on Metal2 to Metal5, and the ``scan_clk`` trunk runs
-up the spine on TopMetal1 between two strap pairs (3.0 mm of it on
-slice-final-9). Long spine nets that the repair stages' reroutes would take
+up the spine on TopMetal1 between two strap pairs (2.9 mm of it on
+slice-final-13). Long spine nets that the repair stages' reroutes would take
 around a partition are guided on TopMetal1 in the gaps between the strap
 pairs, beside their pins (design review row 43). The detailed router also
-uses TopMetal1 where it finds room: 65.7 mm of signal wire on it in all on
-slice-final-9. Its grid
+uses TopMetal1 where it finds room: 93.3 mm of signal wire on it in all on
+slice-final-13. Its grid
 uses Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um pitch, TopMetal2
 straps and Metal5 over the calendar SRAMs. The partitions use Metal1 to
 Metal5 and TopMetal1. The abstract therefore blocks every layer from Metal1
@@ -214,14 +213,14 @@ Clocks
      - the only clock in the shift mode, reaching every tree through the
        test muxes
 
-The insertion delays below are those of slice-final-9 from
+The insertion delays below are those of slice-final-13 from
 ``make clock-report-slice`` (the mean clock arrival at the sinks, without
-derates) and, through the hierarchy, from flat-timing-9 on both levels'
+derates) and, through the hierarchy, from flat-timing-13 on both levels'
 sign-off netlists and SPEF. The top's clock report measures the slow and
 fast corners only, so no typical figure is given for the top. They are
 figures of one layout and are renewed with it.
 
-.. list-table:: Insertion delay from the pin, slice-final-9 (ns, mean with range)
+.. list-table:: Insertion delay from the pin, slice-final-13 (ns, mean with range)
    :header-rows: 1
    :widths: 14 9 33 22 22
 
@@ -233,67 +232,67 @@ figures of one layout and are renewed with it.
    * - ``core_clk``
      - func
      - top's registers and SRAMs (2,880)
-     - 4.970 (4.614 to 5.090)
-     - 2.123 (1.960 to 2.208)
+     - 5.034 (4.668 to 5.198)
+     - 2.151 (1.979 to 2.247)
    * - ``core_clk``
      - func
      - partition pins (4)
-     - 2.363 to 2.423
-     - 0.997 to 1.016
+     - 2.353 to 2.459
+     - 0.992 to 1.027
    * - ``core_clk``
      - func
-     - every sink through the hierarchy (15,168), flat-timing-9
-     - 5.009 (4.614 to 5.239)
-     - 2.173 (2.001 to 2.314)
+     - every sink through the hierarchy (15,168), flat-timing-13
+     - 5.032 (4.629 to 5.264)
+     - 2.182 (2.014 to 2.303)
    * - ``axi_clk``
      - func
      - top's registers (91)
-     - 2.544 (2.533 to 2.561)
-     - 1.067 (1.056 to 1.083)
+     - 2.543 (2.534 to 2.553)
+     - 1.070 (1.058 to 1.081)
    * - ``line_clk0``
      - func
      - top's registers (2); partition pin
-     - 1.893; 1.235
-     - 0.748; 0.510
+     - 1.919; 1.255
+     - 0.761; 0.519
    * - ``line_clk1``
      - func
      - top's registers (2); partition pin
-     - 1.729; 1.058
-     - 0.672; 0.443
+     - 1.695; 0.998
+     - 0.662; 0.411
    * - ``line_clk2``
      - func
      - top's registers (2); partition pin
-     - 2.024; 1.317
-     - 0.807; 0.559
+     - 1.801; 1.231
+     - 0.713; 0.527
    * - ``line_clk3``
      - func
      - top's registers (2); partition pin
-     - 1.822; 1.123
-     - 0.716; 0.468
+     - 1.683; 0.953
+     - 0.668; 0.394
    * - ``rx_clk_a``
      - func
      - top's registers (728)
-     - 1.330 (1.295 to 1.380)
-     - 0.569 (0.550 to 0.598)
+     - 1.332 (1.285 to 1.382)
+     - 0.568 (0.548 to 0.592)
    * - ``rx_clk_b``
      - func
      - top's registers (728)
-     - 1.312 (1.224 to 1.359)
-     - 0.562 (0.525 to 0.593)
+     - 1.317 (1.226 to 1.360)
+     - 0.562 (0.523 to 0.580)
    * - ``scan_clk``
      - shift
      - top's registers and SRAMs (4,435)
-     - 2.423 (2.128 to 2.668)
-     - 1.009 (0.890 to 1.129)
+     - 2.409 (2.152 to 2.619)
+     - 1.011 (0.903 to 1.134)
    * - ``scan_clk``
      - shift
-     - every sink through the hierarchy (17,611), flat-timing-9
-     - 2.550 (2.078 to 2.875)
-     - 1.086 (0.892 to 1.275)
+     - every sink through the hierarchy (17,611), flat-timing-13
+     - 2.535 (2.087 to 2.859)
+     - 1.083 (0.896 to 1.272)
 
-Inside a partition (port-final-13) ``core_clk`` takes another 2.617 ns at
-slow, 1.648 ns at typical and 1.144 ns at fast behind its pin (mean over its
-3,072 sinks, 0.508 ns of skew at slow), and ``line_clk`` 0.612, 0.379 and
+Inside a partition (port-final-17) ``core_clk`` takes another 2.618 ns at
+slow, 1.649 ns at typical and 1.144 ns at fast behind its pin (mean over its
+3,072 sinks, 0.496 ns of skew at slow with its SRAM clock pins), and ``line_clk`` 0.612, 0.379 and
 0.261 ns (0.651 ns at the latest sink at slow). The functional clock pins carry
 nothing in the shift mode, and ``scan_clk`` carries nothing in the functional
 mode.
@@ -328,12 +327,16 @@ with every rising edge of ``axi_clk`` on a rising edge of ``core_clk`` at the
 slice pins. The slice times the paths between the two as ordinary synchronous
 paths and keeps no synchronizer on them, and its Liberty views do not show
 these internal paths to the chip's timing. Sign-off assumes both pins switch
-together. On slice-final-2 (sign-off's netlist and SPEF, timed again for
-these notes) the paths from ``axi_clk`` to ``core_clk`` keep 0.991 ns of hold
-slack at slow and 0.299 ns at fast, and the paths from ``core_clk`` to
-``axi_clk`` 2.867 and 1.247 ns, with setup slack of at least 1.577 ns both
-ways. The chip must therefore hold ``axi_clk`` at the slice pins between
-0.29 ns ahead of ``core_clk`` and 1.24 ns behind it.
+together. In flat-timing-13 (both levels' sign-off netlists and SPEF) the
+worst register paths from ``core_clk`` to ``axi_clk`` keep +0.066 ns of
+setup slack at slow (``u_host_if/core_active`` to ``request_address``, the
+top's worst setup path) and +1.026 ns of hold slack at fast, and those
+from ``axi_clk`` to ``core_clk`` +2.913 ns of setup at slow and +0.600 ns of
+hold at fast. The chip must therefore hold ``axi_clk`` at the slice pins
+between 0.06 ns ahead of ``core_clk`` and 1.02 ns behind it, and in
+practice should deliver both from one clock buffer. The earlier
+slice-final-2 allowed 0.29 ns ahead: the figure is the setup margin of
+that one host interface path, and moves with each layout.
 
 Receive and line clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,11 +351,13 @@ asynchronous to everything else and need no balancing.
 Plane timing at the pins
 ------------------------
 
-The budgets below are the slice's constraints, and the Liberty figures are
-those of the worst pin of each group in the hand-off views written from
-slice-final-2's database. A setup figure is the time by which data must
-arrive before the clock edge at the pin, and a hold figure the time it must
-stay after it.
+The budgets below are the slice's constraints, and the view figures are
+those of the worst pin of each group in the hand-off's Liberty views of
+slice-final-13, read by ``make pin-timing``. A setup figure is the time by
+which data must arrive before the clock edge at the pin, and a hold figure
+the time it must stay after it (a negative one lets it change before the
+edge). Clock to output is given at the smallest load of the views' tables
+(1 fF).
 
 .. list-table:: Plane and frame pins (ns)
    :header-rows: 1
@@ -363,21 +368,33 @@ stay after it.
      - Budget outside, min and max
      - Slow view
      - Fast view
-   * - ``rx_a_*``, ``rx_b_*``
-     - ``rx_clk_a``, ``rx_clk_b`` at the pin
+   * - ``rx_a_*``
+     - ``rx_clk_a`` at the pin
      - input delay 0.4 and 3.6
-     - setup 0.916, hold 0.027
-     - setup 0.316, hold 0.040
+     - setup 0.970, hold -0.304
+     - setup 0.313, hold -0.091
+   * - ``rx_b_*``
+     - ``rx_clk_b`` at the pin
+     - input delay 0.4 and 3.6
+     - setup 0.874, hold 0.022
+     - setup 0.295, hold 0.060
    * - ``tx_a_*``, ``tx_b_*``
      - ``core_clk``, mean arrival
      - output delay 0.0 and 3.2
-     - clock to output 5.994 to 7.434 from the pin (1 fF)
-     - 2.604 to 3.228 from the pin (1 fF)
+     - clock to output 5.315 to 6.813 from the pin
+     - 2.352 to 2.852 from the pin
    * - ``frame_pulse``
      - ``core_clk``, mean arrival
      - input delay 0.0 and 2.9
-     - setup -2.463, hold 2.773 from the pin
-     - setup -1.328, hold 1.437 from the pin
+     - setup -3.314, hold 3.445 from the pin
+     - setup -1.551, hold 1.602 from the pin
+
+The typical view gives receive setup 0.536 and 0.496 ns, transmit clock to
+output 3.397 to 4.263 ns and ``frame_pulse`` setup -2.177 and hold
+2.249 ns. The ``frame_pulse`` and transmit figures count from the slice's
+pin and include its 5.1 ns ``core_clk`` tree, which is why the chip gives
+its own ``core_clk`` registers that exchange data with the slice the same
+insertion (Balancing ``core_clk``).
 
 A plane delivers one beat at every edge of its clock, 1,024 beats a frame, in
 the cell format of the interface document. Both planes carry the same beats
@@ -468,10 +485,9 @@ Scan
 The slice has 12 chains, each inside one clock tree of one level, so no chain
 crosses a domain or a partition and no lockup latch is used. The lengths are
 read by ``scripts/scan_chains.tcl`` from the routed databases of
-port-final-13 and slice-final-9. On slice-final-9
-``make scan-shift-final`` shifted every bit through both chains of the
-partition and then through all 12 chains of the slice in order
-(scan-shift-final-9).
+port-final-17 and slice-final-13, on which ``make scan-shift-final``
+shifted every bit through both chains of the partition and then through
+all 12 chains of the slice in order.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -535,19 +551,19 @@ ends, so the chip's own drop up to them is not part of the 3%.
      - Run
    * - Static IR drop, partition (limit 2%)
      - 0.112%
-     - port-final-13
+     - port-final-17
    * - Static IR drop, top (limit 1%)
-     - 0.355%
-     - slice-final-9
+     - 0.358%
+     - slice-final-13
    * - Power on the workload, typical corner, one partition
      - 37.5 mW
-     - port-final-13
+     - port-final-17
    * - Power on the workload, typical corner, whole slice
-     - 214.1 mW
-     - slice-final-9
+     - 214.3 mW
+     - slice-final-13
 
 The power figures use the activity of the testbench's workload run and leave
-glitches out. Eight slices come to about 1.71 W at typical (slice-final-9).
+glitches out. Eight slices come to about 1.71 W at typical (slice-final-13).
 
 Open items and known limits
 ---------------------------
@@ -562,31 +578,32 @@ Open items and known limits
    * - Mutants caught at the top
      - 25 of 30 against 26, the five survivors argued unreachable by any
        legal input
-     - slice-final-9 sign-off
+     - slice-final-13 sign-off
    * - Sign-off record of the top
      - none, since the top is not signed off
-     - slice-final-9 sign-off
+     - slice-final-13 sign-off
    * - Setup margin at the top, slow corner
-     - +0.008 ns
-     - slice-final-9 sign-off, flat-timing-9
+     - +0.066 ns
+     - slice-final-13 sign-off, flat-timing-13
    * - ``scan_clk`` skew through the hierarchy in shift, slow corner
-     - 0.797 ns against 0.8 ns
-     - flat-timing-9
+     - 0.772 ns against 0.8 ns
+     - flat-timing-13
+   * - ``axi_clk`` against ``core_clk`` at the pins
+     - at most 0.06 ns ahead, 1.02 ns behind
+     - flat-timing-13
    * - Top's clock report
      - no typical corner
-     - slice-final-9
+     - slice-final-13
 
 The mutation score is the only check that keeps the top from sign-off, and
 without a sign-off the top gets no record. Both are kept in the sign-off
 pending list, with the argument for each of the five survivors.
 
 Setup and hold pass in both modes at slow and fast through the hierarchy
-(flat-timing-9: setup +0.008 ns at slow, hold +0.061 ns at fast), but setup
-has very little margin. This is a known limit of slice-final-9, whose worst
-path runs from ``u_host_if/core_active`` to ``u_host_if/request_address[9]``
-with 0.008 ns to spare. The ``scan_clk`` skew through the hierarchy in
-shift is the other thin figure, 3 ps inside its limit, while hold in shift
-passes with 0.061 ns to spare at fast. The earlier slice-final-8 kept
-0.057 ns of setup, but its last stages were ECO stages on the routed layout
-outside the flow, and ``make`` does not rebuild it. A new layout of either level changes every figure in
-these notes.
+(flat-timing-13: setup +0.066 ns at slow, hold +0.054 ns at fast), but setup
+has little margin. Its worst path runs from ``u_host_if/core_active`` on
+``core_clk`` to ``u_host_if/request_address`` on ``axi_clk``, which is also
+why ``axi_clk`` may not lead ``core_clk`` at the pins. The ``scan_clk`` skew
+through the hierarchy in shift is the other thin figure, 28 ps inside its
+limit, while hold in shift passes with 0.054 ns to spare at fast. A new
+layout of either level changes every figure in these notes.

@@ -70,6 +70,34 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-13
+     - sar_slice
+     - 93eb3ca
+     - ``make signoff`` from a clean checkout with an empty build folder, to GDS (4 h 56 min), full sign-off OPEN (eight jobs, 24 min)
+     - +0.066
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 555,903
+     - 29 checks pass; open: mutants (25 of 30) and the record. The clock
+       reports, flat timing (flat-timing-13), scan shift, floorplan checks,
+       xcheck and both strict antenna readings pass (design review row 58
+       closed). The sign-off and checks were started by hand after
+       ``make slice``. See :doc:`slice_final_13`.
+   * - port-final-17
+     - sar_port
+     - 93eb3ca
+     - the partition of the same ``make signoff`` (33 min to GDS and views), full sign-off PASS and ``--release`` PASS
+     - +0.048
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 350,096
+     - SIGNOFF PASS, 30 passed, and 30 with ``--release``; the final
+       database equals port-final-16's line for line in DEF. See
+       :doc:`slice_final_13`.
    * - slice-final-12
      - sar_slice
      - 4449cd1, 80ceafc
@@ -631,6 +659,24 @@ Other runs that decided something:
        5.024 ns mean and 0.669 ns through the hierarchy; scan_clk 0.770 ns
        through the hierarchy. ``make scan-shift-final``: 2 and 12 chains
        pass. See :doc:`slice_final_12`.
+   * - flat-timing-13
+     - f029679
+     - ``make flat-timing`` on port-final-17 and slice-final-13: 91 lines
+       pass; setup +0.066 ns, +0.274 ns across the boundary; core_clk
+       5.032 ns mean and 0.635 ns through the hierarchy; scan_clk 0.772 ns
+       through the hierarchy; register paths between ``axi_clk`` and
+       ``core_clk`` at setup +0.066 ns and hold +0.600 ns. ``make
+       scan-shift-final``: 2 and 12 chains pass. See :doc:`slice_final_13`.
+   * - antenna-strict-6
+     - f029679
+     - ``make antenna-strict-port antenna-strict-slice`` on port-final-17
+       and slice-final-13: 8 and 66 markers, none over 220, PASS at both
+       levels. See :doc:`slice_final_13`.
+   * - release-1.2
+     - f029679
+     - ``make handoff`` (17 files for ``sar_port``, 14 for ``sar_slice``)
+       from port-final-17 and slice-final-13; the partition's
+       ``--release`` run PASS. See :doc:`release_1_2`.
    * - antenna-strict-5
      - 80ceafc
      - ``make antenna-strict-slice`` on slice-final-12: 66 markers, 10 over

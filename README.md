@@ -10,52 +10,50 @@ top, with 20 SRAMs in all.
 
 ![sar_slice routed](runs/sar_slice_routed.png)
 
-The design is **not signed off**. The partition `sar_port` ends SIGNOFF PASS
-(run port-final-16, 4449cd1, which adds antenna cells at its SRAM inputs and
-beside every gate that a partition input drives, on its routed database;
-its stages before the finish are those of port-final-14, which a `make`
-into an empty build folder repeated byte for byte from port-final-13),
-passes `signoff run --release` on the same build, and meets every limit of
-its own clock report in both modes; its figures are written to
-`runs/signoff.csv` by `signoff run --record`.
+The design is **not signed off**. Release 1.2 was built by one `make signoff`
+from a fresh checkout with an empty `build/` folder (flow at 93eb3ca;
+partition 33 minutes, top 4 h 56 min to GDS; the top's sign-off and the
+project's checks were then started by hand with that recipe's commands, as
+`runs/slice_final_13.rst` says).
 
-The top `sar_slice` is not signed off. Its latest build, slice-final-12
-(on port-final-16's views; placed and routed by `make signoff` at 4449cd1,
-its closing stage started again at 80ceafc after the guard for long nets
-sent three nets beyond the partitions and stalled the router, design review
-row 57), ends SIGNOFF OPEN: every check passes but the mutants (25 of 30
-against 26) and its record, among them setup and hold in both modes
-(+0.069 ns and +0.048 ns), the electrical limits, antennas, every DRC deck,
-LVS, levels, IR drop, power, gate-level simulation and the RTL comparison.
-Its clock report, flat timing (setup +0.069 ns, +0.141 ns across the
-partition boundary, `scan_clk` skew through the hierarchy 0.770 ns against
-0.8), scan shift through all 12 chains, the floorplan checks and the
-four-state reset simulation pass. Its finish stage ran with the old guard,
-so a clean `make` at 80ceafc would not repeat this build exactly. The
-previous top slice-final-11b (e63492b) had the same verdict with setup
-+0.043 ns.
+The partition `sar_port` (run port-final-17, equal to port-final-16 line
+for line in DEF) ends SIGNOFF PASS, passes `signoff run --release` on the
+same build and meets every limit of its own clock report in both modes; its
+figures are in `runs/signoff.csv`, written by `signoff run --record`.
+
+The top `sar_slice` (run slice-final-13, on
+port-final-17's views) ends SIGNOFF OPEN: every check passes but the
+mutants (25 of 30 against 26, the same five survivors, argued unreachable
+in `signoff/pending`) and therefore its record, among them setup and hold
+in both modes (+0.066 ns and +0.044 ns), the electrical limits, antennas,
+every DRC deck, LVS, levels, IR drop, power, gate-level simulation and the
+RTL comparison. Its clock report, flat timing (setup +0.066 ns, +0.274 ns
+across the partition boundary, `scan_clk` skew through the hierarchy
+0.772 ns against 0.8), scan shift through all 12 chains, the floorplan
+checks, the four-state reset simulation and the strict antenna reading
+pass.
 
 The strict antenna reading (an own check, stricter than the kit's deck that
-sign-off runs: a diode counts from the layer that joins it) passes on the
-partition (port-final-16, 8 markers, none over 220). On the top the gate
-inside `u_port0` of design review row 55 now passes, but slice-final-12
-has 10 markers over 220 on one hold delay cell in the spine
-(`u_plane_tx/hold10500` on `cell_tx_data[1][61]`, a partition output): the
-shift stage's hold repair put it about 140 um from its net's one diode.
+sign-off runs: a diode counts from the layer that joins it) now passes at
+both levels (8 and 66 markers, none over 220). On slice-final-12 it failed
+on the hold delay cell `u_plane_tx/hold10500`, which the shift stage's hold
+repair had put about 140 um from its partition output net's one diode;
 93eb3ca keeps a diode beside every gate that a partition drives through the
 repairs after global routing (design review row 58).
-Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
+Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_13.rst`, `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
 `runs/port_final_10.rst`.
 
-**Release 1.1** is commit a0528f0, tagged `v1.1` (record: `runs/release_1_1.rst`):
-the partition port-final-13, which passes `signoff run --release` again, and
-the top slice-final-9, which is not signed off (mutants and record open).
-`make handoff` builds their views, netlists, SPEF, constraints and clock
-reports into `build/handoff/`. Release 1.0 (e1e5258, `runs/release_1_0.rst`)
-carried the same partition and the top slice-final-4a, which missed setup,
-hold and its electrical limits.
+**Release 1.2** is the commit tagged `v1.2` (record: `runs/release_1_2.rst`):
+the partition port-final-17, which passes `signoff run --release`, and the
+top slice-final-13, which is not signed off (mutants and record open).
+`make handoff` built their views, netlists, SPEF, constraints and clock
+reports into `build/handoff/` at f029679, whose flow is that of the tag.
+`doc/integration.rst` gives their figures. Release 1.1 (a0528f0,
+`runs/release_1_1.rst`) carried port-final-13 and slice-final-9; release 1.0
+(e1e5258, `runs/release_1_0.rst`) the same partition and slice-final-4a,
+which missed setup, hold and its electrical limits.
 
 **RTL freeze.** The RTL is frozen at commit 60d654d. From then on `make ci`
 runs coverage (90% of lines and branches at both levels) on every landing,
@@ -74,37 +72,37 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
 | Testbench, coverage | all runs pass; 90% lines and branches | 11 of 11 runs at the top, every run also checking that no AXI ready rises between `axi_clk` edges; partition 100% lines and branches; top 99.5% and 99.3% | port-final-13, 68b665a; slice-final-9 sign-off, e5bce28 | met |
 | AXI ready outputs low while the core is in reset | no ready high after the core reset asserts | high for up to one `axi_clk` cycle at 85a2a1a; low at once with the fix (`+test=ready_reset`), in RTL and in both netlists of slice-final-9 | slice-final-9 sign-off (bench, gatesim, rtl), e5bce28 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-16, 4449cd1; slice-final-12, 80ceafc | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-17, 93eb3ca; slice-final-13, 93eb3ca | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
-| Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-16, 4449cd1 | met, signed off |
-| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.064 ns | port-final-16, 4449cd1 | met, signed off |
-| core_clk insertion delay in a partition | 2.7 ns | 2.618 ns mean at slow | port-final-16, 4449cd1 | met |
-| core_clk skew in a partition domain | 0.6 ns | 0.496 ns with the SRAM clock pins counted (2.286 to 2.782 ns), in both modes | port-final-16, 4449cd1 | met |
-| line_clk and scan_clk insertion in a partition | at most 2.7 ns | line_clk 0.651 ns and scan_clk 1.823 ns at the latest sink (core tree, bypass; 1.659 ns mean) | port-final-16, 4449cd1 | met |
-| Hold buffers, partition | at most 10% of cell area | 8.21% | port-final-16, 4449cd1 | met |
-| Static IR drop, partition | 2% | 0.112% | port-final-16, 4449cd1 | met |
-| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-16, 4449cd1 (the clip on port-final-13) | met |
-| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.024 ns mean through the hierarchy (flat timing), 5.038 ns to the top's own registers (clock report) | slice-final-12, 80ceafc; flat-timing-12 | met |
-| axi_clk insertion, top | at most 2.7 ns | 2.561 ns at the latest sink | slice-final-9 clock report | met |
-| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.669 ns; scan_clk 0.770 ns of skew and 2.872 ns latest in shift | flat-timing-12 (port-final-16, slice-final-12) | met |
-| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.615 ns at the top's latest sink, skew 0.481 ns at the top | slice-final-12 clock report, flat-timing-12 | met |
-| Electrical limits at the top | no pin over its slew or capacitance limit | none over | slice-final-12, 80ceafc | met |
-| Setup at slow, `sar_slice`, routed | no negative slack | +0.069 ns in sign-off and in flat timing, +0.141 ns across the partition boundary | slice-final-12, 80ceafc; flat-timing-12 | met |
-| Hold, `sar_slice`, both modes | no negative slack | +0.048 ns in sign-off; +0.057 ns in flat timing | slice-final-12, 80ceafc; flat-timing-12 | met |
-| Hold buffers, top | at most 10% of cell area | 5.27% | slice-final-12, 80ceafc | met |
-| Static IR drop, top | 1% | 0.357% | slice-final-12, 80ceafc | met |
-| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-12, 80ceafc | met |
-| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 8 markers, none over 220; top: 66 markers, 10 over 220 on one top-level gate in the spine at 285.3 (the `u_port0` gate of row 55 passes) | antenna-strict-4 on port-final-16; antenna-strict-5 on slice-final-12, 80ceafc | met at the partition; open at the top |
-| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-16 and slice-final-12, 80ceafc | met |
+| Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-17, 93eb3ca | met, signed off |
+| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.064 ns | port-final-17, 93eb3ca | met, signed off |
+| core_clk insertion delay in a partition | 2.7 ns | 2.618 ns mean at slow | port-final-17, 93eb3ca | met |
+| core_clk skew in a partition domain | 0.6 ns | 0.496 ns with the SRAM clock pins counted (2.286 to 2.782 ns), in both modes | port-final-17, 93eb3ca | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | line_clk 0.651 ns and scan_clk 1.823 ns at the latest sink (core tree, bypass; 1.659 ns mean) | port-final-17, 93eb3ca | met |
+| Hold buffers, partition | at most 10% of cell area | 8.21% | port-final-17, 93eb3ca | met |
+| Static IR drop, partition | 2% | 0.112% | port-final-17, 93eb3ca | met |
+| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-17, 93eb3ca (the clip on port-final-13) | met |
+| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.032 ns mean through the hierarchy (flat timing), 5.034 ns to the top's own registers (clock report) | slice-final-13, 93eb3ca; flat-timing-13 | met |
+| axi_clk insertion, top | at most 2.7 ns | 2.553 ns at the latest sink | slice-final-13 clock report | met |
+| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.635 ns; scan_clk 0.772 ns of skew and 2.859 ns latest in shift | flat-timing-13 (port-final-17, slice-final-13) | met |
+| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.619 ns at the top's latest sink, skew 0.468 ns at the top | slice-final-13 clock report, flat-timing-13 | met |
+| Electrical limits at the top | no pin over its slew or capacitance limit | none over | slice-final-13, 93eb3ca | met |
+| Setup at slow, `sar_slice`, routed | no negative slack | +0.066 ns in sign-off and in flat timing, +0.274 ns across the partition boundary | slice-final-13, 93eb3ca; flat-timing-13 | met |
+| Hold, `sar_slice`, both modes | no negative slack | +0.044 ns in sign-off; +0.054 ns in flat timing | slice-final-13, 93eb3ca; flat-timing-13 | met |
+| Hold buffers, top | at most 10% of cell area | 5.28% | slice-final-13, 93eb3ca | met |
+| Static IR drop, top | 1% | 0.358% | slice-final-13, 93eb3ca | met |
+| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-13, 93eb3ca | met |
+| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 8 markers, top: 66 markers, none over 220 at either | antenna-strict-6 on port-final-17 and slice-final-13 | met |
+| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-17 and slice-final-13, 93eb3ca | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |
 
 Placed figures use ideal clocks and estimated wires. Every timing figure rests
 on the kit's Liberty views of the SRAMs. Power on the workload at the typical
-corner is 37.5 mW for one partition (port-final-16) and 214.3 mW for the slice
-(slice-final-12), with the activity of the bench's workload run and
+corner is 37.5 mW for one partition (port-final-17) and 214.3 mW for the slice
+(slice-final-13), with the activity of the bench's workload run and
 glitches left out. Run records are in `runs/`, and `runs/signoff.csv` holds the
 partition's signed-off figures as written by `signoff run --record`.
 
@@ -121,7 +119,7 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (`.ci/run` exit 0 in a clean worktree of 93eb3ca with an empty HOME and no `build/`, 11 minutes beside the partition's build) |
-| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks (5 h 52 min on 15 cores from an empty folder, slice-final-10; outside CI) |
+| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks (outside CI; about 6 h on 15 cores from a fresh checkout with an empty folder, slice-final-13) |
 | `make port` | `sar_port` from RTL to GDS through the project's own stages |
 | `make abstract-port` | the partition's LEF and Liberty of both modes (slow, typical, fast, one corner and mode per session) |
 | `make slice` | `sar_slice` from RTL to GDS, with the partitions as blocks |

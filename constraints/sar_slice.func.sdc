@@ -77,14 +77,6 @@ set_input_delay {*}$axi -min 0.0 $axi_inputs
 set_output_delay {*}$axi -max 7.8 $axi_outputs
 set_output_delay {*}$axi -min 0.0 $axi_outputs
 
-# The ready outputs are gated by core_active, a core_clk register that rises only on a core edge that is also an
-# axi_clk edge (it loads on axi_edge_next) and falls only at the asynchronous core reset. Its path to those ports
-# therefore has a whole axi_clk cycle from its launching edge, as a ready register would, and not the half cycle
-# from the core edge between two axi edges. The bench checks at the ports that no ready rises after such an edge.
-set ready_outputs [get_ports {s_axi_awready s_axi_wready s_axi_arready}]
-set_multicycle_path 2 -setup -start -from [get_pins {u_host_if/core_active*/CLK}] -to $ready_outputs
-set_multicycle_path 1 -hold -start -from [get_pins {u_host_if/core_active*/CLK}] -to $ready_outputs
-
 # scan ports
 # Chains 0 to 7 run through the partitions, a core_clk and a line clock chain
 # in each. Chains 8 to 11 are the top's core_clk, axi_clk, rx_clk_a and

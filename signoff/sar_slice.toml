@@ -111,7 +111,7 @@ reason = "the synchronized receive reset, a level that flushes the FIFO's read s
 [[crossing]]
 scheme = "qualified"
 from = ["u_plane_rx_a/u_fifo/entry*", "u_plane_rx_b/u_fifo/entry*"]
-reason = "FIFO entries, read only at an index that follows the synchronized write pointer"
+reason = "FIFO entries, passed on only once the synchronized write pointer has moved past their index (at depth 4 an entry read at the pointer itself is dropped unless the pointer has moved on by the cycle in which it leaves)"
 
 # Resets
 [[crossing]]

@@ -7,7 +7,9 @@
 // pointer, so each beat is read about DEPTH/2 cycles after it was written, and then
 // reads one beat per cycle because both clocks have the same rate. If the
 // synchronized distance moves by more than one entry, or the write side is in
-// reset, the read side flushes and starts again.
+// reset, the read side flushes and starts again. At depth 4 the read side may read
+// the entry at the synchronized pointer itself, and that beat is passed on only if
+// the pointer has moved past it by the cycle in which it leaves.
 module elastic_fifo #(
     parameter DEPTH = 4
 ) (
@@ -18,7 +20,7 @@ module elastic_fifo #(
     input  wire         read_clk,
     input  wire         read_reset_n,
     output reg  [143:0] read_beat,
-    output reg          read_valid
+    output wire         read_valid
 );
 
     localparam POINTER_BITS = DEPTH / 2;
@@ -130,6 +132,8 @@ module elastic_fifo #(
     reg                  reading;
     reg [INDEX_BITS-1:0] read_index;
     reg [INDEX_BITS-1:0] flush_mark;
+    reg                  beat_valid;
+    reg                  beat_unconfirmed;
 
     wire [INDEX_BITS-1:0] write_index = johnson_index(pointer_synced);
     wire [INDEX_BITS-1:0] level = distance(write_index, read_index);
@@ -143,13 +147,16 @@ module elastic_fifo #(
             reading <= 1'b0;
             read_index <= {INDEX_BITS{1'b0}};
             flush_mark <= {INDEX_BITS{1'b0}};
-            read_valid <= 1'b0;
+            beat_valid <= 1'b0;
+            beat_unconfirmed <= 1'b0;
         end else if (flush) begin
             reading <= 1'b0;
             flush_mark <= write_index;
-            read_valid <= 1'b0;
+            beat_valid <= 1'b0;
+            beat_unconfirmed <= 1'b0;
         end else if (reading) begin
-            read_valid <= 1'b1;
+            beat_valid <= 1'b1;
+            beat_unconfirmed <= (level == {INDEX_BITS{1'b0}});
             if (read_index == LAST_INDEX) begin
                 read_index <= {INDEX_BITS{1'b0}};
             end else begin
@@ -164,5 +171,10 @@ module elastic_fifo #(
     always @(posedge read_clk) begin
         read_beat <= entry[read_index];
     end
+
+    // A beat read at the synchronized pointer was not yet seen written. If the
+    // pointer has not moved past it by now, the writer stopped before writing it,
+    // so the stale entry is dropped in the same cycle as the flush that follows.
+    assign read_valid = beat_valid & ~(beat_unconfirmed & flush);
 
 endmodule

@@ -5,7 +5,9 @@
 // decodes it and answers from the top registers, the calendar host bus or one
 // partition's register bus, then holds reply_valid until request_valid drops.
 // The two clocks are edge-aligned 2:1 from one source, so every transfer between
-// them is an ordinary timed path and the handshake needs no synchronizer.
+// them is an ordinary timed path. Only the resets cross unsynchronized, so each
+// side sees the other's reset through one synchronizer and never samples a
+// register that the other side's reset clears.
 module host_if #(
     parameter FIFO_DEPTH = 4
 ) (
@@ -129,13 +131,38 @@ module host_if #(
     reg  [1:0]  response_code;
     reg  [31:0] read_data;
 
-    wire axi_idle = ~write_ready & ~read_ready & ~request_valid & ~write_response_valid & ~read_response_valid;
-    wire accept_allowed = axi_idle & core_active & ~core_busy;
+    // The core reset clears core_active at once, and the AXI side takes it up only
+    // through this synchronizer. Every ready output is gated by its output, so the
+    // readies change only at axi_clk edges and are low from the fourth edge after
+    // rst_core_n falls.
+    wire core_up;
 
-    // A core reset that asserts while a ready is high must end the handshake at once, so the ready outputs and the
-    // command capture are qualified by core_active, which that reset clears.
-    wire write_accept = write_ready & core_active;
-    wire read_accept = read_ready & core_active;
+    sync_2ff u_core_up_sync (
+        .clk     (axi_clk),
+        .reset_n (rst_axi_n),
+        .d       (core_active),
+        .q       (core_up)
+    );
+
+    wire axi_idle = ~write_ready & ~read_ready & ~request_valid & ~write_response_valid & ~read_response_valid;
+    wire accept_allowed = axi_idle & core_up & ~core_busy;
+    wire write_accept = write_ready & core_up;
+    wire read_accept = read_ready & core_up;
+
+    // Command capture. These registers have no reset, because the core copies them
+    // after request_valid and an AXI reset must not change them under that copy.
+    always @(posedge axi_clk) begin
+        if (write_accept) begin
+            request_write <= 1'b1;
+            request_address <= s_axi_awaddr[15:2];
+            request_data <= s_axi_wdata;
+            request_strobe_ok <= &s_axi_wstrb;
+        end
+        if (read_accept) begin
+            request_write <= 1'b0;
+            request_address <= s_axi_araddr[15:2];
+        end
+    end
 
     always @(posedge axi_clk or negedge rst_axi_n) begin
         if (!rst_axi_n) begin
@@ -144,10 +171,6 @@ module host_if #(
             write_ready <= 1'b0;
             read_ready <= 1'b0;
             request_valid <= 1'b0;
-            request_write <= 1'b0;
-            request_strobe_ok <= 1'b0;
-            request_address <= 14'd0;
-            request_data <= 32'd0;
             write_response_valid <= 1'b0;
             read_response_valid <= 1'b0;
             response_code <= RESPONSE_OKAY;
@@ -160,19 +183,8 @@ module host_if #(
             write_ready <= accept_allowed & s_axi_awvalid & s_axi_wvalid;
             read_ready <= accept_allowed & ~(s_axi_awvalid & s_axi_wvalid) & s_axi_arvalid;
 
-            // Command capture at the handshake
-            if (write_accept) begin
+            if (write_accept || read_accept)
                 request_valid <= 1'b1;
-                request_write <= 1'b1;
-                request_address <= s_axi_awaddr[15:2];
-                request_data <= s_axi_wdata;
-                request_strobe_ok <= &s_axi_wstrb;
-            end
-            if (read_accept) begin
-                request_valid <= 1'b1;
-                request_write <= 1'b0;
-                request_address <= s_axi_araddr[15:2];
-            end
 
             // Reply from the core side. A core reset during the wait ends the
             // transaction with SLVERR, so the master is never left hanging.
@@ -182,7 +194,7 @@ module host_if #(
                 read_response_valid <= ~request_write;
                 response_code <= reply_code;
                 read_data <= reply_data;
-            end else if (request_valid && !core_active) begin
+            end else if (request_valid && !core_up) begin
                 request_valid <= 1'b0;
                 write_response_valid <= request_write;
                 read_response_valid <= ~request_write;
@@ -215,26 +227,31 @@ module host_if #(
     // reply_valid rises, so the AXI side always sees a value held for two core
     // cycles. In the other direction we sample request_valid only on the core
     // edge between two axi edges, and copy the command from axi registers that
-    // have not changed since an earlier axi edge. The axi_phase sample itself
-    // is the one crossing taken on every core edge and depends on hold closure.
-    // phase_ready masks the two cycles after a core reset in which the phase
-    // history is not yet valid.
-    reg phase_sample;
-    reg phase_previous;
-    reg phase_warm;
-    reg phase_ready;
+    // have not changed since an earlier axi edge.
+    //
+    // axi_phase is sampled on every core edge. An AXI reset clears it at any
+    // instant, so it passes two more stages before use, which keeps the edge
+    // pattern in step and gives a late resolution a whole cycle. phase_ready
+    // masks the four cycles after a core reset in which the history is not valid.
+    reg [1:0] phase_stages;
+    reg       phase_sample;
+    reg       phase_previous;
+    reg [2:0] phase_warm;
+    reg       phase_ready;
 
     always @(posedge core_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
+            phase_stages <= 2'b00;
             phase_sample <= 1'b0;
             phase_previous <= 1'b0;
-            phase_warm <= 1'b0;
+            phase_warm <= 3'b000;
             phase_ready <= 1'b0;
         end else begin
-            phase_sample <= axi_phase;
+            phase_stages <= {phase_stages[0], axi_phase};
+            phase_sample <= phase_stages[1];
             phase_previous <= phase_sample;
-            phase_warm <= 1'b1;
-            phase_ready <= phase_warm;
+            phase_warm <= {phase_warm[1:0], 1'b1};
+            phase_ready <= phase_warm[2];
         end
     end
 
@@ -307,23 +324,15 @@ module host_if #(
     always @(posedge core_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             core_active <= 1'b0;
-            core_busy <= 1'b0;
             cal_host_request <= 1'b0;
             reg_request <= 4'd0;
             waiting_calendar <= 1'b0;
             waiting_port <= 1'b0;
             result_ready <= 1'b0;
-            reply_valid <= 1'b0;
-            reply_data <= 32'd0;
-            reply_code <= RESPONSE_OKAY;
-            interrupt_level <= 1'b0;
         end else begin
-            if (axi_edge_next)
+            // Up only once the AXI side has no request left from before the reset
+            if (axi_edge_next && !request_seen)
                 core_active <= 1'b1;
-            if (axi_edge_next)
-                interrupt_level <= interrupt_pending;
-            if (start)
-                core_busy <= 1'b1;
 
             cal_host_request <= issue & calendar_hit;
             reg_request <= (issue & port_hit) ? port_select : 4'd0;
@@ -337,33 +346,45 @@ module host_if #(
             else if (reg_ack)
                 waiting_port <= 1'b0;
 
-            if (decode_stage && !address_hit) begin
+            if ((decode_stage && (!address_hit || strobe_error || top_hit)) || calendar_done || port_done)
                 result_ready <= 1'b1;
-                reply_code <= RESPONSE_DECERR;
-                reply_data <= 32'd0;
-            end else if (decode_stage && strobe_error) begin
-                result_ready <= 1'b1;
-                reply_code <= RESPONSE_SLVERR;
-                reply_data <= 32'd0;
-            end else if (decode_stage && top_hit) begin
-                result_ready <= 1'b1;
-                reply_code <= RESPONSE_OKAY;
-                reply_data <= register_read_data;
-            end else if (calendar_done) begin
-                result_ready <= 1'b1;
-                reply_code <= cal_host_refused ? RESPONSE_SLVERR : RESPONSE_OKAY;
-                reply_data <= cal_host_read_data;
-            end else if (port_done) begin
-                result_ready <= 1'b1;
-                reply_code <= RESPONSE_OKAY;
-                reply_data <= reg_read_data;
-            end
-
-            if (axi_edge_next && result_ready) begin
+            if (axi_edge_next && result_ready)
                 result_ready <= 1'b0;
-                reply_valid <= 1'b1;
-            end
+        end
+    end
 
+    // Reply registers that the AXI side reads. The core reset must not change them
+    // between two core edges, so they take no asynchronous reset and are cleared
+    // at the core edges in which the phase history is not ready.
+    always @(posedge core_clk) begin
+        if (decode_stage && !address_hit) begin
+            reply_code <= RESPONSE_DECERR;
+            reply_data <= 32'd0;
+        end else if (decode_stage && strobe_error) begin
+            reply_code <= RESPONSE_SLVERR;
+            reply_data <= 32'd0;
+        end else if (decode_stage && top_hit) begin
+            reply_code <= RESPONSE_OKAY;
+            reply_data <= register_read_data;
+        end else if (calendar_done) begin
+            reply_code <= cal_host_refused ? RESPONSE_SLVERR : RESPONSE_OKAY;
+            reply_data <= cal_host_read_data;
+        end else if (port_done) begin
+            reply_code <= RESPONSE_OKAY;
+            reply_data <= reg_read_data;
+        end
+
+        if (!phase_ready) begin
+            core_busy <= 1'b0;
+            reply_valid <= 1'b0;
+            interrupt_level <= 1'b0;
+        end else begin
+            if (axi_edge_next)
+                interrupt_level <= interrupt_pending;
+            if (start)
+                core_busy <= 1'b1;
+            if (axi_edge_next && result_ready)
+                reply_valid <= 1'b1;
             if (axi_edge_next && reply_valid && !request_seen) begin
                 reply_valid <= 1'b0;
                 core_busy <= 1'b0;

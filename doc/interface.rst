@@ -281,7 +281,11 @@ the line side or the core is in reset are dropped and not counted.
 ``line<n>_out_valid`` marks each delivered word, one per ``line_clk<n>`` cycle
 while the output buffer holds words. Words come out in the order they were
 offered at the source port. The delay through the fabric is not fixed at the
-line ports.
+line ports. A word that reaches the output buffer in core cycle ``c`` is dropped
+and counted in ``OUT_LOST`` when the words written before it, less the words
+read out as seen from the core side in cycle ``c``, come to 256. A word
+delivered on ``line<n>_out_data`` after ``line_clk<n>`` edge ``l`` counts as
+read out from the third ``core_clk`` edge after ``line_clk<n>`` edge ``l - 1``.
 
 After ``rst_line<n>_n`` rises, the line side leaves reset at the second
 ``line_clk<n>`` edge, and a word offered at the third edge or later is taken.
@@ -290,8 +294,9 @@ restart the ingress buffer from address 0 and the core side reads again only
 after it has seen the line side start. The output buffer is emptied, and
 ``line<n>_out_valid`` is 0 until after the tenth ``line_clk<n>`` edge after
 ``rst_line<n>_n`` rises. The port's own delivery resumes with whole cells, from
-the first cell whose word 0 is read from deskew after the core side has seen
-the line side start, which is two or three ``core_clk`` edges after the third
+the first cell whose word 0 is read from deskew in or after the cycle that
+starts at the ``core_clk`` edge at which the core side sees the line side
+start. That edge is the second or third ``core_clk`` edge after the third
 ``line_clk<n>`` edge.
 
 After ``rst_core_n`` rises, the top's core logic leaves reset at the second
@@ -320,11 +325,14 @@ the same instant as that signal changes takes the old value.
 
 * The core side takes a word into the cell register being filled in every core
   cycle in which the buffer holds a word, as seen from the core side, and that
-  register is free. The two registers are filled in turn, 16 words each. A
-  register is free again only once the last beat of its cell has left, so when
-  ``cal_grant`` is high in cycle ``g`` while both registers and the buffer are
-  full, the next 16 words are taken in cycles ``g + 5`` to ``g + 20``. Beat 3
-  of the cell is on ``cell_tx_data`` in cycle ``g + 5``.
+  register is free. A word offered at ``line_clk`` edge ``e`` is counted in the
+  Gray copy of the write count from ``line_clk`` edge ``e + 2`` on, and seen
+  from the core side from the third ``core_clk`` edge after that edge. The two
+  registers are filled in turn, 16 words each. A register is free again only
+  once the last beat of its cell has left, so when ``cal_grant`` is high in
+  cycle ``g`` while both registers and the buffer are full, the next 16 words
+  are taken in cycles ``g + 5`` to ``g + 20``. Beat 3 of the cell is on
+  ``cell_tx_data`` in cycle ``g + 5``.
 * A word taken in core cycle ``c`` is counted in the Gray copy of the read
   count from edge ``c + 2`` on. The line side samples the copy at every
   ``line_clk`` edge.
@@ -642,7 +650,8 @@ read 0 and ignore writes. Every register is reset by ``rst_core_n``.
      - RO
      - 0
      - [9:0] arrival offset ``delta``, [16] in deskew window for the value
-       in ``READ_OFFSET``, [17] aligner in ALIGNED
+       in ``READ_OFFSET``, [17] aligner in ALIGNED. Bits [9:0] and [16] mean
+       nothing until the plane has aligned with the grid running.
    * - 0x02C
      - ``PLANE_B_STATUS``
      - RO
@@ -833,9 +842,10 @@ Where requests meet
    * - AXI write and read arriving in the same cycle
      - The write is served first.
    * - Write with partial strobes
-     - SLVERR, nothing written.
+     - SLVERR, nothing written and no event bit set, also on a calendar page
+       in use.
    * - Access to an unmapped address
-     - DECERR. A read returns 0.
+     - DECERR, whatever the strobes. A read returns 0.
    * - W1C write to ``EVENT_STATUS`` or ``PORT_CLEAR`` and a new event of the
        same bit in the same cycle
      - The bit stays set.

@@ -28,14 +28,16 @@ marked by ``frame_pulse``. The grid timer counts the local cycle ``cycle`` from
 frame has 256 slots of four cycles and a plane carries one 128-bit beat per
 cycle. The local frame boundary is cycle 0.
 
-The timer registers ``frame_pulse``. After a core reset the grid waits for
-the first registered pulse and shows cycle 0 in the next cycle. From then on the
-timer wraps by itself, and the registered pulse is expected in cycle 1023. A
-registered pulse in any other cycle is misplaced. It is counted and reported,
-and the timer is not moved. A wrap to cycle 0 without a registered pulse in
-cycle 1023 is a missing pulse, which is counted and reported while the grid runs
-on. Until the grid runs, the transmit pins stay at zero (not even idle cells are
-sent) and the egress reader is stopped.
+The timer registers ``frame_pulse``. Until the first pulse after a core reset
+the local cycle counts freely from the reset, so a host access still meets a
+phase 3 every four cycles. The grid waits for that first registered pulse and
+shows cycle 0 in the next cycle. From then on the timer wraps by itself, and
+the registered pulse is expected in cycle 1023. A registered pulse in any other
+cycle is misplaced. It is counted and reported, and the timer is not moved. A
+wrap to cycle 0 without a registered pulse in cycle 1023 is a missing pulse,
+which is counted and reported while the grid runs on. Until the grid runs, the
+transmit pins stay at zero (not even idle cells are sent) and the egress reader
+is stopped.
 
 Cells
 -----
@@ -66,7 +68,7 @@ document (Cell timing at the plane ports).
      - sending partition (0 in an idle cell that the top inserts)
    * - 8
      - page
-     - the sender's active ingress page when the slot's lookup was made
+     - the sender's active ingress page in the frame of the slot
    * - 7:0
      - check code
      - CRC-8 of bits 15:8, polynomial x^8+x^2+x+1, initial value 0, no final
@@ -136,12 +138,14 @@ nor the fill index.
 Pages in use
 ~~~~~~~~~~~~
 
-An ingress page is in use while it is valid and active. An egress page is in use
-while it is valid and a cell carrying that page (occupied, correct check code)
-was received on either plane in the current or the previous local frame. Only a
-valid page can be in use, so after a core reset every page can be written. A
-host write to a page in use is refused with SLVERR and changes nothing. Reads
-are always served. ``CAL_STATUS`` shows the valid and in-use bits.
+An ingress page is in use while it is valid and active. An egress page is in
+use while it is valid and a cell carrying that page (occupied, correct check
+code) was received on either plane in the current or the previous local frame,
+at a header position of a plane in ALIGNED or, while the plane searches, in the
+beat phase of a tracker in SYNC. Only a valid page can be in use, so after a
+core reset every page can be written. A host write to a page in use is refused
+with SLVERR and changes nothing. Reads are always served. ``CAL_STATUS`` shows
+the valid and in-use bits.
 
 Swap
 ~~~~
@@ -206,9 +210,9 @@ The first tracker that finds the marker at its frame position takes the plane
 to ALIGNED, with that tracker's phase and position. The header of that marker is
 checked and its cell written like any aligned cell. While the plane is in
 ALIGNED the trackers are idle and only header positions are examined. A header
-at position 0 without a marker, or a marker header at any other header
-position, takes the plane out of ALIGNED, and all four trackers start again in
-HUNT.
+at position 0 that is not a marker header with a correct check code, or a
+marker header at any other header position, takes the plane out of ALIGNED,
+and all four trackers start again in HUNT.
 
 A plane is taken to ALIGNED only while the grid runs. Before the first frame
 pulse after a core reset the local cycle does not count the grid yet, so a
@@ -523,8 +527,11 @@ At each local frame boundary the monitor updates both planes as follows.
   ``LOSS_FRAMES`` of 255 turns this condition off. The plane fails at the boundary at which the counter, after counting, exceeds
   ``LOSS_FRAMES``. With the reset value of 4, the fifth unaligned boundary in a
   row fails the plane.
-* Header errors are counted per frame (saturating at 255). At the boundary the
-  count of the frame just finished is shifted into a history of eight frames.
+* Header errors are counted per frame (saturating at 255). An error counts in
+  the frame that holds the local cycle two cycles after its header leaves the
+  FIFO. For example, an error in a header that leaves in cycle 1022 or 1023
+  counts in the next frame. At the boundary the count of the frame just
+  finished is shifted into a history of eight frames.
   The plane fails at that boundary when ``ERR_LIMIT`` is not 0 and the sum of
   the newest ``ERR_WINDOW`` frames is at least ``ERR_LIMIT``.
 * The fail latch is set by either condition and stays set until the host

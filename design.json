@@ -146,7 +146,8 @@
    "+test=failover",
    "+test=errors",
    "+test=ready_reset",
-   "+test=ready_reset +write"
+   "+test=payload_marker",
+   "+test=cut_beat"
   ]
  },
  "spec": "doc/plan.rst",

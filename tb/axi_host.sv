@@ -167,7 +167,20 @@ module axi_host (
 
     // Nothing may be accepted while either domain is in reset. The synchronizers
     // hold the AXI side for two axi_clk edges and the core side for two core_clk
-    // edges after the pins rise, so those edges are guarded as well.
+    // edges after the pins rise, so those edges are guarded as well. A transfer
+    // at one of the first three axi_clk edges after rst_core_n falls is still
+    // taken and answered, so the core-reset guard starts at the fourth.
+    int      core_low_edges = 0;
+
+    // A netlist with delays clears its outputs some time after rst_axi_n falls.
+    // Such a bench sets reset_settle_ns, and we judge the outputs against the
+    // AXI reset only once it has been low that long.
+    realtime reset_settle_ns = 0.0;
+    realtime axi_reset_fell = 0.0;
+
+    always @(negedge rst_axi_n)
+        axi_reset_fell = $realtime;
+
     always @(posedge clk) begin
         if (!rst_axi_n)
             axi_reset_edges <= 2;
@@ -177,21 +190,28 @@ module axi_host (
             core_reset_edges <= 1;
         else if (core_reset_edges > 0)
             core_reset_edges <= core_reset_edges - 1;
+        core_low_edges <= rst_core_n ? 0 : core_low_edges + 1;
     end
+
+    bit      axi_in_reset;
 
     always begin
         @(posedge clk);
         sample_point();
-        if (axi_reset_edges > 0 || core_reset_edges > 0 || !rst_axi_n || !rst_core_n) begin
+        axi_in_reset = !rst_axi_n && $realtime - axi_reset_fell >= reset_settle_ns;
+        if (axi_reset_edges > 0 || axi_in_reset
+            || ((core_reset_edges > 0 || !rst_core_n) && core_low_edges >= 3)) begin
             if (awready || wready || arready)
                 note("ready asserted while the host interface is in reset");
-            if (!rst_axi_n && (bvalid || rvalid))
+            if (axi_in_reset && (bvalid || rvalid))
                 note("response valid while rst_axi_n is asserted");
         end
-        if (bvalid && !bready)
-            note("write response without a request");
-        if (rvalid && !rready)
-            note("read response without a request");
+        if (rst_axi_n || axi_in_reset) begin
+            if (bvalid && !bready)
+                note("write response without a request");
+            if (rvalid && !rready)
+                note("read response without a request");
+        end
     end
 
 endmodule

@@ -19,6 +19,7 @@ module plane_loop (
     int           delay = 20;
     logic [143:0] line [DEPTH];
     bit           line_head [DEPTH];
+    logic [1:0]   line_beat [DEPTH];
     longint       written = 0;
 
     // While hold is set the line keeps its last 4,096 beats, four whole
@@ -43,6 +44,29 @@ module plane_loop (
     longint       parity_markers = 0;
     longint       true_markers_like_parity = 0;
 
+    // Another slice as sender. With remote set the line carries its frames
+    // instead of the transmit pins: one occupied cell of remote_port in
+    // remote_slot (none when it is -1) and idle cells in every other slot.
+    // The payload words alternate, remote_even first.
+    bit           remote = 0;
+    int           remote_slot = -1;
+    logic [2:0]   remote_slice = 3'd7;
+    logic [1:0]   remote_port = 2'd2;
+    logic         remote_page = 1'b1;
+    logic [31:0]  remote_even = 32'h0101_0001;
+    logic [31:0]  remote_odd = 32'h0101_0101;
+
+    // Receive clock stop. Once armed, the clock stops after the edge that
+    // writes beat cut_beats - 1 of the next occupied cell of cut_port into the
+    // FIFO, so the FIFO holds beats 0 to cut_beats - 1 of it and the capture
+    // register the next one. The run clears stopped to start the clock again.
+    bit           cut_armed = 0;
+    int           cut_port = 1;
+    int           cut_beats = 3;
+    int           cut_edges = 0;
+    bit           stopped = 0;
+    logic [143:0] cut_first_beat;
+
     initial begin
         rx_clk = 0;
         rx_data = 0;
@@ -56,18 +80,20 @@ module plane_loop (
     // #0 in a forked process Verilator let the receive tree rise only at the
     // next event of the simulation, up to 1 ns late.
     always @(posedge core_clk) begin
-        if (phase_ns == 0.0)
-            rx_clk = 1;
-        fork
-            begin
-                if (phase_ns != 0.0) begin
-                    #(phase_ns);
-                    rx_clk = 1;
+        if (!stopped) begin
+            if (phase_ns == 0.0)
+                rx_clk = 1;
+            fork
+                begin
+                    if (phase_ns != 0.0) begin
+                        #(phase_ns);
+                        rx_clk = 1;
+                    end
+                    #(period_ns / 2);
+                    rx_clk = 0;
                 end
-                #(period_ns / 2);
-                rx_clk = 0;
-            end
-        join_none
+            join_none
+        end
     end
 
     always @(negedge core_clk) begin
@@ -83,6 +109,14 @@ module plane_loop (
         slot = position / 4;
         beat = position % 4;
         tx_frame = (cycle < 5) ? frame - 1 : frame;
+
+        if (remote) begin
+            logic [7:0] header;
+            header = {slot == remote_slot, slot == 0, remote_slice,
+                      slot == remote_slot ? remote_port : 2'd0, remote_page};
+            data = (slot == remote_slot) ? {remote_odd, remote_even, remote_odd, remote_even} : 128'd0;
+            side = (beat == 0) ? {header, code_table[header]} : parity(data);
+        end
 
         if (slot == 0 && beat == 0) begin
             header_budget = header_faults.exists(tx_frame) ? header_faults[tx_frame] : 0;
@@ -113,6 +147,7 @@ module plane_loop (
         if (!hold) begin
             line[written % DEPTH] = {side, data};
             line_head[written % DEPTH] = slot == 0 && beat == 0;
+            line_beat[written % DEPTH] = beat[1:0];
         end
         written++;
     end
@@ -126,8 +161,19 @@ module plane_loop (
 
     always @(posedge rx_clk) begin
         #1;
+        if (cut_edges > 0) begin
+            cut_edges--;
+            if (cut_edges == 0)
+                stopped = 1;
+        end
         if (written >= delay) begin
             {rx_side, rx_data} = line[(written - delay) % DEPTH];
+            if (cut_armed && line_beat[(written - delay) % DEPTH] == 2'd0 && rx_side[15]
+                && rx_side[10:9] == cut_port[1:0]) begin
+                cut_armed = 0;
+                cut_edges = cut_beats + 1;
+                cut_first_beat = {rx_side, rx_data};
+            end
             if (rx_side[14] && rx_side[7:0] == code_table[rx_side[15:8]] && rx_side == parity(rx_data)) begin
                 if (line_head[(written - delay) % DEPTH])
                     true_markers_like_parity++;

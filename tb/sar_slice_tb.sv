@@ -39,6 +39,14 @@ module sar_slice_tb;
     localparam logic [1:0]  SLVERR = 2'b10;
     localparam logic [1:0]  DECERR = 2'b11;
 
+    // Elastic FIFO depth. A build for another legal depth defines
+    // BENCH_FIFO_DEPTH, and only that build sets the design's parameter.
+`ifdef BENCH_FIFO_DEPTH
+    localparam int FIFO_DEPTH = `BENCH_FIFO_DEPTH;
+`else
+    localparam int FIFO_DEPTH = 4;
+`endif
+
     // Clocks, resets and pins
     real         core_period = 7.142;
     realtime     line_period = 12.5;
@@ -161,7 +169,11 @@ module sar_slice_tb;
     end
 
     // Design
+`ifdef BENCH_FIFO_DEPTH
+    sar_slice #(.FIFO_DEPTH(FIFO_DEPTH)) dut (
+`else
     sar_slice dut (
+`endif
         .core_clk        (core_clk),
         .axi_clk         (axi_clk),
         .line_clk0       (line_clk[0]),
@@ -1129,6 +1141,8 @@ module sar_slice_tb;
         read_register(REG_FIFO_DEPTH, data);
         if (!(data == 4 || data == 6 || data == 8))
             fail($sformatf("FIFO_DEPTH reads %0d", data));
+        else if (data != FIFO_DEPTH)
+            fail($sformatf("FIFO_DEPTH reads %0d, the bench was built for %0d", data, FIFO_DEPTH));
         read_expect(REG_SLICE_ID, 32'h0, 32'hFFFF_FFFF);
         read_expect(REG_CAL_CONTROL, 32'h0, 32'hFFFF_FFFF);
         read_expect(REG_CAL_STATUS, 32'h0, 32'hFFFF_FFFF);
@@ -1321,6 +1335,7 @@ module sar_slice_tb;
     endtask
 
     // Runs
+    `include "tb/reset_crossing_tests.svh"
     `include "tb/sar_slice_tests.svh"
 
     initial begin
@@ -1337,6 +1352,10 @@ module sar_slice_tb;
             "failover": run_failover();
             "errors": run_errors();
             "ready_reset": run_ready_reset();
+            "core_reset_sweep": run_core_reset_sweep();
+            "axi_reset_sweep": run_axi_reset_sweep();
+            "payload_marker": run_payload_marker();
+            "cut_beat": run_cut_beat();
             default: fail("unknown test");
         endcase
         errors += u_host.errors + u_tx.errors;

@@ -1673,18 +1673,25 @@ endtask
 
 // A core reset that falls while a ready output is high
 task automatic run_ready_reset();
-    logic [31:0] data;
-    logic [1:0] response;
-    bit write;
-    realtime fell;
-    write = $test$plusargs("write");
+    void'($value$plusargs("ready_settle_ns=%f", ready_settle_ns));
     set_plane(0, 20, 1.1);
     set_plane(1, 45, 3.9);
     bring_up("workload");
     wait_aligned(6);
+    ready_reset_access(0);
+    ready_reset_access(1);
+endtask
+
+task automatic ready_reset_access(input bit write);
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime fell;
+    int taken_at;
     all_lossy(1);
     u_tx.owner_check = 0;
     u_tx.slice_check = 0;
+    clear_pin_counts();
+    pin_watch = 1;
     fork
         if (write) begin
             data = 32'd40;
@@ -1706,15 +1713,325 @@ task automatic run_ready_reset();
             #2;
             $display("%t rst_core_n fell at %t: awready %b wready %b arready %b", $realtime, fell,
                      s_axi_awready, s_axi_wready, s_axi_arready);
-            if (s_axi_awready || s_axi_wready || s_axi_arready)
-                fail("AXI ready high while rst_core_n is low");
             wait_cycles(12);
             #1;
             rst_core_n = 1;
         end
     join
-    $display("%t access answered: response %b data 0x%08x", $realtime, response, data);
-    expect_equal("response to the access held across the core reset", response, OKAY);
+    taken_at = last_transfer_edge;
+    pin_watch = 0;
+    $display("%t access answered: response %b data 0x%08x, taken %s", $realtime, response, data,
+             taken_at < 0 ? "after the core reset" : $sformatf("at axi_clk edge %0d after the fall", taken_at));
+
+    // One transfer, answered once, either before the fourth edge or after the reset
+    expect_equal("transfers taken across the core reset", address_transfers + read_transfers, 1);
+    expect_equal("responses given across the core reset", write_responses + read_responses, 1);
+    if (taken_at < 0) begin
+        expect_equal("response to the access taken after the core reset", response, OKAY);
+        if (!write)
+            expect_equal("ID read after the core reset", data, DESIGN_ID);
+    end
+    read_expect(REG_LOSS_FRAMES, taken_at < 0 && write ? 32'd40 : 32'd4, 32'hFFFF_FFFF);
     recover_after_core_reset();
     read_expect(REG_LOSS_FRAMES, 32'd40, 32'hFFFF_FFFF);
+endtask
+
+// Remote client on the receive planes
+//
+// Another slice sends one client cell a frame and idle cells in every other
+// slot. Its payload gives beats 1 to 3 the parity sideband 0xFDFD, which is a
+// marker header of the sending port with a good check code, so a tracker in a
+// data phase finds a repeating marker there. Port 3 takes the cell.
+localparam logic [31:0] REMOTE_ENTRY = 32'h8000_2703;
+localparam logic [31:0] REMOTE_OTHER = 32'h8000_0700;
+
+longint remote_words = 0;
+
+task automatic remote_calendars();
+    for (int page = 2; page < 4; page++) begin
+        for (int slot = 0; slot < 256; slot++)
+            cal[page * 256 + slot] = REMOTE_OTHER;
+        cal[page * 256] = REMOTE_ENTRY;
+        cal[page * 256 + 255] = REMOTE_ENTRY;
+        load_page(page);
+    end
+endtask
+
+task automatic set_remote_slot(input int slot);
+    u_loop_a.remote_slot = slot;
+    u_loop_b.remote_slot = slot;
+endtask
+
+// Port 3 must show the remote words in order, and no other port may deliver
+task automatic watch_remote_client();
+    fork
+        forever begin
+            @(negedge line_clk[3]);
+            if (line_out_valid[3]) begin
+                logic [31:0] expected;
+                expected = remote_words[0] ? u_loop_a.remote_odd : u_loop_a.remote_even;
+                if (line_out_data[3] !== expected)
+                    fail($sformatf("port 3 word %0d is 0x%08x, expected 0x%08x", remote_words,
+                                   line_out_data[3], expected));
+                remote_words++;
+            end
+        end
+        forever begin
+            @(negedge line_clk[0]);
+            if (line_out_valid[0])
+                fail($sformatf("port 0 delivered 0x%08x with only idle cells for it", line_out_data[0]));
+        end
+        forever begin
+            @(negedge line_clk[1]);
+            if (line_out_valid[1])
+                fail($sformatf("port 1 delivered 0x%08x with only idle cells for it", line_out_data[1]));
+        end
+        forever begin
+            @(negedge line_clk[2]);
+            if (line_out_valid[2])
+                fail($sformatf("port 2 delivered 0x%08x with only idle cells for it", line_out_data[2]));
+        end
+    join_none
+endtask
+
+// Words of port 3 from cycle 600 over whole frames. A cell is delivered
+// around cycle 150 to 300, so cycle 600 falls between two of them.
+task automatic expect_remote_cells(input int frames, input int spare, input string when);
+    longint start_words;
+    longint cells;
+    wait_cycle(600);
+    start_words = remote_words;
+    wait_frames(frames, 600);
+    cells = (remote_words - start_words) / 16;
+    if (remote_words - start_words != 16 * cells || cells > frames || cells < frames - spare)
+        fail($sformatf("port 3 received %0d words in %0d frames %s", remote_words - start_words, frames, when));
+endtask
+
+task automatic expect_plane_clean(input int plane, input string when);
+    logic [31:0] errors_seen;
+    read_register(plane == 0 ? REG_PLANE_A_ERRORS : REG_PLANE_B_ERRORS, errors_seen);
+    if (errors_seen != 0) begin
+        fail($sformatf("plane %s counted %0d header and %0d parity errors %s", plane == 0 ? "A" : "B",
+                       errors_seen[15:0], errors_seen[31:16], when));
+        write_register(plane == 0 ? REG_PLANE_A_ERRORS : REG_PLANE_B_ERRORS, 32'h0);
+    end
+endtask
+
+// The plane's reset is held for hold cycles and released in local cycle
+// release_cycle. The plane must come back on the marker of slot 0, with the
+// offset it had before, by the marker after the first one that leaves its
+// FIFO, and port 3 keeps its cell in every frame. A restart of the selected
+// plane may lose the one cell that plane had not written yet.
+task automatic remote_restart(input int plane, input int release_cycle, input int hold,
+                              input int reference);
+    realtime when;
+    logic [31:0] status;
+    longint start_words;
+    int frame_before;
+    longint released;
+    longint first_marker;
+    longint cells;
+    int delta;
+    bit in_window;
+    bit locked;
+    bit selected;
+    string name;
+    string step;
+    name = plane == 0 ? "A" : "B";
+    step = $sformatf("after plane %s was released in cycle %0d (offset %0d) from %0d cycles in reset",
+                     name, release_cycle, (release_cycle - reference + 1536) % 1024 - 512, hold);
+
+    wait_cycle(600);
+    start_words = remote_words;
+    frame_before = ref_frame;
+    read_register(REG_MON_STATUS, status);
+    selected = status[0] == plane[0];
+
+    wait_cycle((release_cycle - hold - 1 + 2048) % 1024);
+    release_at_next_gap(when);
+    set_plane_reset(plane, 0);
+    wait_cycles(hold - 1);
+    release_at_next_gap(when);
+    set_plane_reset(plane, 1);
+    released = now_cycle();
+
+    // the FIFO reads again well within 16 cycles of the release
+    first_marker = released + 16 + longint'((reference - int'((released + 16) % 1024) + 1024) % 1024);
+    wait_until(first_marker + 1124);
+    plane_status(plane, delta, in_window, locked);
+    $display("%t slot %0d client, plane %s released in cycle %0d after %0d cycles: ALIGNED %0b, in window %0b, offset %0d",
+             $realtime, u_loop_a.remote_slot, name, release_cycle, hold, locked, in_window, delta);
+    if (!locked || !in_window || delta != reference)
+        fail($sformatf("slot %0d client: plane %s has ALIGNED %0b, in window %0b and offset %0d %s, expected offset %0d",
+                       u_loop_a.remote_slot, name, locked, in_window, delta, step, reference));
+    expect_plane_clean(plane, step);
+
+    wait_cycle(600);
+    cells = (remote_words - start_words) / 16;
+    if (remote_words - start_words != 16 * cells || cells > ref_frame - frame_before
+        || cells < ref_frame - frame_before - (selected ? 1 : 0))
+        fail($sformatf("slot %0d client: port 3 received %0d words in %0d frames %s", u_loop_a.remote_slot,
+                       remote_words - start_words, ref_frame - frame_before, step));
+endtask
+
+// Each plane alone delivers the cell in every frame
+task automatic remote_planes_deliver();
+    for (int plane = 0; plane < 2; plane++) begin
+        write_register(REG_MON_CONTROL, 32'h1 | (32'(plane) << 1));
+        wait_frames(1, 300);
+        read_expect(REG_MON_STATUS, 32'h18 | 32'(plane), 32'h1F);
+        expect_remote_cells(2, 0, $sformatf("with plane %s forced", plane == 0 ? "A" : "B"));
+    end
+    write_register(REG_MON_CONTROL, 32'h0);
+    for (int plane = 0; plane < 2; plane++)
+        expect_plane_clean(plane, "with the remote client");
+endtask
+
+task automatic run_payload_marker();
+    int reference [2];
+    bit in_window;
+    bit locked;
+    int holds [12] = '{3, 23, 7, 16, 4, 11, 19, 5, 9, 13, 21, 6};
+
+    // Releases around slot 0, given from the offset. Beats 1 to 3 of slot 255
+    // leave the FIFO in offsets -3 to -1, and those of slot 0 in 1 to 3.
+    int late_slot [12] = '{-700, -301, -150, -40, -17, -13, -11, -9, -7, -5, 2, 333};
+    int first_slot [16] = '{-650, -210, -16, -14, -12, -11, -10, -9, -8, -7, -6, -5, -4, -2, 6, 480};
+
+    u_loop_a.remote = 1;
+    u_loop_b.remote = 1;
+    set_plane(0, 20, 1.3);
+    set_plane(1, 20, 4.4);
+    bring_up("workload");
+    wait_aligned(6);
+    remote_calendars();
+    plane_status(0, reference[0], in_window, locked);
+    plane_status(1, reference[1], in_window, locked);
+    $display("offsets with idle cells only: A %0d, B %0d", reference[0], reference[1]);
+    read_expect(REG_CAL_STATUS, 32'hC0, 32'hFF0);
+    watch_remote_client();
+
+    // client in slot 255
+    wait_cycle(600);
+    set_remote_slot(255);
+    wait_frames(2, 600);
+    expect_remote_cells(2, 0, "with both planes aligned");
+    expect_plane_clean(0, "with the slot 255 client");
+    expect_plane_clean(1, "with the slot 255 client");
+    foreach (late_slot[i])
+        remote_restart(i % 2, (reference[i % 2] + late_slot[i] + 1024) % 1024, holds[i % 12], reference[i % 2]);
+    remote_planes_deliver();
+
+    // client in slot 0, whose header is also the frame marker
+    wait_cycle(600);
+    set_remote_slot(0);
+    wait_frames(2, 600);
+    expect_remote_cells(2, 0, "with the client moved to slot 0");
+    foreach (first_slot[i])
+        remote_restart(i % 2, (reference[i % 2] + first_slot[i] + 1024) % 1024, holds[(i + 5) % 12], reference[i % 2]);
+    remote_planes_deliver();
+
+    read_expect(REG_MON_STATUS, 32'h18, 32'h1E);
+    read_expect(REG_EVENT_STATUS, 32'h0, 32'h30);
+endtask
+
+// Receive clock stopped inside a cell
+//
+// Every port owns 40 slots: port s mod 4 in five of every eight groups of
+// four slots, so each port's cells stay four slots apart.
+task automatic forty_slot_calendars();
+    for (int slot = 0; slot < 256; slot++) begin
+        bit used;
+        int port;
+        used = (slot / 4) % 8 < 5;
+        port = slot % 4;
+        cal[slot] = used ? 32'h8000_0000 | 32'(port) : 32'h0;
+        cal[512 + slot] = used ? 32'h8000_0000 | (32'(port) << 12) | (32'(SLICE) << 8) | 32'(route[port]) : 32'h0;
+        u_tx.owner[0][slot] = used ? port : 15;
+    end
+endtask
+
+// Words of the cut cell that reach its destination port
+int unsigned cut_first_word = 0;
+int cut_port_words = 0;
+
+task automatic watch_cut_cell();
+    fork
+        forever begin
+            @(negedge line_clk[2]);
+            if (line_out_valid[2] && u_sink2.port_of(line_out_data[2]) == 1
+                && u_sink2.number_of(line_out_data[2]) - cut_first_word < 16)
+                cut_port_words++;
+        end
+    join_none
+endtask
+
+// rx_clk_a stops once beats 0 to beats - 1 of a cell of port 1 are in the
+// FIFO, armed in local cycle arm_cycle, and starts again stop_cycles later at
+// another phase. Plane A stays forced, so nothing of that cell may be
+// delivered, and no header may be checked from beats that never arrived.
+task automatic cut_clock(input int arm_cycle, input int beats, input int stop_cycles, input realtime phase);
+    logic [31:0] first;
+    logic [31:0] status;
+    wait_cycle(arm_cycle);
+    write_register(REG_PLANE_A_ERRORS, 32'h0);
+    u_loop_a.cut_port = 1;
+    u_loop_a.cut_beats = beats;
+    u_loop_a.cut_armed = 1;
+    while (!u_loop_a.stopped)
+        tick();
+    first = u_loop_a.cut_first_beat[31:0];
+    if (u_sink2.port_of(first) != 1)
+        fail($sformatf("the cut cell starts with word 0x%08x, not a word of port 1", first));
+    cut_first_word = u_sink2.number_of(first);
+    cut_port_words = 0;
+    wait_cycles(stop_cycles);
+    u_loop_a.phase_ns = phase;
+    u_loop_a.stopped = 0;
+
+    wait_locked(0, 6);
+    wait_frames(2, 300);
+    $display("%t rx_clk_a stopped after beat %0d of the port 1 cell from word %0d, %0d cycles at %.2f ns: %0d of its words delivered",
+             $realtime, beats - 1, cut_first_word, stop_cycles, phase, cut_port_words);
+    if (cut_port_words != 0)
+        fail($sformatf("%0d words of the port 1 cell from word %0d were delivered, although rx_clk_a stopped after its beat %0d",
+                       cut_port_words, cut_first_word, beats - 1));
+    read_register(REG_PLANE_A_ERRORS, status);
+    if (status != 0)
+        fail($sformatf("plane A counted %0d header and %0d parity errors across the stop after beat %0d of the cell from word %0d",
+                       status[15:0], status[31:16], beats - 1, cut_first_word));
+    read_expect(REG_PLANE_A_STATUS, 32'h3_0000, 32'h3_0000);
+endtask
+
+task automatic run_cut_beat();
+    set_plane(0, 20, 1.3);
+    set_plane(1, 20, 1.3);
+    bring_up("workload");
+    wait_aligned(6);
+    forty_slot_calendars();
+    load_and_check_owners(0, 0);
+    start_clients(1, 1);
+    watch_cut_cell();
+    write_register(REG_MON_CONTROL, 32'h1);
+    wait_frames(2, 300);
+    read_expect(REG_MON_STATUS, 32'h18, 32'h1F);
+    all_lossy(1);
+    all_whole_cells(1);
+
+    // the stop must come at phases below 6.1 ns, where each edge is
+    // generated in the core cycle after the one that stopped the clock
+    cut_clock(300, 3, 14, 4.4);
+    cut_clock(650, 3, 47, 0.0);
+    cut_clock(100, 3, 83, 5.6);
+    cut_clock(900, 3, 114, 2.9);
+
+    write_register(REG_MON_CONTROL, 32'h0);
+    wait_frames(1, 300);
+    all_lossy(0);
+    all_whole_cells(0);
+    read_expect(REG_MON_STATUS, 32'h18, 32'h1F);
+    check_plane_errors_zero();
+    stop_clients();
+    wait_frames(3, 300);
+    check_tails();
 endtask

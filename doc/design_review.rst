@@ -17,7 +17,8 @@ top slice-final-3a against its sign-off and flat timing, rows 48 and 49 from
 slice-final-4a and 4c, rows 50 and 51 from a bench study of the top's
 mutation survivors, row 52 from flat timing of slice-final-6, and rows 53
 to 55 from a stricter antenna reading of the partition's and the top's
-layouts, and row 56 from the sign-off of slice-final-11. No requirement was eased
+layouts, row 56 from the sign-off of slice-final-11, and rows 59 to 62 are
+RTL faults found after release 1.2 by working cases through the RTL. No requirement was eased
 by a fix. A row whose test has run names the commit at which it passed, and the
 rest are still planned.
 
@@ -284,9 +285,8 @@ tester's reset reaches the partitions directly.
        sideband passes the check code one time in 256. Done in 80e0f73. A
        single search could still be held in the wrong beat phase, so 60d654d
        runs one search for each of the four beat phases, and the first
-       confirmed one aligns the plane. A client alone in slot 0 with idle cells
-       elsewhere can still lock to a data phase (once in 200 resets), which the
-       plan states as a limit.
+       confirmed one aligns the plane. A client in slot 0 with idle cells
+       elsewhere could still lock it to a data phase, which row 59 mends.
      - a directed run of ``plane_rx`` with this pattern and two others, 200
        resets each, all aligned at the second marker after 60d654d; planned: ``+test=resets``, with ``SLICE_ID`` 7, port 2 owning slot 0
        on page 1 and this client pattern, where each plane must align within
@@ -965,3 +965,76 @@ tester's reset reaches the partitions directly.
        from a clean checkout: 66 markers, none over 220; the shift stage
        moved 141 diodes beside its hold cells (see
        ``runs/slice_final_13.rst``)
+   * - 59
+     - Both planes equal, slot 255 carries slice 7's port 2 cells on page 1
+       with the client alternating 0x01010001 and 0x01010101, and every other
+       slot carries an idle cell. Beats 1 to 3 of slot 255 read as that
+       port's marker header, the idle cells' zero beats read as headers
+       without a marker, so a data-phase tracker is confirmed a frame after
+       its candidate, 1 to 3 beats before the header phase's tracker. After a
+       receive reset at nearly any point each plane aligns 3 beats early
+       (``delta`` 59 where slot 0 leaves in cycle 62), port 3 receives
+       nothing and no plane fails. A client in any slot after slot 0 does the
+       same when the restart falls between slot 0 and its slot, and a client
+       in slot 0 when it falls inside that cell after its header.
+     - serious
+     - A marker whose sideband differs from its beat's byte parity is a strong
+       candidate, since a data beat's sideband is always its parity. A weak
+       candidate is confirmed only while no tracker holds a strong one and no
+       marker left the FIFO in the three beats before it (``plane_rx``,
+       13968b3). Alignment time is unchanged. The plan states the case that
+       remains: two clients matching marker headers, one in slot 0.
+     - planned: ``+test=payload_marker`` at ``FIFO_DEPTH`` 4 (bench) and 8
+       (``make bench-depth8``), slot-255 and slot-0 clients with receive
+       restarts across the frame
+   * - 60
+     - ``FIFO_DEPTH`` 4, plane A selected, ``rx_clk_a`` stops after the edge
+       that samples beat 2 of a cell and restarts 14 to 114 cycles later. The
+       read side, whose band at depth 4 includes the entry at the
+       synchronized write pointer, reads that unwritten entry (beat 3 of the
+       cell four beats earlier) before it flushes at the next read, so the
+       cut cell is delivered with words 12 to 15 stale, and one or two header
+       errors are counted from the stale entries.
+     - serious
+     - A beat read at the synchronized pointer is passed on only if the
+       pointer has moved past it by the cycle in which it leaves, and is
+       otherwise dropped with the flush (``elastic_fifo``, 13968b3). Flushing
+       at level 0 instead would leave no room at depth 4 for a synchronizer
+       that resolves a cycle late, so the band and the latencies stay as
+       they were.
+     - planned: ``+test=cut_beat`` at ``FIFO_DEPTH`` 4 (bench) and 8
+       (``make bench-depth8``)
+   * - 61
+     - A calendar read waits for phase 3 and ``rst_core_n`` falls shortly
+       before an ``axi_clk`` edge. ``core_active``, cleared at once by the
+       core reset, fed the next state of several ``axi_clk`` registers and
+       gated the ready outputs, so ``request_valid`` could take the abandon
+       branch while ``read_response_valid`` missed it (no response ever), and
+       a ready could be taken as a handshake by one side only.
+     - serious
+     - The AXI side takes ``core_active`` only through a two-stage
+       synchronizer (``core_up``), which gates the readies and the abandon
+       branch. The core-side registers that the AXI side reads take no
+       asynchronous reset and are cleared at core edges, and the core comes
+       up only once no request from before its reset is left (``host_if``,
+       13968b3). The readies change only at ``axi_clk`` edges and are low
+       from the fourth edge after ``rst_core_n`` falls, as the interface now
+       states. The multicycle path from ``core_active`` to the readies goes.
+     - planned: ``make reset-skew`` (core reset swept across the edges on a
+       netlist whose flip-flops see their reset and data at different
+       times) and ``+test=ready_reset``
+   * - 62
+     - A write is accepted, the core samples ``request_valid`` between two
+       ``axi_clk`` edges, and ``rst_axi_n`` falls within the next core
+       period. The request registers, cleared at once by the AXI reset, were
+       copied into the command at the next core edge, so the core could
+       execute a write made of old bits and zeros. ``axi_phase``, cleared by
+       the same reset and sampled at every core edge, could also move the
+       copy to the edge between two ``axi_clk`` edges.
+     - serious
+     - The request registers take no reset, since the core reads them only
+       after ``request_valid``, and ``axi_phase`` passes two more core
+       stages before use (``host_if``, 13968b3). A write takes effect as sent
+       or not at all.
+     - planned: ``make reset-skew`` (AXI reset swept across the core
+       period after the request is sampled)

@@ -325,7 +325,8 @@ pin is early or late by some amount loses that amount from its
 ``axi_clk`` must come from the same source as ``core_clk`` at half its rate,
 with every rising edge of ``axi_clk`` on a rising edge of ``core_clk`` at the
 slice pins. The slice times the paths between the two as ordinary synchronous
-paths and keeps no synchronizer on them, and its Liberty views do not show
+paths, with a synchronizer only where one side's reset reaches the other, and
+its Liberty views do not show
 these internal paths to the chip's timing. Sign-off assumes both pins switch
 together. In flat-timing-13 (both levels' sign-off netlists and SPEF) the
 worst register paths from ``core_clk`` to ``axi_clk`` keep +0.066 ns of
@@ -460,8 +461,9 @@ alone in mid-traffic and all of them together (``+test=resets``).
        ``frame_pulse``, and every calendar page must be written again.
    * - ``rst_axi_n``
      - ``axi_clk``
-     - The AXI ready outputs stay low while this reset or the core reset is
-       asserted, and for the two release edges of each synchronizer.
+     - The AXI ready outputs stay low while this reset is asserted, and from
+       the fourth ``axi_clk`` edge after the core reset asserts until the core
+       has left reset (Basilica-SAR interface, AXI transactions).
    * - ``rst_line0_n`` to ``rst_line3_n``
      - ``line_clk<n>``
      - The line side leaves reset at the second ``line_clk<n>`` edge, and a

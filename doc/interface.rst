@@ -786,17 +786,21 @@ fixed.
   the R channel until ``s_axi_rready``. No other transaction is accepted before
   that handshake.
 * Only full-word writes are supported. A write with ``s_axi_wstrb`` other than
-  0xF is answered SLVERR and ignored.
+  0xF to a mapped address is answered SLVERR and ignored.
 * A calendar access waits for the next phase-3 cycle of the grid (Basilica-SAR
   slice plan, Calendars). A partition register access takes the two cycles of
   the register bus.
-* The ready outputs are low while ``rst_axi_n`` is asserted and while the core
-  is in reset, including the two release edges of each synchronizer.
+* The ready outputs change only just after rising ``axi_clk`` edges. They are
+  low while ``rst_axi_n`` is asserted, and at every ``axi_clk`` edge from the
+  fourth after ``rst_core_n`` falls until the core has left reset and the
+  ``axi_clk`` side has seen it through its synchronizer.
 * A transaction in flight when ``rst_axi_n`` asserts is abandoned. A write that
-  had already reached the core may still take effect.
-* A transaction in flight when the core reset asserts is still answered. Its
-  response code and read data are not checked, and every register holds its
-  reset value once the core leaves reset.
+  had already reached the core takes effect as it was sent, and no other
+  register changes.
+* A transaction in flight when the core reset asserts, or accepted at one of
+  the first three ``axi_clk`` edges after ``rst_core_n`` falls, is still
+  answered, exactly once. Its response code and read data are not checked, and
+  every register holds its reset value once the core leaves reset.
 
 Where requests meet
 -------------------

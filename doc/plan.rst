@@ -189,7 +189,11 @@ write pointer. The planes are mesochronous, so after a reset or flush the read
 side waits until two entries are written and then reads one beat per cycle. If
 it ever finds the FIFO empty or overfull, it flushes, restarts and marks the
 plane unaligned. A beat leaves the FIFO when it is loaded into the FIFO output
-register.
+register. At a depth of 4 the read side may read the entry at the synchronized
+write pointer itself, whose write it has not yet seen. That beat is passed on
+only if the pointer has moved past it by the cycle in which the beat leaves.
+Otherwise the writer has stopped, and the beat is dropped with the flush that
+follows, so a cell cut short at any depth is never delivered.
 
 Alignment
 ~~~~~~~~~
@@ -232,6 +236,19 @@ phase, a false start holds only the tracker of its own phase. In the phase of
 the true headers every marker header is a true marker, so that tracker takes the
 first marker it sees and is confirmed by the next one.
 
+A data phase whose other beats come from idle cells reads as an unbroken run of
+headers, so a payload marker that comes back at the same place in every frame is
+confirmed like a true one, and for a client in a later slot it would be
+confirmed first. The parity tells the two apart. A data beat's sideband always
+equals its byte parity, so a marker whose sideband differs from the parity of
+its own data (a strong candidate) cannot be payload, while one that equals it (a
+weak candidate) may be. A weak candidate is confirmed only while no tracker
+holds a strong candidate and no marker left the FIFO in the three beats before
+it. The marker of slot 0 is weak only when a client in slot 0 makes the parity
+of its first four words equal its own marker header, and the same payload then
+repeats the marker in beats 1 to 3. The rule of the three beats picks beat 0 of
+that cell, whichever beat first leaves the FIFO.
+
 For example, let slice 7 send the cells of port 2 on page 1 in slot 255 while
 the client alternates 0x01010001 and 0x01010101. Every data beat of that cell
 then has the byte parity 0xFDFD, which is the marker header of that port with a
@@ -239,16 +256,17 @@ correct check code. Beats 1 to 3 of slot 255 therefore read as markers one to
 three beats ahead of the true marker in every frame. A single search takes one
 of them and misses slot 0, so the plane never aligns. Here the trackers of the
 three data phases take them, and the tracker of the header phase takes the
-marker of slot 0 as usual.
+marker of slot 0 as usual. Their candidates are weak and the one of slot 0 is
+strong, so the plane aligns on slot 0 whatever beat first left the FIFO.
 
 After a reset the plane waits for the first marker to leave the FIFO (up to one
 frame, half a frame on average) and is aligned by the next one, a frame later.
-No payload can delay this. A false start can still be confirmed when its marker
-header comes back at the same place in every frame and every other beat of its
-phase reads as a header without a marker, for example with a client alone in
-slot 0 and idle cells everywhere else. The true marker comes earlier in the frame and wins, unless
-the first beat out of the FIFO falls inside that cell after its header. The
-plane then aligns to the wrong phase and stays there while the pattern lasts.
+No payload can delay this. A plane can still align to a data phase when the
+marker of slot 0 is weak and a payload marker of another cell comes back in
+every frame, either in the three beats just before slot 0 or first in a phase
+whose other beats read as headers. That takes two clients whose patterns match
+marker headers, one of them in slot 0. The plane then stays in the wrong phase
+while the patterns last.
 
 The arrival offset ``delta`` of a plane is the local cycle in which beat 0 of its
 slot 0 leaves the FIFO. It is captured at every slot-0 header in ALIGNED, and at
@@ -983,8 +1001,14 @@ edge, as derived under SRAM timing.
 axi-to-core hold gap is about 3 ns (2.9 to 3.7 ns per bit), which is taken as
 hold delay on the 60 to 80 data bits of the bridge. A toggle register
 ``axi_phase`` in the ``axi_clk`` domain gives the core side the phase of the
-slow clock. Paths between the two are ordinary timed paths with no
-synchronizer.
+slow clock. Paths between the two are ordinary timed paths, and only the
+resets cross through synchronizers. The core reset reaches the AXI side
+through a two-stage synchronizer of ``core_active`` in the ``axi_clk``
+domain, and the core-side registers that the AXI side reads take no
+asynchronous reset. An AXI reset reaches the core side through
+``axi_phase``, which passes two more stages before use, and through
+``request_valid``, which one core register samples a whole cycle before it is
+used. The request registers that the core copies take no reset.
 
 Crossings between asynchronous domains use Gray-coded pointers or two-stage
 synchronizers behind wrappers, bounded by ``set_max_delay
@@ -1242,9 +1266,8 @@ Timing exceptions
 -----------------
 
 Every exception in the constraints is listed here by mode, with its reason,
-which is also written beside it in the constraints. The top has one
-multicycle path (the ready outputs below), and neither level has a minimum
-delay, a disabled arc or a clock group. In both signed-off modes each false
+which is also written beside it in the constraints. Neither level has a
+multicycle path, a minimum delay, a disabled arc or a clock group. In both signed-off modes each false
 path removes only the hold check. The setup side
 stays timed, and where the path crosses between clocks a maximum delay
 without clock latency bounds it. A false path inside one clock needs a proof
@@ -1291,16 +1314,6 @@ their own repair, which sign-off does not read.
      - asynchronous crossing into synchronizers and pointer-qualified data
      - between clocks. Synchronizer and qualified schemes of the crossings
        check, ``+test=phase``
-   * - top
-     - multicycle of two ``core_clk`` cycles for setup (from the start
-       clock, hold back at one) from ``u_host_if/core_active`` to
-       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-     - ``core_active`` gates the ready outputs, rises only on a core edge
-       that is also an ``axi_clk`` edge and falls only at the asynchronous
-       core reset, so the outputs change as an ``axi_clk`` register would
-     - between ``core_clk`` and ``axi_clk``. The bench fails any run in
-       which a ready output rises after a core edge between two ``axi_clk``
-       edges; it was seen to fail on ``tests/cases/ready_between_edges.patch``
    * - partition
      - ``scan_mode`` held at 0
      - each FIFO side waits for the other domain's start flag

@@ -62,8 +62,11 @@ failing test. Changes since: the partition's assertions only (1304c0f,
 design review row 23); the scan clock muxes of both levels and the
 partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 27 to 32); the deskew write rule around READ_OFFSET changes (3ea8f17,
-85a2a1a; rows 25, 38 and 39); and the AXI ready outputs at a core reset
-(6804831, row 50, in the top's layout since slice-final-8).
+85a2a1a; rows 25, 38 and 39); the AXI ready outputs at a core reset
+(6804831, row 50, in the top's layout since slice-final-8); and the
+alignment on repeated payload markers, the depth-4 FIFO's read at the
+synchronized pointer and both reset crossings of the host interface
+(13968b3, rows 59 to 62).
 
 ## Targets and results
 

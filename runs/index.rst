@@ -70,6 +70,18 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - port-final-18
+     - sar_port
+     - dd16560
+     - ``make port abstract-port`` from an empty build folder (41 min), full sign-off PASS (four jobs beside the top's flow)
+     - +0.048
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 350,096
+     - SIGNOFF PASS, 30 passed, the figures of port-final-17. Its inputs
+       are the same at 13968b3. See :doc:`slice_final_14`.
    * - slice-final-13
      - sar_slice
      - 93eb3ca
@@ -659,6 +671,15 @@ Other runs that decided something:
        5.024 ns mean and 0.669 ns through the hierarchy; scan_clk 0.770 ns
        through the hierarchy. ``make scan-shift-final``: 2 and 12 chains
        pass. See :doc:`slice_final_12`.
+   * - rtl-faults-1
+     - 7359bf3
+     - ``+test=payload_marker`` and ``+test=cut_beat`` at depths 4 and 8,
+       ``make reset-skew`` and the function checks of the top on the RTL of
+       design review rows 59 to 62: every test passes, and each fails on
+       the RTL before the fix (``make reset-skew-case`` on 6804831's
+       ``host_if``); mutants 25 of 30, the same five survivors. ``.ci/run``
+       at e06457a: exit 0 in 35 min with an empty HOME. See
+       :doc:`slice_final_14`.
    * - flat-timing-13
      - f029679
      - ``make flat-timing`` on port-final-17 and slice-final-13: 91 lines

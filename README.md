@@ -10,7 +10,15 @@ top, with 20 SRAMs in all.
 
 ![sar_slice routed](runs/sar_slice_routed.png)
 
-The design is **not signed off**. Release 1.2 was built by one `make signoff`
+The design is **not signed off**. Commit 13968b3 changes the top's RTL
+(four faults, design review rows 59 to 62, each with a test that fails
+before the change and passes after it), so the top's layout figures below,
+from slice-final-13 at 93eb3ca, describe the RTL before it. The partition
+is unchanged and was built and signed off again (port-final-18, SIGNOFF
+PASS, the figures of port-final-17). The top's new layout, slice-final-14,
+had not reached its GDS when this was written (`runs/slice_final_14.rst`).
+
+Release 1.2 was built by one `make signoff`
 from a fresh checkout with an empty `build/` folder (flow at 93eb3ca;
 partition 33 minutes, top 4 h 56 min to GDS; the top's sign-off and the
 project's checks were then started by hand with that recipe's commands, as
@@ -73,9 +81,12 @@ synchronized pointer and both reset crossings of the host interface
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
-| Testbench, coverage | all runs pass; 90% lines and branches | 11 of 11 runs at the top, every run also checking that no AXI ready rises between `axi_clk` edges; partition 100% lines and branches; top 99.5% and 99.3% | port-final-13, 68b665a; slice-final-9 sign-off, e5bce28 | met |
-| AXI ready outputs low while the core is in reset | no ready high after the core reset asserts | high for up to one `axi_clk` cycle at 85a2a1a; low at once with the fix (`+test=ready_reset`), in RTL and in both netlists of slice-final-9 | slice-final-9 sign-off (bench, gatesim, rtl), e5bce28 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-17, 93eb3ca; slice-final-13, 93eb3ca | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
+| Testbench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs at the top, every run also checking that no AXI ready changes between `axi_clk` edges; partition 100% lines and branches; top 100% and 99.6% | port-final-18, dd16560; function run on 7359bf3 | met in RTL |
+| AXI ready outputs at a core reset | low from the fourth `axi_clk` edge after `rst_core_n` falls; every transfer answered once | `+test=ready_reset` passes; `make reset-skew` (skewed resets on a `host_if` netlist) passes, and rejects 6804831's `host_if` (29 transfers never answered, 92 responses without a transfer) | 7359bf3 | met in RTL; no layout of this RTL yet |
+| A write across an AXI reset | takes effect as sent or not at all | `make reset-skew` passes; 6804831's `host_if` wrote a register the host never named in 10 trials | 7359bf3 | met in RTL |
+| Alignment with a payload that repeats a marker header | each plane aligns on slot 0 | `+test=payload_marker` (slot 255 and slot 0 clients, restarts across the frame) passes at depths 4 and 8; on dd16560 it aligned 3 beats early | 7359bf3 | met in RTL |
+| A cell cut by a stopped receive clock | never delivered | `+test=cut_beat` passes at depths 4 and 8; on dd16560 depth 4 delivered 12 words of the cut cell | 7359bf3 | met in RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-18, dd16560; function run on 7359bf3 (slice-final-13, 93eb3ca, the same) | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
 | Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-17, 93eb3ca | met, signed off |
@@ -121,13 +132,15 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (`.ci/run` exit 0 in a clean worktree of 93eb3ca with an empty HOME and no `build/`, 11 minutes beside the partition's build) |
+| `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (`.ci/run` exit 0 in a clean worktree of e06457a with an empty HOME and no `build/`, 35 minutes beside the top's layout) |
 | `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks (outside CI; about 6 h on 15 cores from a fresh checkout with an empty folder, slice-final-13) |
 | `make port` | `sar_port` from RTL to GDS through the project's own stages |
 | `make abstract-port` | the partition's LEF and Liberty of both modes (slow, typical, fast, one corner and mode per session) |
 | `make slice` | `sar_slice` from RTL to GDS, with the partitions as blocks |
 | `make clock-report-port`, `make clock-report-slice`, `make flat-timing` | insertion delay, skew and hold-buffer share of each level in both modes; flat timing and clock figures through the hierarchy |
 | `make xcheck` | four-state reset simulation of the top RTL in Icarus |
+| `make bench-depth8` | `+test=payload_marker` and `+test=cut_beat` on a bench built at `FIFO_DEPTH` 8 (in `make ci`) |
+| `make reset-skew`, `make reset-skew-case` | the host interface flattened to generic cells, each flip-flop given its own seeded delay on reset and next state, and both resets swept across the clock edges with a pin-level AXI checker (about 9 minutes on 4 cores); the case must reject 6804831's `host_if` (both in `make ci`) |
 | `make scan-shift-port`, `make scan-shift-slice`, `make scan-shift-final` | shift through every scan chain of the placed netlists, and of both routed levels |
 | `make antenna-strict-port`, `make antenna-strict-slice` | the kit's antenna deck made stricter at run time (every net held to the no-diode limit unless a diode joins it on the layer counted; a ratio up to 220 against the limit of 200 stands), on each level's GDS; `make antenna-strict-case` (in `make ci`) must fail on a drawn case of three gates on long wires, one of which the kit's own deck passes |
 | `make pin-timing` | worst setup and hold at the top's plane and frame pins and the range of their clock-to-output delay, read from the top's Liberty views at each corner (`scripts/pin_timing.py`); `make pin-timing-case` (in `make ci`) checks its figures on a hand-written view and its refusal of a damaged one |

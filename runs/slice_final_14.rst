@@ -1,5 +1,5 @@
 RTL faults of rows 59 to 62, port-final-18 and slice-final-14
-============================================================
+=============================================================
 
 Four RTL faults were found by working cases through the RTL after release
 1.2 (design review rows 59 to 62). Commit 13968b3 mends them in

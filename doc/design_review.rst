@@ -984,9 +984,10 @@ tester's reset reaches the partitions directly.
        marker left the FIFO in the three beats before it (``plane_rx``,
        13968b3). Alignment time is unchanged. The plan states the case that
        remains: two clients matching marker headers, one in slot 0.
-     - planned: ``+test=payload_marker`` at ``FIFO_DEPTH`` 4 (bench) and 8
+     - ``+test=payload_marker`` at ``FIFO_DEPTH`` 4 (bench) and 8
        (``make bench-depth8``), slot-255 and slot-0 clients with receive
-       restarts across the frame
+       restarts across the frame: failed at dd16560, passed at 7359bf3 and
+       in slice-final-14's sign-off bench
    * - 60
      - ``FIFO_DEPTH`` 4, plane A selected, ``rx_clk_a`` stops after the edge
        that samples beat 2 of a cell and restarts 14 to 114 cycles later. The
@@ -1002,8 +1003,9 @@ tester's reset reaches the partitions directly.
        at level 0 instead would leave no room at depth 4 for a synchronizer
        that resolves a cycle late, so the band and the latencies stay as
        they were.
-     - planned: ``+test=cut_beat`` at ``FIFO_DEPTH`` 4 (bench) and 8
-       (``make bench-depth8``)
+     - ``+test=cut_beat`` at ``FIFO_DEPTH`` 4 (bench) and 8
+       (``make bench-depth8``): failed at depth 4 at dd16560, passed at
+       7359bf3 and in slice-final-14's sign-off bench
    * - 61
      - A calendar read waits for phase 3 and ``rst_core_n`` falls shortly
        before an ``axi_clk`` edge. ``core_active``, cleared at once by the
@@ -1020,9 +1022,10 @@ tester's reset reaches the partitions directly.
        13968b3). The readies change only at ``axi_clk`` edges and are low
        from the fourth edge after ``rst_core_n`` falls, as the interface now
        states. The multicycle path from ``core_active`` to the readies goes.
-     - planned: ``make reset-skew`` (core reset swept across the edges on a
-       netlist whose flip-flops see their reset and data at different
-       times) and ``+test=ready_reset``
+     - ``make reset-skew`` (core reset swept across the edges on a netlist
+       whose flip-flops see their reset and data at different times) and
+       ``+test=ready_reset``: passed at 7359bf3; ``make reset-skew-case``
+       fails 6804831's ``host_if`` (29 transfers never answered)
    * - 62
      - A write is accepted, the core samples ``request_valid`` between two
        ``axi_clk`` edges, and ``rst_axi_n`` falls within the next core
@@ -1036,5 +1039,6 @@ tester's reset reaches the partitions directly.
        after ``request_valid``, and ``axi_phase`` passes two more core
        stages before use (``host_if``, 13968b3). A write takes effect as sent
        or not at all.
-     - planned: ``make reset-skew`` (AXI reset swept across the core
-       period after the request is sampled)
+     - ``make reset-skew`` (AXI reset swept across the core period after
+       the request is sampled): passed at 7359bf3; ``make reset-skew-case``
+       sees 6804831's ``host_if`` write a register the host never named

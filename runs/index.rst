@@ -70,6 +70,22 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-14
+     - sar_slice
+     - 13968b3
+     - ``make slice`` on port-final-18's views, to GDS (5 h 6 min), full sign-off FAIL (eight jobs, started by hand at 86a698a)
+     - +0.066
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 556,344
+     - The top of the RTL of design review rows 59 to 62. 28 checks pass;
+       failed: levels (the partition's report predated the RTL change; see
+       the record); open: mutants (25 of 30) and the record. Clock reports,
+       flat timing (flat-timing-14), scan shift, floorplan checks and
+       xcheck pass; the strict antenna reading fails on one gate
+       (antenna-strict-7). See :doc:`slice_final_14`.
    * - port-final-18
      - sar_port
      - dd16560
@@ -671,6 +687,20 @@ Other runs that decided something:
        5.024 ns mean and 0.669 ns through the hierarchy; scan_clk 0.770 ns
        through the hierarchy. ``make scan-shift-final``: 2 and 12 chains
        pass. See :doc:`slice_final_12`.
+   * - flat-timing-14
+     - 86a698a
+     - ``make flat-timing`` on port-final-18 and slice-final-14: 91 lines
+       pass; setup +0.066 ns, +0.170 ns across the boundary; core_clk
+       5.005 ns mean and 0.634 ns through the hierarchy; scan_clk 0.776 ns
+       through the hierarchy; register paths between ``axi_clk`` and
+       ``core_clk`` at setup +2.056 ns and hold +0.673 ns. ``make
+       scan-shift-final``: 2 and 12 chains pass. See :doc:`slice_final_14`.
+   * - antenna-strict-7
+     - 86a698a
+     - ``make antenna-strict-port antenna-strict-slice`` on port-final-18
+       and slice-final-14: partition 8 markers, PASS; top 84 markers, 10
+       over 220 on one gate (``u_plane_tx/hold9509``, 264.4), FAIL. See
+       :doc:`slice_final_14`.
    * - rtl-faults-1
      - 7359bf3
      - ``+test=payload_marker`` and ``+test=cut_beat`` at depths 4 and 8,
@@ -790,17 +820,17 @@ Other runs that decided something:
        ``doc/model.rst``.
 
 The partition's clock and hold-buffer report for the hand-off is
-``sar_port_clock_report.txt`` (port-final-16): core_clk 2.618 ns mean
+``sar_port_clock_report.txt`` (port-final-18, the same as port-final-16's): core_clk 2.618 ns mean
 insertion delay at the slow corner against 2.7 ns, skew 0.496 ns against
 0.6 ns with the SRAM clock pins counted, scan_clk 1.659 ns mean on the core
 tree in shift, and hold buffers at 8.21% of the standard-cell area against
 10%. The top's is ``sar_slice_clock_report.txt``
-(slice-final-12), with every test mux's tree listed: core_clk 5.038 ns mean to
-the top's registers against 4.95 to 5.10 ns and 0.632 ns of skew, axi_clk
-2.570 ns at the latest sink, scan_clk 2.615 ns at the latest sink in shift
-against its 2.7 ns ceiling with 0.481 ns of skew, and hold buffers at 5.27%.
+(slice-final-14), with every test mux's tree listed: core_clk 5.022 ns mean to
+the top's registers against 4.95 to 5.10 ns and 0.575 ns of skew, axi_clk
+2.588 ns at the latest sink, scan_clk 2.609 ns at the latest sink in shift
+against its 2.7 ns ceiling with 0.466 ns of skew, and hold buffers at 4.93%.
 
 Layout pictures after placement: ``sar_port_place.png`` and
 ``sar_slice_place.png``; of the routed layouts of port-final-16
-(``sar_port_routed.png``) and slice-final-12 (``sar_slice_routed.png``). All are drawn by
+(``sar_port_routed.png``) and slice-final-14 (``sar_slice_routed.png``). All are drawn by
 ``scripts/layout_picture.py``.

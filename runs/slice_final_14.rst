@@ -90,5 +90,98 @@ Top, slice-final-14
 ``make slice`` at 13968b3 on port-final-18's views started at 05:07. Global
 routing ended with no overflow (Metal2 43.7%), setup +0.060 ns at slow and
 hold +0.042 ns at fast on estimated wires, and 1,406 hold buffers (4.25%
-of the cell area). The first detailed route ended clean, and the first
-antenna round found 266 violations.
+of the cell area). Detailed routing took 2 h 29 min (05:35 to 08:04): its
+first pass 42 min, clean, then three antenna rounds with 266, 31 and 2
+violations. The first round's route spent about 45 minutes in one
+guides-tiles pass on one thread (21 markers) before its stubborn-tiles
+pass cleared them. The finish stage took 14 minutes, the closing stage's
+first round started at setup -0.081 ns and its second at +0.057 ns (hold
++0.020 ns at fast on its own extraction), and ``make slice`` wrote the GDS
+at 10:13, 5 h 6 min after it started.
+
+The rest of ``make signoff``'s recipe was then run with its own commands
+(the top's sign-off with eight jobs, the checks and the strict antenna
+readings beside it), from 10:14 at 86a698a, whose flow and RTL are those of
+13968b3::
+
+    FAIL  levels       0 of 1 items passed
+            fail sar_port: build/sar_port/signoff_full/report.json says PASS, but changed since: rtl/slice/elastic_fifo.v, rtl/slice/host_if.v, rtl/slice/plane_rx.v
+    OPEN  mutants      1 of 2 items passed
+    OPEN  record       0 of 1 items passed
+    SIGNOFF FAIL sar_slice (not signed off): 28 passed; failed: levels; open: mutants, record; not applicable: frozen, rebuilt, faults
+
+The levels check reads the partition's own sign-off report, which had run
+at dd16560, before the top's RTL changed, so it was stale for this top. The
+partition's sign-off was run again at 86a698a for it (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - slice-final-13 (93eb3ca)
+     - slice-final-14 (13968b3)
+   * - Setup at slow, hold (worst of modes and corners)
+     - +0.066457, +0.044489 ns
+     - +0.065733, +0.057743 ns
+   * - Worst setup path
+     - ``u_host_if/core_active`` to ``request_address``
+     - ``u_host_if/s_axi_bvalid`` to its output port
+   * - Power, IR drop, cell area
+     - 214.33 mW, 0.358%, 555,903 um2
+     - 214.78 mW, 0.381%, 556,344 um2
+   * - Mutants
+     - 25 of 30, 17 of 20
+     - 25 of 30, 17 of 20, the same five survivors
+   * - Hold buffers
+     - 5.28%
+     - 4.93%
+   * - Strict antenna reading of the top
+     - 66 markers, none over 220
+     - 84 markers, 10 over 220 (FAIL)
+
+The project's checks on port-final-18 and slice-final-14:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``make clock-report-port``, ``make clock-report-slice``
+     - every line passes. Partition: the same report as port-final-17.
+       Top: core_clk 5.022 ns mean to its registers, skew 0.575 ns;
+       axi_clk 2.588 ns at the latest sink; scan_clk 2.609 ns at the
+       latest sink in shift, skew 0.466 ns; hold buffers 4.93%
+   * - ``make flat-timing`` (flat-timing-14)
+     - 91 lines pass, none fail; setup +0.066 ns, +0.170 ns across the
+       boundary, hold +0.064 ns at fast; core_clk 5.005 ns mean and
+       0.634 ns through the hierarchy; scan_clk 0.776 ns through the
+       hierarchy in shift. Between ``axi_clk`` and ``core_clk`` the worst
+       register paths keep setup +2.056 ns (core to axi, slow) and
+       +2.965 ns (axi to core, slow) and hold +0.933 ns (core to axi, fast)
+       and +0.673 ns (axi to core, fast)
+   * - ``make scan-shift-port``, ``scan-shift-slice``, ``scan-shift-final``
+     - 2 and 12 chains pass
+   * - ``make xcheck``, ``make check-floorplan-port``,
+       ``make check-floorplan-slice``
+     - pass, and their damaged cases fail
+   * - ``make antenna-strict-port``, ``make antenna-strict-slice``
+     - partition 8 markers, none over 220, PASS; top 84 markers, FAIL on
+       one gate: ``u_plane_tx/hold9509`` (``sg13g2_dlygate4sd3_1``) on
+       ``cell_tx_data[3][125]``, a ``u_port3`` output, reads 264.4 from
+       Metal3 up at (1344.1, 1327.4) um, although that net's diode
+       ``partition_diode_2026`` stands about 2 um from it. Why the reading
+       does not count that diode was not traced
+
+Not done
+--------
+
+The top is not signed off: the strict antenna reading fails on one gate
+(above), the mutants stay at 25 of 30 with the same five survivors
+(argued in ``signoff/pending``), and so there is no record. ``make
+signoff`` again did not run as one command: the partition was built and
+signed off at dd16560 while the RTL was being changed, and the top's
+sign-off and checks were started by hand after ``make slice``. The
+scan_clk skew through the hierarchy in shift, 0.776 ns against 0.8, is the
+thinnest figure.

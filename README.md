@@ -10,50 +10,41 @@ top, with 20 SRAMs in all.
 
 ![sar_slice routed](runs/sar_slice_routed.png)
 
-The design is **not signed off**. Commit 13968b3 changes the top's RTL
-(four faults, design review rows 59 to 62, each with a test that fails
-before the change and passes after it), so the top's layout figures below,
-from slice-final-13 at 93eb3ca, describe the RTL before it. The partition
-is unchanged and was built and signed off again (port-final-18, SIGNOFF
-PASS, the figures of port-final-17). The top's new layout, slice-final-14,
-had not reached its GDS when this was written (`runs/slice_final_14.rst`).
+The design is **not signed off**. Commit 13968b3 mends four RTL faults of
+the top (design review rows 59 to 62, each with a test that fails before
+the change and passes after it), and the top was laid out again on it
+(slice-final-14). The partition is unchanged.
 
-Release 1.2 was built by one `make signoff`
-from a fresh checkout with an empty `build/` folder (flow at 93eb3ca;
-partition 33 minutes, top 4 h 56 min to GDS; the top's sign-off and the
-project's checks were then started by hand with that recipe's commands, as
-`runs/slice_final_13.rst` says).
+The partition `sar_port` (run port-final-18, rebuilt from an empty folder
+with the same figures as port-final-17) ends SIGNOFF PASS and meets every
+limit of its own clock report in both modes; its figures are in
+`runs/signoff.csv`, written by `signoff run --record`.
 
-The partition `sar_port` (run port-final-17, equal to port-final-16 line
-for line in DEF) ends SIGNOFF PASS, passes `signoff run --release` on the
-same build and meets every limit of its own clock report in both modes; its
-figures are in `runs/signoff.csv`, written by `signoff run --record`.
-
-The top `sar_slice` (run slice-final-13, on
-port-final-17's views) ends SIGNOFF OPEN: every check passes but the
-mutants (25 of 30 against 26, the same five survivors, argued unreachable
-in `signoff/pending`) and therefore its record, among them setup and hold
-in both modes (+0.066 ns and +0.044 ns), the electrical limits, antennas,
-every DRC deck, LVS, levels, IR drop, power, gate-level simulation and the
-RTL comparison. Its clock report, flat timing (setup +0.066 ns, +0.274 ns
-across the partition boundary, `scan_clk` skew through the hierarchy
-0.772 ns against 0.8), scan shift through all 12 chains, the floorplan
-checks, the four-state reset simulation and the strict antenna reading
-pass.
+The top `sar_slice` (run slice-final-14, on port-final-18's views) passes
+28 checks of its sign-off, among them setup and hold in both modes
+(+0.066 ns and +0.058 ns), the electrical limits, the kit's antenna check,
+every DRC deck, LVS, IR drop, power, gate-level simulation and the RTL
+comparison. It is open on the mutants (25 of 30 against 26, the same five
+survivors, argued unreachable in `signoff/pending`) and therefore its
+record. Its levels check failed in that run because the partition's own
+sign-off report predated the RTL change; see `runs/slice_final_14.rst` for
+the partition's run again at 86a698a. Its clock report, flat timing (setup
++0.066 ns, +0.170 ns across the partition boundary, `scan_clk` skew through
+the hierarchy 0.776 ns against 0.8), scan shift through all 12 chains, the
+floorplan checks and the four-state reset simulation pass.
 
 The strict antenna reading (an own check, stricter than the kit's deck that
-sign-off runs: a diode counts from the layer that joins it) now passes at
-both levels (8 and 66 markers, none over 220). On slice-final-12 it failed
-on the hold delay cell `u_plane_tx/hold10500`, which the shift stage's hold
-repair had put about 140 um from its partition output net's one diode;
-93eb3ca keeps a diode beside every gate that a partition drives through the
-repairs after global routing (design review row 58).
-Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_13.rst`, `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
+sign-off runs: a diode counts from the layer that joins it) passes in the
+partition and **fails at the top** on one gate: the hold delay cell
+`u_plane_tx/hold9509` on the `u_port3` output `cell_tx_data[3][125]` reads
+264.4 from Metal3 up, although that net's diode stands about 2 um from it.
+The cause was not traced, and no fix has been made.
+Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_14.rst`, `runs/slice_final_13.rst`, `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
 `runs/port_final_10.rst`.
 
-**Release 1.2** is the commit tagged `v1.2` (record: `runs/release_1_2.rst`):
+No release has been cut from slice-final-14. **Release 1.2** is the commit tagged `v1.2` (record: `runs/release_1_2.rst`):
 the partition port-final-17, which passes `signoff run --release`, and the
 top slice-final-13, which is not signed off (mutants and record open).
 `make handoff` built their views, netlists, SPEF, constraints and clock
@@ -82,41 +73,41 @@ synchronized pointer and both reset crossings of the host interface
 |---|---|---|---|---|
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
 | Testbench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs at the top, every run also checking that no AXI ready changes between `axi_clk` edges; partition 100% lines and branches; top 100% and 99.6% | port-final-18, dd16560; function run on 7359bf3 | met in RTL |
-| AXI ready outputs at a core reset | low from the fourth `axi_clk` edge after `rst_core_n` falls; every transfer answered once | `+test=ready_reset` passes; `make reset-skew` (skewed resets on a `host_if` netlist) passes, and rejects 6804831's `host_if` (29 transfers never answered, 92 responses without a transfer) | 7359bf3 | met in RTL; no layout of this RTL yet |
+| AXI ready outputs at a core reset | low from the fourth `axi_clk` edge after `rst_core_n` falls; every transfer answered once | `+test=ready_reset` passes; `make reset-skew` (skewed resets on a `host_if` netlist) passes, and rejects 6804831's `host_if` (29 transfers never answered, 92 responses without a transfer) | 7359bf3; slice-final-14's netlists in its gate-level simulation | met |
 | A write across an AXI reset | takes effect as sent or not at all | `make reset-skew` passes; 6804831's `host_if` wrote a register the host never named in 10 trials | 7359bf3 | met in RTL |
 | Alignment with a payload that repeats a marker header | each plane aligns on slot 0 | `+test=payload_marker` (slot 255 and slot 0 clients, restarts across the frame) passes at depths 4 and 8; on dd16560 it aligned 3 beats early | 7359bf3 | met in RTL |
 | A cell cut by a stopped receive clock | never delivered | `+test=cut_beat` passes at depths 4 and 8; on dd16560 depth 4 delivered 12 words of the cut cell | 7359bf3 | met in RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-18, dd16560; function run on 7359bf3 (slice-final-13, 93eb3ca, the same) | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
-| Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-17, 93eb3ca | met, signed off |
-| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.064 ns | port-final-17, 93eb3ca | met, signed off |
-| core_clk insertion delay in a partition | 2.7 ns | 2.618 ns mean at slow | port-final-17, 93eb3ca | met |
-| core_clk skew in a partition domain | 0.6 ns | 0.496 ns with the SRAM clock pins counted (2.286 to 2.782 ns), in both modes | port-final-17, 93eb3ca | met |
-| line_clk and scan_clk insertion in a partition | at most 2.7 ns | line_clk 0.651 ns and scan_clk 1.823 ns at the latest sink (core tree, bypass; 1.659 ns mean) | port-final-17, 93eb3ca | met |
-| Hold buffers, partition | at most 10% of cell area | 8.21% | port-final-17, 93eb3ca | met |
-| Static IR drop, partition | 2% | 0.112% | port-final-17, 93eb3ca | met |
-| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-17, 93eb3ca (the clip on port-final-13) | met |
-| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.032 ns mean through the hierarchy (flat timing), 5.034 ns to the top's own registers (clock report) | slice-final-13, 93eb3ca; flat-timing-13 | met |
-| axi_clk insertion, top | at most 2.7 ns | 2.553 ns at the latest sink | slice-final-13 clock report | met |
-| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.635 ns; scan_clk 0.772 ns of skew and 2.859 ns latest in shift | flat-timing-13 (port-final-17, slice-final-13) | met |
-| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.619 ns at the top's latest sink, skew 0.468 ns at the top | slice-final-13 clock report, flat-timing-13 | met |
-| Electrical limits at the top | no pin over its slew or capacitance limit | none over | slice-final-13, 93eb3ca | met |
-| Setup at slow, `sar_slice`, routed | no negative slack | +0.066 ns in sign-off and in flat timing, +0.274 ns across the partition boundary | slice-final-13, 93eb3ca; flat-timing-13 | met |
-| Hold, `sar_slice`, both modes | no negative slack | +0.044 ns in sign-off; +0.054 ns in flat timing | slice-final-13, 93eb3ca; flat-timing-13 | met |
-| Hold buffers, top | at most 10% of cell area | 5.28% | slice-final-13, 93eb3ca | met |
-| Static IR drop, top | 1% | 0.358% | slice-final-13, 93eb3ca | met |
-| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and antennas pass (the partition judged by its own run) | slice-final-13, 93eb3ca | met |
-| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 8 markers, top: 66 markers, none over 220 at either | antenna-strict-6 on port-final-17 and slice-final-13 | met |
-| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-17 and slice-final-13, 93eb3ca | met |
+| Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-18, dd16560 | met, signed off |
+| Hold at slow, typical and fast, both modes, `sar_port` | no negative slack | +0.064 ns | port-final-18, dd16560 | met, signed off |
+| core_clk insertion delay in a partition | 2.7 ns | 2.618 ns mean at slow | port-final-18, dd16560 | met |
+| core_clk skew in a partition domain | 0.6 ns | 0.496 ns with the SRAM clock pins counted (2.286 to 2.782 ns), in both modes | port-final-18, dd16560 | met |
+| line_clk and scan_clk insertion in a partition | at most 2.7 ns | line_clk 0.651 ns and scan_clk 1.823 ns at the latest sink (core tree, bypass; 1.659 ns mean) | port-final-18, dd16560 | met |
+| Hold buffers, partition | at most 10% of cell area | 8.21% | port-final-18, dd16560 | met |
+| Static IR drop, partition | 2% | 0.112% | port-final-18, dd16560 | met |
+| DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-18, dd16560 (the clip on port-final-13) | met |
+| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.005 ns mean through the hierarchy (flat timing), 5.022 ns to the top's own registers (clock report) | slice-final-14, 13968b3; flat-timing-14 | met |
+| axi_clk insertion, top | at most 2.7 ns | 2.588 ns at the latest sink | slice-final-14 clock report | met |
+| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.634 ns; scan_clk 0.776 ns of skew in shift | flat-timing-14 (port-final-18, slice-final-14) | met |
+| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.609 ns at the top's latest sink, skew 0.466 ns at the top | slice-final-14 clock report | met |
+| Electrical limits at the top | no pin over its slew or capacitance limit | none over | slice-final-14, 13968b3 | met |
+| Setup at slow, `sar_slice`, routed | no negative slack | +0.066 ns in sign-off and in flat timing, +0.170 ns across the partition boundary | slice-final-14, 13968b3; flat-timing-14 | met |
+| Hold, `sar_slice`, both modes | no negative slack | +0.058 ns in sign-off; +0.064 ns in flat timing | slice-final-14, 13968b3; flat-timing-14 | met |
+| Hold buffers, top | at most 10% of cell area | 4.93% | slice-final-14, 13968b3 | met |
+| Static IR drop, top | 1% | 0.381% | slice-final-14, 13968b3 | met |
+| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and the kit's antenna check pass (the partition judged by its own run) | slice-final-14, 13968b3 | met |
+| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 8 markers, none over 220; top: 84 markers, one gate at 264.4 (`u_plane_tx/hold9509`) | antenna-strict-7 on port-final-18 and slice-final-14 | open at the top |
+| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-18 and slice-final-14 | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |
 
 Placed figures use ideal clocks and estimated wires. Every timing figure rests
 on the kit's Liberty views of the SRAMs. Power on the workload at the typical
-corner is 37.5 mW for one partition (port-final-17) and 214.3 mW for the slice
-(slice-final-13), with the activity of the bench's workload run and
+corner is 37.5 mW for one partition (port-final-18) and 214.8 mW for the slice
+(slice-final-14), with the activity of the bench's workload run and
 glitches left out. Run records are in `runs/`, and `runs/signoff.csv` holds the
 partition's signed-off figures as written by `signoff run --record`.
 

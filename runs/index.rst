@@ -81,8 +81,9 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - 0
      - 556,344
      - The top of the RTL of design review rows 59 to 62. 28 checks pass;
-       failed: levels (the partition's report predated the RTL change; see
-       the record); open: mutants (25 of 30) and the record. Clock reports,
+       failed: levels (the partition's report predated the RTL change;
+       passed in a levels-only run after the partition's sign-off at
+       86a698a); open: mutants (25 of 30) and the record. Clock reports,
        flat timing (flat-timing-14), scan shift, floorplan checks and
        xcheck pass; the strict antenna reading fails on one gate
        (antenna-strict-7). See :doc:`slice_final_14`.

@@ -112,7 +112,11 @@ readings beside it), from 10:14 at 86a698a, whose flow and RTL are those of
 
 The levels check reads the partition's own sign-off report, which had run
 at dd16560, before the top's RTL changed, so it was stale for this top. The
-partition's sign-off was run again at 86a698a for it (below).
+partition's sign-off was run again at 86a698a (ten jobs, 10:45 to 10:57,
+SIGNOFF PASS, 30 passed, the same figures), and ``signoff run
+signoff/sar_slice.toml --only levels`` then passed (1 of 1). The top's
+full run was not repeated, so apart from levels its open items are the
+mutants and the record.
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +181,11 @@ The project's checks on port-final-18 and slice-final-14:
 Not done
 --------
 
-The top is not signed off: the strict antenna reading fails on one gate
-(above), the mutants stay at 25 of 30 with the same five survivors
-(argued in ``signoff/pending``), and so there is no record. ``make
+The top is not signed off: the mutants stay at 25 of 30 with the same five survivors
+(argued in ``signoff/pending``), and so there is no record. The project's
+strict antenna reading fails on one gate (above). ``make pin-timing`` did
+not run, since the top's Liberty views (``make abstract-slice``) were not
+built for slice-final-14. ``make
 signoff`` again did not run as one command: the partition was built and
 signed off at dd16560 while the RTL was being changed, and the top's
 sign-off and checks were started by hand after ``make slice``. The

@@ -27,8 +27,8 @@ every DRC deck, LVS, IR drop, power, gate-level simulation and the RTL
 comparison. It is open on the mutants (25 of 30 against 26, the same five
 survivors, argued unreachable in `signoff/pending`) and therefore its
 record. Its levels check failed in that run because the partition's own
-sign-off report predated the RTL change; see `runs/slice_final_14.rst` for
-the partition's run again at 86a698a. Its clock report, flat timing (setup
+sign-off report predated the RTL change, and passed in a levels-only run
+once the partition's sign-off had run again at 86a698a (SIGNOFF PASS). Its clock report, flat timing (setup
 +0.066 ns, +0.170 ns across the partition boundary, `scan_clk` skew through
 the hierarchy 0.776 ns against 0.8), scan shift through all 12 chains, the
 floorplan checks and the four-state reset simulation pass.

@@ -3,11 +3,11 @@
 // Beats leave the elastic FIFO in fifo_out. We search for the frame marker in each
 // of the four beat phases on its own, so a false start in one phase never hides the
 // true marker in another, and the first candidate confirmed by a marker 1,024 beats
-// later aligns the plane. A candidate that may be payload gives way to one that
-// cannot be. Each header is then checked in the cycle after fifo_out
-// against the egress entry of the cell's page, and a good cell from a plane inside
-// its deskew window goes to its destination partition on the next edge, followed
-// by its other three beats.
+// later aligns the plane. Once a beat has shown which phase carries the headers,
+// only a candidate of that phase is confirmed. Each header is then checked in the
+// cycle after fifo_out against the egress entry of the cell's page, and a good
+// cell from a plane inside its deskew window goes to its destination partition on
+// the next edge, followed by its other three beats.
 module plane_rx #(
     parameter FIFO_DEPTH = 4
 ) (
@@ -103,31 +103,45 @@ module plane_rx #(
 
     reg  [1:0] beat_phase;
     reg  [2:0] recent_markers;
+    reg        proof_valid;
+    reg  [1:0] proof_phase;
     wire [3:0] syncing;
-    wire [3:0] strong_sync;
     wire [3:0] confirmed;
     wire       confirm = |confirmed;
+    wire       misaligned;
+
+    // A data beat's sideband is always its byte parity, so a beat whose sideband
+    // is a header with a correct check code and differs from the parity of its
+    // own data is a header, and its phase is the header phase. The last such
+    // beat names the phase until the stream stops or the plane leaves ALIGNED.
+    wire header_proof = fifo_valid & code_good & ~parity_good;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             beat_phase <= 2'd0;
             recent_markers <= 3'd0;
+            proof_valid <= 1'b0;
+            proof_phase <= 2'd0;
         end else if (!fifo_valid) begin
             recent_markers <= 3'd0;
+            proof_valid <= 1'b0;
         end else begin
             beat_phase <= beat_phase + 2'd1;
             recent_markers <= {recent_markers[1:0], marker};
+            if (misaligned) begin
+                proof_valid <= 1'b0;
+            end else if (header_proof) begin
+                proof_valid <= 1'b1;
+                proof_phase <= beat_phase;
+            end
         end
     end
 
-    // A data beat's sideband is always its byte parity, so a marker whose sideband
-    // differs from the parity of its own data cannot come from a payload. Such a
-    // strong candidate holds off the confirmation of any weak one, and a weak one
-    // also waits while a marker came in the three beats before it, because a cell
-    // whose payload repeats its own marker header puts the true marker first.
-    wire parity_marker = marker & parity_good;
-    wire strong_waiting = |(syncing & strong_sync);
-    wire weak_allowed = ~strong_waiting & (recent_markers == 3'd0);
+    // With the header phase shown, only its tracker is confirmed, and a marker that
+    // shows the phase itself may always confirm. Without it, a candidate is
+    // confirmed only while no marker came in the three beats before it, because a
+    // cell whose payload repeats its own marker header puts the true marker first.
+    wire [3:0] phase_allowed = proof_valid ? 4'b0001 << proof_phase : {4{recent_markers == 3'd0}};
 
     // One tracker per beat phase, each in HUNT or SYNC. The count is the beat
     // position from the tracker's candidate, so its header positions fall on its
@@ -138,21 +152,18 @@ module plane_rx #(
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_tracker
             reg       sync;
-            reg       candidate_strong;
             reg [9:0] count;
 
             wire own_beat = fifo_valid & (beat_phase == index);
             wire frame_end = (count == 10'd0);
-            wire may_confirm = running & (candidate_strong | weak_allowed);
+            wire may_confirm = running & (header_proof | phase_allowed[index]);
 
             assign syncing[index] = sync;
-            assign strong_sync[index] = candidate_strong;
             assign confirmed[index] = own_beat & sync & frame_end & marker & may_confirm;
 
             always @(posedge clk or negedge reset_n) begin
                 if (!reset_n) begin
                     sync <= 1'b0;
-                    candidate_strong <= 1'b0;
                     count <= 10'd0;
                 end else if (!fifo_valid || locked) begin
                     sync <= 1'b0;
@@ -161,7 +172,6 @@ module plane_rx #(
                     if (own_beat) begin
                         if (marker && !(sync && frame_end && may_confirm)) begin
                             sync <= 1'b1;
-                            candidate_strong <= ~parity_marker;
                             count <= 10'd1;
                         end else if (sync && (marker || frame_end || !code_good)) begin
                             sync <= 1'b0;
@@ -177,7 +187,7 @@ module plane_rx #(
 
     wire header_beat = fifo_valid & locked & (position[1:0] == 2'd0);
     wire frame_beat = header_beat & (position[9:2] == 8'd0);
-    wire misaligned = header_beat & (frame_beat ^ marker);
+    assign misaligned = header_beat & (frame_beat ^ marker);
     wire slot_zero = marker & (frame_beat | ~locked);
 
     // The header whose marker confirms a candidate is checked as an aligned header

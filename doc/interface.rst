@@ -163,7 +163,8 @@ the port is in reset.
      - 1 each
      - ``axi_clk``
      - 0
-     - AXI4-Lite ready, low while ``rst_axi_n`` or the core is in reset
+     - AXI4-Lite ready, low while ``rst_axi_n`` is asserted and as given under
+       AXI transactions after ``rst_core_n`` falls
    * - ``s_axi_wdata``
      - in
      - 32
@@ -552,10 +553,12 @@ All cycles below are at the partition pins.
 
 * Grant. ``cal_grant`` is high in cycle ``g``. ``cell_tx_side`` holds the header
   in cycle ``g+2`` and ``cell_tx_data`` beat 0 with it. Beats 1 to 3 follow in
-  ``g+3`` to ``g+5``. If the partition holds no whole cell when the grant
-  arrives, it sends an idle cell (occupied 0, its ``port_id``, ``cal_page``,
-  ``cal_marker``, ``cal_slice``, zero payload and zero parity). Outside its four
-  cycles both buses are 0, so the top can OR the four partitions.
+  ``g+3`` to ``g+5``. A cell counts as whole at a grant in cycle ``g`` when
+  its 16th word was taken in cycle ``g-3`` or earlier. If the partition holds
+  no whole cell when the grant arrives, it sends an idle cell (occupied 0,
+  its ``port_id``, ``cal_page``, ``cal_marker``, ``cal_slice``, zero payload
+  and zero parity). Outside its four cycles both buses are 0, so the top can
+  OR the four partitions.
 * Receive. When ``cell_rx_x_write`` is high with beat 0 in cycle ``r``, beats 1
   to 3 follow in ``r+1`` to ``r+3`` with the same group. Word ``k`` of the cell
   is written to the plane's deskew SRAM at ``{group, k}`` in cycle ``r+2+k``.

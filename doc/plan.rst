@@ -237,36 +237,59 @@ the true headers every marker header is a true marker, so that tracker takes the
 first marker it sees and is confirmed by the next one.
 
 A data phase whose other beats come from idle cells reads as an unbroken run of
-headers, so a payload marker that comes back at the same place in every frame is
-confirmed like a true one, and for a client in a later slot it would be
-confirmed first. The parity tells the two apart. A data beat's sideband always
-equals its byte parity, so a marker whose sideband differs from the parity of
-its own data (a strong candidate) cannot be payload, while one that equals it (a
-weak candidate) may be. A weak candidate is confirmed only while no tracker
-holds a strong candidate and no marker left the FIFO in the three beats before
-it. The marker of slot 0 is weak only when a client in slot 0 makes the parity
-of its first four words equal its own marker header, and the same payload then
-repeats the marker in beats 1 to 3. The rule of the three beats picks beat 0 of
-that cell, whichever beat first leaves the FIFO.
+headers, so a payload marker that comes back at the same place in every frame
+would be confirmed like a true one, and for a client in a later slot it would
+be confirmed first. The parity tells the phases apart. A data beat's sideband
+always equals its byte parity, so a beat whose sideband is a header with a
+correct check code and differs from the parity of its own data can only be a
+header. We call such a beat a header proof. The plane keeps the phase of the
+last header proof, and while it has one, only the tracker of that phase is
+confirmed. A marker that is itself a header proof may always confirm. The
+phase is forgotten when the FIFO stops and when the plane leaves ALIGNED.
 
-For example, let slice 7 send the cells of port 2 on page 1 in slot 255 while
-the client alternates 0x01010001 and 0x01010101. Every data beat of that cell
-then has the byte parity 0xFDFD, which is the marker header of that port with a
-correct check code. Beats 1 to 3 of slot 255 therefore read as markers one to
-three beats ahead of the true marker in every frame. A single search takes one
-of them and misses slot 0, so the plane never aligns. Here the trackers of the
-three data phases take them, and the tracker of the header phase takes the
-marker of slot 0 as usual. Their candidates are weak and the one of slot 0 is
-strong, so the plane aligns on slot 0 whatever beat first left the FIFO.
+Header proofs are common. The marker of an idle slot 0 is one, and so is the
+header of any idle cell whose header is not all zero (the payload is zero, and
+only slice 0's port 0 on page 0 sends a zero header), and the header of every occupied cell whose first four
+words have a byte parity other than its header. A tracker is confirmed a frame
+after its candidate, and every header of the frame leaves the FIFO in between,
+so a frame with a header proof anywhere has shown the header phase before any
+data phase can be confirmed.
 
-After a reset the plane waits for the first marker to leave the FIFO (up to one
-frame, half a frame on average) and is aligned by the next one, a frame later.
-No payload can delay this. A plane can still align to a data phase when the
-marker of slot 0 is weak and a payload marker of another cell comes back in
-every frame, either in the three beats just before slot 0 or first in a phase
-whose other beats read as headers. That takes two clients whose patterns match
-marker headers, one of them in slot 0. The plane then stays in the wrong phase
-while the patterns last.
+For example, let slice 7 send the cells of port 2 on page 1 in slots 0, 4 and 8
+while the client repeats 0x01010001, 0x01010101, 0x01010001, 0x01010101 and
+eight zero words. At 48 words a frame the pattern sits at the same place in
+every frame. Beat 0 of slot 0 has the byte parity 0xFDFD, which is its own
+marker header, so the true marker is no header proof, and beat 3 of slot 0,
+beat 2 of slot 4 and beat 1 of slot 8 read as that marker too. The headers of
+slots 4 and 8 (0xBD with its check code, over four zero words) are header
+proofs in every frame. The trackers of the three data phases take their
+candidates but are never confirmed, and the plane aligns on slot 0 wherever the
+stream starts.
+
+Without a header proof, a candidate is confirmed only while no marker left the
+FIFO in the three beats before it. A client in slot 0 whose first four words
+have the parity of its marker header usually repeats the marker in beats 1 to
+3, and this rule picks beat 0 of that cell, whichever beat first leaves the
+FIFO.
+
+After a reset the plane waits for the first marker of slot 0 to leave the FIFO
+(up to one frame, half a frame on average) and is aligned by the next one, a
+frame later. No payload can delay this in a stream with a header proof in every
+frame. A parity error on a data beat whose sideband has a correct check code
+(one such error in 256) gives a false proof, which holds the header phase's
+tracker off until the next true proof, so alignment can then take one frame
+more.
+
+A frame has no header proof only when every header equals the byte parity of
+its own beat: a client in slot 0 whose first four words have the parity of the
+marker header, every other occupied cell's first four words with the parity of
+its own header, and only all-zero idle headers. If a payload marker
+then comes back at the same place in every frame, in a phase whose other beats
+all read as headers without a marker, that phase and the header phase look
+exactly alike, and no receiver can tell them apart by sideband and parity. The
+plane aligns on whichever of the two is confirmed first with no marker in the
+three beats before it, which may be the data phase, and stays there while the
+patterns last.
 
 The arrival offset ``delta`` of a plane is the local cycle in which beat 0 of its
 slot 0 leaves the FIFO. It is captured at every slot-0 header in ALIGNED, and at

@@ -45,16 +45,16 @@ module plane_loop (
     longint       true_markers_like_parity = 0;
 
     // Another slice as sender. With remote set the line carries its frames
-    // instead of the transmit pins: one occupied cell of remote_port in
-    // remote_slot (none when it is -1) and idle cells in every other slot.
-    // The payload words alternate, remote_even first.
+    // instead of the transmit pins: an occupied cell of remote_port in each slot
+    // of remote_slots and idle cells in every other slot. The client's words
+    // repeat remote_pattern, which starts again at word 0 of the first cell of
+    // every frame.
     bit           remote = 0;
-    int           remote_slot = -1;
+    int           remote_slots [$];
     logic [2:0]   remote_slice = 3'd7;
     logic [1:0]   remote_port = 2'd2;
     logic         remote_page = 1'b1;
-    logic [31:0]  remote_even = 32'h0101_0001;
-    logic [31:0]  remote_odd = 32'h0101_0101;
+    logic [31:0]  remote_pattern [$];
 
     // Receive clock stop. Once armed, the clock stops after the edge that
     // writes beat cut_beats - 1 of the next occupied cell of cut_port into the
@@ -112,9 +112,13 @@ module plane_loop (
 
         if (remote) begin
             logic [7:0] header;
-            header = {slot == remote_slot, slot == 0, remote_slice,
-                      slot == remote_slot ? remote_port : 2'd0, remote_page};
-            data = (slot == remote_slot) ? {remote_odd, remote_even, remote_odd, remote_even} : 128'd0;
+            int cell_number;
+            cell_number = remote_cell(slot);
+            header = {cell_number >= 0, slot == 0, remote_slice, cell_number >= 0 ? remote_port : 2'd0, remote_page};
+            data = 128'd0;
+            if (cell_number >= 0)
+                for (int word = 0; word < 4; word++)
+                    data[32 * word +: 32] = remote_word(cell_number, 4 * beat + word);
             side = (beat == 0) ? {header, code_table[header]} : parity(data);
         end
 
@@ -151,6 +155,19 @@ module plane_loop (
         end
         written++;
     end
+
+    // Position of a slot among the remote cells of a frame, -1 for an idle slot
+    function automatic int remote_cell(input int slot);
+        foreach (remote_slots[i])
+            if (remote_slots[i] == slot)
+                return i;
+        return -1;
+    endfunction
+
+    // Word of a remote cell, counted from word 0 of its beat 0
+    function automatic logic [31:0] remote_word(input int cell_number, input int word);
+        return remote_pattern[(16 * cell_number + word) % remote_pattern.size()];
+    endfunction
 
     function automatic logic [15:0] parity(input logic [127:0] data);
         logic [15:0] side;

@@ -1738,42 +1738,88 @@ endtask
 
 // Remote client on the receive planes
 //
-// Another slice sends one client cell a frame and idle cells in every other
-// slot. Its payload gives beats 1 to 3 the parity sideband 0xFDFD, which is a
-// marker header of the sending port with a good check code, so a tracker in a
-// data phase finds a repeating marker there. Port 3 takes the cell.
+// Another slice sends client cells from its port 2 on page 1 and idle cells
+// in every other slot, and port 3 takes the client's cells. A beat of the
+// words 0x01010001, 0x01010101, 0x01010001 and 0x01010101 has the parity
+// sideband 0xFDFD, which is a marker header of the sending port with a good
+// check code, so a tracker in a data phase finds a repeating marker there.
 localparam logic [31:0] REMOTE_ENTRY = 32'h8000_2703;
 localparam logic [31:0] REMOTE_OTHER = 32'h8000_0700;
 
 longint remote_words = 0;
+int remote_next = 0;
+logic [31:0] remote_block [16];
 
 task automatic remote_calendars();
     for (int page = 2; page < 4; page++) begin
         for (int slot = 0; slot < 256; slot++)
             cal[page * 256 + slot] = REMOTE_OTHER;
         cal[page * 256] = REMOTE_ENTRY;
+        cal[page * 256 + 4] = REMOTE_ENTRY;
+        cal[page * 256 + 8] = REMOTE_ENTRY;
         cal[page * 256 + 255] = REMOTE_ENTRY;
         load_page(page);
     end
 endtask
 
-task automatic set_remote_slot(input int slot);
-    u_loop_a.remote_slot = slot;
-    u_loop_b.remote_slot = slot;
+task automatic set_remote_client(input int slots [$], input logic [31:0] pattern [$]);
+    u_loop_a.remote_slots = slots;
+    u_loop_b.remote_slots = slots;
+    u_loop_a.remote_pattern = pattern;
+    u_loop_b.remote_pattern = pattern;
+    remote_next = 0;
 endtask
 
-// Port 3 must show the remote words in order, and no other port may deliver
+function automatic string remote_client();
+    string text;
+    text = u_loop_a.remote_slots.size() == 1 ? "slot" : "slots";
+    foreach (u_loop_a.remote_slots[i])
+        text = {text, i == 0 ? " " : ", ", $sformatf("%0d", u_loop_a.remote_slots[i])};
+    return {text, " client"};
+endfunction
+
+// A block of 16 words on port 3 must be the next cell of the frame. A cell
+// that a restart of the selected plane lost is skipped here, and the word
+// counts decide whether the loss was allowed.
+task automatic check_remote_block();
+    int cells;
+    string words;
+    cells = u_loop_a.remote_slots.size();
+    for (int skip = 0; skip < cells; skip++) begin
+        int cell_number;
+        bit match;
+        cell_number = (remote_next + skip) % cells;
+        match = 1;
+        for (int word = 0; word < 16; word++)
+            if (remote_block[word] !== u_loop_a.remote_word(cell_number, word))
+                match = 0;
+        if (match) begin
+            remote_next = (cell_number + 1) % cells;
+            return;
+        end
+    end
+
+    foreach (remote_block[word])
+        words = {words, $sformatf(" %08x", remote_block[word])};
+    if (cells == 0) begin
+        fail($sformatf("port 3 words %0d to %0d with no remote client:%s", remote_words - 16, remote_words - 1, words));
+        return;
+    end
+    fail($sformatf("port 3 words %0d to %0d are no cell of the %s, expected slot %0d:%s", remote_words - 16,
+                   remote_words - 1, remote_client(), u_loop_a.remote_slots[remote_next], words));
+    remote_next = (remote_next + 1) % cells;
+endtask
+
+// Port 3 must show the remote cells in order, and no other port may deliver
 task automatic watch_remote_client();
     fork
         forever begin
             @(negedge line_clk[3]);
             if (line_out_valid[3]) begin
-                logic [31:0] expected;
-                expected = remote_words[0] ? u_loop_a.remote_odd : u_loop_a.remote_even;
-                if (line_out_data[3] !== expected)
-                    fail($sformatf("port 3 word %0d is 0x%08x, expected 0x%08x", remote_words,
-                                   line_out_data[3], expected));
+                remote_block[remote_words % 16] = line_out_data[3];
                 remote_words++;
+                if (remote_words % 16 == 0)
+                    check_remote_block();
             end
         end
         forever begin
@@ -1794,17 +1840,21 @@ task automatic watch_remote_client();
     join_none
 endtask
 
-// Words of port 3 from cycle 600 over whole frames. A cell is delivered
-// around cycle 150 to 300, so cycle 600 falls between two of them.
+// Words of port 3 from cycle 600 over whole frames. The cells are delivered
+// around cycle 140 to 250, so cycle 600 falls between two frames of them.
 task automatic expect_remote_cells(input int frames, input int spare, input string when);
     longint start_words;
     longint cells;
+    int per_frame;
+    per_frame = u_loop_a.remote_slots.size();
     wait_cycle(600);
     start_words = remote_words;
     wait_frames(frames, 600);
     cells = (remote_words - start_words) / 16;
-    if (remote_words - start_words != 16 * cells || cells > frames || cells < frames - spare)
-        fail($sformatf("port 3 received %0d words in %0d frames %s", remote_words - start_words, frames, when));
+    if (remote_words - start_words != 16 * cells || cells > per_frame * frames
+        || cells < per_frame * (frames - spare))
+        fail($sformatf("port 3 received %0d words in %0d frames %s, expected %0d", remote_words - start_words,
+                       frames, when, 16 * per_frame * frames));
 endtask
 
 task automatic expect_plane_clean(input int plane, input string when);
@@ -1820,10 +1870,11 @@ endtask
 // The plane's reset is held for hold cycles and released in local cycle
 // release_cycle. The plane must come back on the marker of slot 0, with the
 // offset it had before, by the marker after the first one that leaves its
-// FIFO, and port 3 keeps its cell in every frame. A restart of the selected
-// plane may lose the one cell that plane had not written yet.
+// FIFO, and port 3 keeps every client cell in every frame. A restart of the
+// selected plane may lose up to spare_cells cells of the read frame in
+// progress.
 task automatic remote_restart(input int plane, input int release_cycle, input int hold,
-                              input int reference);
+                              input int reference, input int spare_cells);
     realtime when;
     logic [31:0] status;
     longint start_words;
@@ -1831,6 +1882,7 @@ task automatic remote_restart(input int plane, input int release_cycle, input in
     longint released;
     longint first_marker;
     longint cells;
+    int per_frame;
     int delta;
     bit in_window;
     bit locked;
@@ -1840,8 +1892,11 @@ task automatic remote_restart(input int plane, input int release_cycle, input in
     name = plane == 0 ? "A" : "B";
     step = $sformatf("after plane %s was released in cycle %0d (offset %0d) from %0d cycles in reset",
                      name, release_cycle, (release_cycle - reference + 1536) % 1024 - 512, hold);
+    per_frame = u_loop_a.remote_slots.size();
 
-    wait_cycle(600);
+    // a restart that follows another starts in its cycle 600
+    if (ref_cycle != 10'd600)
+        wait_cycle(600);
     start_words = remote_words;
     frame_before = ref_frame;
     read_register(REG_MON_STATUS, status);
@@ -1859,22 +1914,23 @@ task automatic remote_restart(input int plane, input int release_cycle, input in
     first_marker = released + 16 + longint'((reference - int'((released + 16) % 1024) + 1024) % 1024);
     wait_until(first_marker + 1124);
     plane_status(plane, delta, in_window, locked);
-    $display("%t slot %0d client, plane %s released in cycle %0d after %0d cycles: ALIGNED %0b, in window %0b, offset %0d",
-             $realtime, u_loop_a.remote_slot, name, release_cycle, hold, locked, in_window, delta);
+    $display("%t %s, plane %s released in cycle %0d after %0d cycles: ALIGNED %0b, in window %0b, offset %0d",
+             $realtime, remote_client(), name, release_cycle, hold, locked, in_window, delta);
     if (!locked || !in_window || delta != reference)
-        fail($sformatf("slot %0d client: plane %s has ALIGNED %0b, in window %0b and offset %0d %s, expected offset %0d",
-                       u_loop_a.remote_slot, name, locked, in_window, delta, step, reference));
+        fail($sformatf("%s: plane %s has ALIGNED %0b, in window %0b and offset %0d %s, expected offset %0d",
+                       remote_client(), name, locked, in_window, delta, step, reference));
     expect_plane_clean(plane, step);
 
     wait_cycle(600);
     cells = (remote_words - start_words) / 16;
-    if (remote_words - start_words != 16 * cells || cells > ref_frame - frame_before
-        || cells < ref_frame - frame_before - (selected ? 1 : 0))
-        fail($sformatf("slot %0d client: port 3 received %0d words in %0d frames %s", u_loop_a.remote_slot,
-                       remote_words - start_words, ref_frame - frame_before, step));
+    if (remote_words - start_words != 16 * cells || cells > per_frame * (ref_frame - frame_before)
+        || cells < per_frame * (ref_frame - frame_before) - (selected ? spare_cells : 0))
+        fail($sformatf("%s: port 3 received %0d words in %0d frames %s, expected %0d", remote_client(),
+                       remote_words - start_words, ref_frame - frame_before, step,
+                       16 * per_frame * (ref_frame - frame_before)));
 endtask
 
-// Each plane alone delivers the cell in every frame
+// Each plane alone delivers every client cell in every frame
 task automatic remote_planes_deliver();
     for (int plane = 0; plane < 2; plane++) begin
         write_register(REG_MON_CONTROL, 32'h1 | (32'(plane) << 1));
@@ -1892,11 +1948,18 @@ task automatic run_payload_marker();
     bit in_window;
     bit locked;
     int holds [12] = '{3, 23, 7, 16, 4, 11, 19, 5, 9, 13, 21, 6};
+    int slots [$];
+    logic [31:0] pattern [$];
 
     // Releases around slot 0, given from the offset. Beats 1 to 3 of slot 255
     // leave the FIFO in offsets -3 to -1, and those of slot 0 in 1 to 3.
     int late_slot [12] = '{-700, -301, -150, -40, -17, -13, -11, -9, -7, -5, 2, 333};
     int first_slot [16] = '{-650, -210, -16, -14, -12, -11, -10, -9, -8, -7, -6, -5, -4, -2, 6, 480};
+
+    // Releases around the three cells, whose beats leave the FIFO in offsets
+    // 0 to 35
+    int three_cells [26] = '{-540, -24, -20, -16, -12, -10, -9, -8, -7, -5, -3, -1, 0, 1, 3, 6, 9, 12, 16, 20,
+                             24, 28, 34, 40, 260, 610};
 
     u_loop_a.remote = 1;
     u_loop_b.remote = 1;
@@ -1913,22 +1976,45 @@ task automatic run_payload_marker();
 
     // client in slot 255
     wait_cycle(600);
-    set_remote_slot(255);
+    slots = '{255};
+    pattern = '{32'h0101_0001, 32'h0101_0101};
+    set_remote_client(slots, pattern);
     wait_frames(2, 600);
     expect_remote_cells(2, 0, "with both planes aligned");
     expect_plane_clean(0, "with the slot 255 client");
     expect_plane_clean(1, "with the slot 255 client");
     foreach (late_slot[i])
-        remote_restart(i % 2, (reference[i % 2] + late_slot[i] + 1024) % 1024, holds[i % 12], reference[i % 2]);
+        remote_restart(i % 2, (reference[i % 2] + late_slot[i] + 1024) % 1024, holds[i % 12], reference[i % 2], 1);
     remote_planes_deliver();
 
     // client in slot 0, whose header is also the frame marker
     wait_cycle(600);
-    set_remote_slot(0);
+    slots = '{0};
+    set_remote_client(slots, pattern);
     wait_frames(2, 600);
     expect_remote_cells(2, 0, "with the client moved to slot 0");
     foreach (first_slot[i])
-        remote_restart(i % 2, (reference[i % 2] + first_slot[i] + 1024) % 1024, holds[(i + 5) % 12], reference[i % 2]);
+        remote_restart(i % 2, (reference[i % 2] + first_slot[i] + 1024) % 1024, holds[(i + 5) % 12], reference[i % 2], 1);
+    remote_planes_deliver();
+
+    // clients in slots 0, 4 and 8
+    //
+    // The pattern repeats every 12 words, so each 48-word frame of the client
+    // starts with it. Beat 0 of slot 0 has the parity of its own marker header,
+    // and beat 3 of slot 0, beat 2 of slot 4 and beat 1 of slot 8 read as
+    // markers, each in a phase whose other beats all read as headers.
+    wait_cycle(600);
+    slots = '{0, 4, 8};
+    pattern = '{32'h0101_0001, 32'h0101_0101, 32'h0101_0001, 32'h0101_0101, 32'h0, 32'h0, 32'h0, 32'h0,
+                32'h0, 32'h0, 32'h0, 32'h0};
+    set_remote_client(slots, pattern);
+    wait_frames(2, 600);
+    expect_remote_cells(2, 0, "with the clients moved to slots 0, 4 and 8");
+    expect_plane_clean(0, "with clients in slots 0, 4 and 8");
+    expect_plane_clean(1, "with clients in slots 0, 4 and 8");
+    foreach (three_cells[i])
+        remote_restart(i % 2, (reference[i % 2] + three_cells[i] + 1024) % 1024, holds[(i + 2) % 12],
+                       reference[i % 2], 0);
     remote_planes_deliver();
 
     read_expect(REG_MON_STATUS, 32'h18, 32'h1E);

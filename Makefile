@@ -142,7 +142,7 @@ CI := build/ci
 # The mutant runs repeat the bench many times, so they take every core the runner has
 CI_CORES := $(shell nproc)
 .PHONY: ci
-ci: check-spef-opens antenna-strict-case pin-timing-case bench-depth8 reset-skew reset-skew-case
+ci: check-spef-opens antenna-strict-case pin-timing-case bench-depth8 reset-skew reset-skew-case align align-case
 	mkdir -p $(CI)
 	signoff run signoff/sar_port.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/sar_port_function
 	signoff run signoff/sar_slice.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/sar_slice_function
@@ -252,4 +252,5 @@ signoff:
 -include flow/checks_antenna.mk
 -include flow/checks_bench.mk
 -include flow/checks_reset.mk
+-include flow/checks_align.mk
 -include flow/handoff.mk

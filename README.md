@@ -132,6 +132,7 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 | `make xcheck` | four-state reset simulation of the top RTL in Icarus |
 | `make bench-depth8` | `+test=payload_marker` and `+test=cut_beat` on a bench built at `FIFO_DEPTH` 8 (in `make ci`) |
 | `make reset-skew`, `make reset-skew-case` | the host interface flattened to generic cells, each flip-flop given its own seeded delay on reset and next state, and both resets swept across the clock edges with a pin-level AXI checker (about 9 minutes on 4 cores); the case must reject 6804831's `host_if` (both in `make ci`) |
+| `make align`, `make align-case` | `plane_rx` alone in Icarus at `FIFO_DEPTH` 4 and 8, five streams (idle cells from slice 7; one client in slots 0, 4 and 8; in 0, 100 and 200; two clients in slots 0 and 255; one client in slot 0 with all-zero idle headers), 40 receive restarts each, every beat in ALIGNED checked against its frame position and alignment within two frames (about 3 minutes); the case must reject cf0e4b8's `plane_rx` on the first three streams (both in `make ci`) |
 | `make scan-shift-port`, `make scan-shift-slice`, `make scan-shift-final` | shift through every scan chain of the placed netlists, and of both routed levels |
 | `make antenna-strict-port`, `make antenna-strict-slice` | the kit's antenna deck made stricter at run time (every net held to the no-diode limit unless a diode joins it on the layer counted; a ratio up to 220 against the limit of 200 stands), on each level's GDS; `make antenna-strict-case` (in `make ci`) must fail on a drawn case of three gates on long wires, one of which the kit's own deck passes |
 | `make pin-timing` | worst setup and hold at the top's plane and frame pins and the range of their clock-to-output delay, read from the top's Liberty views at each corner (`scripts/pin_timing.py`); `make pin-timing-case` (in `make ci`) checks its figures on a hand-written view and its refusal of a damaged one |

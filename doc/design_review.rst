@@ -17,7 +17,7 @@ top slice-final-3a against its sign-off and flat timing, rows 48 and 49 from
 slice-final-4a and 4c, rows 50 and 51 from a bench study of the top's
 mutation survivors, row 52 from flat timing of slice-final-6, and rows 53
 to 55 from a stricter antenna reading of the partition's and the top's
-layouts, row 56 from the sign-off of slice-final-11, and rows 59 to 62 are
+layouts, row 56 from the sign-off of slice-final-11, and rows 59 to 63 are
 RTL faults found after release 1.2 by working cases through the RTL. No requirement was eased
 by a fix. A row whose test has run names the commit at which it passed, and the
 rest are still planned.
@@ -1042,3 +1042,29 @@ tester's reset reaches the partitions directly.
      - ``make reset-skew`` (AXI reset swept across the core period after
        the request is sampled): passed at 7359bf3; ``make reset-skew-case``
        sees 6804831's ``host_if`` write a register the host never named
+   * - 63
+     - Both planes equal, slots 0, 4 and 8 carry slice 7's port 2 cells on
+       page 1 with the client repeating 0x01010001, 0x01010101, 0x01010001,
+       0x01010101 and eight zero words, and every other slot an idle cell.
+       The marker of slot 0 is weak, and beat 3 of slot 0, beat 2 of slot 4
+       and beat 1 of slot 8 read as marker headers in every frame. After a
+       receive restart just before slot 0, beat 2 of slot 4 is confirmed
+       first (``delta`` 39 where slot 0 leaves in cycle 21), port 3 receives
+       one 16-word block a frame and no plane fails. With the client on
+       slots 0, 100 and 200 both planes fail, and with two such clients in
+       slots 0 and 255 neither plane aligns.
+     - serious
+     - A beat whose sideband is a header with a correct check code and
+       differs from its byte parity is a header proof, whatever its slot.
+       The plane keeps the phase of the last one and confirms only that
+       phase's tracker, and the three-beat rule applies only while no proof
+       has been seen (``plane_rx``, 33ab82e). Alignment time is unchanged.
+       The plan states the stream that remains, in which no header differs
+       from its parity.
+     - ``+test=payload_marker`` with the client in slots 0, 4 and 8 and 26
+       receive restarts, at ``FIFO_DEPTH`` 4 (bench) and 8 (``make
+       bench-depth8``): failed at cf0e4b8 (13 restarts aligned 18 or 33
+       beats late), passed with 33ab82e's ``plane_rx`` and in the bench of
+       36f3944 (12 runs); ``make align`` (five streams, 40 restarts each,
+       both depths) passed at 20e5f25, and ``make align-case`` sees
+       cf0e4b8's ``plane_rx`` fail streams 1 to 3

@@ -10,10 +10,13 @@ top, with 20 SRAMs in all.
 
 ![sar_slice routed](runs/sar_slice_routed.png)
 
-The design is **not signed off**. Commit 13968b3 mends four RTL faults of
-the top (design review rows 59 to 62, each with a test that fails before
-the change and passes after it), and the top was laid out again on it
-(slice-final-14). The partition is unchanged.
+The design is **not signed off**. Commit 33ab82e changes the top's frame
+alignment (design review row 63: payload markers of other slots were
+confirmed before a weak marker of slot 0), with tests that fail before the
+change and pass after it. The top's layout and every top figure below are of
+slice-final-14, built at 13968b3, which predates 33ab82e. The partition is
+unchanged (port-final-19, rebuilt at 33ab82e with port-final-18's figures,
+SIGNOFF PASS).
 
 The partition `sar_port` (run port-final-18, rebuilt from an empty folder
 with the same figures as port-final-17) ends SIGNOFF PASS and meets every
@@ -72,10 +75,10 @@ synchronized pointer and both reset crossings of the host interface
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
-| Testbench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs at the top, every run also checking that no AXI ready changes between `axi_clk` edges; partition 100% lines and branches; top 100% and 99.6% | port-final-18, dd16560; function run on 7359bf3 | met in RTL |
+| Testbench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs at the top, every run also checking that no AXI ready changes between `axi_clk` edges; partition 100% lines and branches; top 100% and 99.6% | port-final-19, 33ab82e; function run on 36f3944 | met in RTL |
 | AXI ready outputs at a core reset | low from the fourth `axi_clk` edge after `rst_core_n` falls; every transfer answered once | `+test=ready_reset` passes; `make reset-skew` (skewed resets on a `host_if` netlist) passes, and rejects 6804831's `host_if` (29 transfers never answered, 92 responses without a transfer) | 7359bf3; slice-final-14's netlists in its gate-level simulation | met |
 | A write across an AXI reset | takes effect as sent or not at all | `make reset-skew` passes; 6804831's `host_if` wrote a register the host never named in 10 trials | 7359bf3 | met in RTL |
-| Alignment with a payload that repeats a marker header | each plane aligns on slot 0 | `+test=payload_marker` (slot 255 and slot 0 clients, restarts across the frame) passes at depths 4 and 8; on dd16560 it aligned 3 beats early | 7359bf3 | met in RTL |
+| Alignment with a payload that repeats a marker header | each plane aligns on slot 0 | `+test=payload_marker` (a client in slot 255, in slot 0, and in slots 0, 4 and 8, restarts around slot 0) passes at depths 4 and 8; cf0e4b8 aligned 18 or 33 beats late on the three-slot client; `make align` passes five streams at both depths and rejects cf0e4b8's `plane_rx` | 36f3944, 20e5f25 | met in RTL |
 | A cell cut by a stopped receive clock | never delivered | `+test=cut_beat` passes at depths 4 and 8; on dd16560 depth 4 delivered 12 words of the cut cell | 7359bf3 | met in RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-18, dd16560; function run on 7359bf3 (slice-final-13, 93eb3ca, the same) | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |

@@ -70,7 +70,9 @@ legalize_changed $before
 source [file dirname [info script]]/routing.tcl
 
 # global routing
-global_route -congestion_iterations 30 -congestion_report_file [file join $reports congestion.rpt] -verbose
+# The router's own default of 50 rip-up rounds: on slice-final-15, 30 left one
+# track of overflow on Metal5 in one gcell beside u_port0's spine-facing pins.
+global_route -congestion_iterations 50 -congestion_report_file [file join $reports congestion.rpt] -verbose
 
 # electrical and timing repair on the routed estimates
 estimate_parasitics -global_routing

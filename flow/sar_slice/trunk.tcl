@@ -74,8 +74,11 @@ proc column_guides {net column} {
     if {$grid eq "NULL"} {
         error "guides on TopMetal1 need a global route"
     }
-    set columns [$grid getGridX]
-    set rows [$grid getGridY]
+    # The grid lists where each routing cell starts, so the die's far edges
+    # close the last column and row (a pin in the top row of cells had none).
+    set die [$block getDieArea]
+    set columns [concat [$grid getGridX] [$die xMax]]
+    set rows [concat [$grid getGridY] [$die yMax]]
     set stack {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
     set metal5 [$tech findLayer Metal5]
     set top [$tech findLayer TopMetal1]

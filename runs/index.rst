@@ -70,6 +70,67 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-grt-15b
+     - sar_slice
+     - 312930d
+     - global-route stage alone on slice-final-15's ``4_cts.odb``, four variants
+     - n/a
+     - n/a
+     - n/a
+     - see outcome
+     - n/a
+     - n/a
+     - Perimeter channels closed: overflow 585, and with Metal2 at 0.2
+       still 532 on the line clock and reset nets, whose way to the
+       partitions runs between the rows. Metal2 at 0.2 with the channels
+       open, or only those above the partitions closed: first route clean
+       after 8 rounds, setup repair to +0.039 ns, then GRT-0116 in the
+       incremental route after it. None committed. See
+       :doc:`slice_final_15`.
+   * - slice-final-15
+     - sar_slice
+     - cacbeb5, 312930d
+     - ``make slice`` on port-final-19's views; stopped in the first antenna round of detailed routing
+     - -0.481 (global route)
+     - -1.163
+     - +0.051 (fast)
+     - 0
+     - 175
+     - n/a
+     - The global router sent spine nets round the partitions through the
+       channels above and between them and the side strips, and repair put
+       168 repeaters there. Their nets failed setup at global route and
+       left 175 shorts after the first antenna round's 64 passes. Stopped
+       by hand. See :doc:`slice_final_15`.
+   * - slice-grt-15a
+     - sar_slice
+     - 33ab82e
+     - ``make slice`` to the first global route
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - Stopped on GRT-0116 after 30 rip-up rounds: one track of Metal5
+       in one gcell beside ``u_port0``'s spine-facing pins. A second try
+       with Metal3 derated less in strips along the partitions' spine
+       edges was stopped by hand, since the router reported Metal3's
+       resources at 24.7 million against 0.63 million. cacbeb5 gives the
+       router its default 50 rounds instead (slice-final-15).
+   * - port-final-19
+     - sar_port
+     - 33ab82e
+     - ``make port abstract-port`` (stale build folder, every stage run again), full sign-off PASS (four jobs beside the top's flow, at 36f3944)
+     - +0.048
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 350,096
+     - SIGNOFF PASS, 30 passed, the figures of port-final-18. Signed off
+       after the bench of row 63 so that the top's levels check reads a
+       current report.
    * - slice-final-14
      - sar_slice
      - 13968b3

@@ -14,7 +14,12 @@ The design is **not signed off**. Commit 33ab82e changes the top's frame
 alignment (design review row 63: payload markers of other slots were
 confirmed before a weak marker of slot 0), with tests that fail before the
 change and pass after it. The top's layout and every top figure below are of
-slice-final-14, built at 13968b3, which predates 33ab82e. The partition is
+slice-final-14, built at 13968b3, which predates 33ab82e. The top's layout
+on 33ab82e (slice-final-15) was stopped in detailed routing: the global
+router sent spine nets round the partitions through the perimeter channels,
+and their repeaters there left setup at -0.48 ns and 175 shorts. Global
+routes of the stage alone point to the spine's Metal2 derating as the fix,
+which is not yet committed (`runs/slice_final_15.rst`). The partition is
 unchanged (port-final-19, rebuilt at 33ab82e with port-final-18's figures,
 SIGNOFF PASS).
 
@@ -42,7 +47,7 @@ partition and **fails at the top** on one gate: the hold delay cell
 `u_plane_tx/hold9509` on the `u_port3` output `cell_tx_data[3][125]` reads
 264.4 from Metal3 up, although that net's diode stands about 2 um from it.
 The cause was not traced, and no fix has been made.
-Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_14.rst`, `runs/slice_final_13.rst`, `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
+Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_15.rst`, `runs/slice_final_14.rst`, `runs/slice_final_13.rst`, `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
 `runs/port_final_10.rst`.
@@ -68,7 +73,8 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 (6804831, row 50, in the top's layout since slice-final-8); and the
 alignment on repeated payload markers, the depth-4 FIFO's read at the
 synchronized pointer and both reset crossings of the host interface
-(13968b3, rows 59 to 62).
+(13968b3, rows 59 to 62); and the header proofs of the frame alignment
+(33ab82e, row 63, not yet in a layout).
 
 ## Targets and results
 
@@ -126,7 +132,7 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (`.ci/run` exit 0 in a clean worktree of e06457a with an empty HOME and no `build/`, 35 minutes beside the top's layout) |
+| `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (`.ci/run` exit 0 in a clean worktree of cacbeb5 with an empty HOME and no `build/`, 52 minutes at the lowest priority beside the top's detailed routing) |
 | `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks (outside CI; about 6 h on 15 cores from a fresh checkout with an empty folder, slice-final-13) |
 | `make port` | `sar_port` from RTL to GDS through the project's own stages |
 | `make abstract-port` | the partition's LEF and Liberty of both modes (slow, typical, fast, one corner and mode per session) |

@@ -73,7 +73,7 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
    * - slice-grt-15b
      - sar_slice
      - 312930d
-     - global-route stage alone on slice-final-15's ``4_cts.odb``, four variants
+     - global-route stage alone on slice-final-15's ``4_cts.odb``, six variants
      - n/a
      - n/a
      - n/a
@@ -85,7 +85,8 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
        partitions runs between the rows. Metal2 at 0.2 with the channels
        open, or only those above the partitions closed: first route clean
        after 8 rounds, setup repair to +0.039 ns, then GRT-0116 in the
-       incremental route after it. None committed. See
+       incremental route after it; Metal3 at 0.15 as well changes
+       nothing. None committed. See
        :doc:`slice_final_15`.
    * - slice-final-15
      - sar_slice

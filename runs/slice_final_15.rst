@@ -140,12 +140,19 @@ with the flow's global-route stage changed as the table says.
        after that repair stopped on GRT-0116
    * - Metal2 derated 0.2, only the channels above the partitions closed
      - the same as the row above (Metal2 44.5%), the same stop
+   * - Metal2 derated 0.2 and Metal3 0.15, no channel closed
+     - first route clean (Metal3 25.2%), the same stop after setup repair
+   * - Metal2 derated 0.2, incremental routes allowed to end congested
+     - GRT-0115 (a warning) after setup repair, 73 hold buffers, then the
+       stage stopped on EST-0005 after antenna repair, with no global
+       route left to estimate from. No congestion report was written, so
+       the size and place of the overflow are still unknown
 
 The last two rows point to the spine's Metal2 derating as the lever: at
 0.2 the spine holds its nets, the first route needs 8 rounds instead of 50,
 and setup repair reaches the pattern of slice-final-14 (+0.060 ns there).
-What overflowed in the incremental route after the repair was not read,
-since that run wrote no congestion report before it stopped.
+What overflowed in the incremental route after the repair was not read:
+no run wrote a congestion report for an incremental route.
 
 Not done
 --------

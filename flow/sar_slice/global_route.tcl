@@ -106,7 +106,11 @@ foreach {kind options} {setup {-setup_margin 0.05 -repair_tns 100} hold {-hold_m
     global_route -start_incremental
     repair_timing -$kind {*}$options
     legalize_changed $before
-    global_route -end_incremental -congestion_report_file [file join $reports congestion_repair_$kind.rpt]
+    # The incremental route after a repair ends with a little congestion that
+    # it cannot clear (slice-final-15 with Metal2 at 0.2), so a full route
+    # with its own rip-up rounds follows, and that one must end clean.
+    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations 50 -congestion_report_file [file join $reports congestion_repair_$kind.rpt]
 }
 
 # antenna diodes on the top's own nets

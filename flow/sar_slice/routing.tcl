@@ -7,8 +7,11 @@
 # layers. Where the north band meets the spine's middle, the receive beats
 # going down and the transmit beats coming up fill every column of the spine,
 # which overflowed at 0.3 on Metal2 and 0.05 on Metal4. Metal4 is left whole.
+# At 0.25 on Metal2 the router sent spine nets of slice-final-15 round the
+# partitions through the channels above and between them, where repair put
+# 168 repeaters on the detours. At 0.2 the spine holds them.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
 

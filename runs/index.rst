@@ -73,7 +73,7 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
    * - slice-grt-15b
      - sar_slice
      - 312930d
-     - global-route stage alone on slice-final-15's ``4_cts.odb``, six variants
+     - global-route stage alone on slice-final-15's ``4_cts.odb``, seven variants
      - n/a
      - n/a
      - n/a
@@ -86,7 +86,9 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
        open, or only those above the partitions closed: first route clean
        after 8 rounds, setup repair to +0.039 ns, then GRT-0116 in the
        incremental route after it; Metal3 at 0.15 as well changes
-       nothing. None committed. See
+       nothing. Metal2 at 0.2 with a full route after each repair: every
+       route clean, setup +0.031 ns, hold +0.013 ns, in the flow since
+       45e89ef (later stages not yet run with it). See
        :doc:`slice_final_15`.
    * - slice-final-15
      - sar_slice

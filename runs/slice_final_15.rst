@@ -142,17 +142,26 @@ with the flow's global-route stage changed as the table says.
      - the same as the row above (Metal2 44.5%), the same stop
    * - Metal2 derated 0.2 and Metal3 0.15, no channel closed
      - first route clean (Metal3 25.2%), the same stop after setup repair
+   * - Metal2 derated 0.2, and after each repair the incremental route
+       allowed to end congested and followed by a full route of 50 rounds
+     - every route clean; setup +0.031 ns (slow), hold +0.013 ns (fast),
+       hold buffers 4.23%; outside the spine one repeater in each side strip
+       (as in slice-final-14) and 9 hold cells above the partitions
    * - Metal2 derated 0.2, incremental routes allowed to end congested
      - GRT-0115 (a warning) after setup repair, 73 hold buffers, then the
        stage stopped on EST-0005 after antenna repair, with no global
        route left to estimate from. No congestion report was written, so
        the size and place of the overflow are still unknown
 
-The last two rows point to the spine's Metal2 derating as the lever: at
-0.2 the spine holds its nets, the first route needs 8 rounds instead of 50,
-and setup repair reaches the pattern of slice-final-14 (+0.060 ns there).
-What overflowed in the incremental route after the repair was not read:
-no run wrote a congestion report for an incremental route.
+The spine's Metal2 derating is the lever: at 0.2 the spine holds its
+nets, the first route needs 8 rounds instead of 50, and setup repair reaches
+the pattern of slice-final-14 (+0.060 ns there). What overflowed in the
+incremental route after a repair was not read, since no run wrote a
+congestion report for an incremental route; a full route after it clears
+it. Commit 45e89ef puts both into the flow (Metal2 at 0.2 in
+``routing.tcl``, the full route after each repair of the global-route
+stage). It is proven only through that stage: the later stages, which
+also route incrementally after their repairs, have not run with it.
 
 Not done
 --------
@@ -160,5 +169,4 @@ Not done
 slice-final-15 was stopped in detailed routing, so the top has no layout on
 33ab82e. Every top figure in the README is still of slice-final-14
 (13968b3), and neither the top's sign-off nor the project's checks ran on
-the new RTL. The mutants were not run on 33ab82e. No flow change from the
-experiments above is committed. ``make signoff`` did not run as one command.
+the new RTL. The mutants were not run on 33ab82e. ``make signoff`` did not run as one command.

@@ -17,9 +17,11 @@ change and pass after it. The top's layout and every top figure below are of
 slice-final-14, built at 13968b3, which predates 33ab82e. The top's layout
 on 33ab82e (slice-final-15) was stopped in detailed routing: the global
 router sent spine nets round the partitions through the perimeter channels,
-and their repeaters there left setup at -0.48 ns and 175 shorts. Global
-routes of the stage alone point to the spine's Metal2 derating as the fix,
-which is not yet committed (`runs/slice_final_15.rst`). The partition is
+and their repeaters there left setup at -0.48 ns and 175 shorts. Run alone
+on its placed and clocked database, the global-route stage with Metal2
+derated 0.2 and a full route after each repair keeps the spine's nets in
+the spine (setup +0.031 ns, hold +0.013 ns); that is in the flow since
+45e89ef, whose later stages have not yet run (`runs/slice_final_15.rst`). The partition is
 unchanged (port-final-19, rebuilt at 33ab82e with port-final-18's figures,
 SIGNOFF PASS).
 

@@ -160,8 +160,14 @@ incremental route after a repair was not read, since no run wrote a
 congestion report for an incremental route; a full route after it clears
 it. Commit 45e89ef puts both into the flow (Metal2 at 0.2 in
 ``routing.tcl``, the full route after each repair of the global-route
-stage). It is proven only through that stage: the later stages, which
-also route incrementally after their repairs, have not run with it.
+stage). ``make slice`` at 0c6deea then ran again from the clock tree
+(trunk.tcl had changed; the new ``4_cts.odb`` equals the first byte for
+byte). Its global-route stage repeated the result above, and the shift
+stage after it ended with setup +22.279 ns and hold +0.038 ns in shift and
+hold buffers at 4.70%, with one repeater in each side strip and 11 hold
+cells above the partitions. Detailed routing started at 21:49 and was
+still running when this record was written, so no stage after it has run
+with the change.
 
 Not done
 --------

@@ -3,8 +3,8 @@
 // Beats leave the elastic FIFO in fifo_out. We search for the frame marker in each
 // of the four beat phases on its own, so a false start in one phase never hides the
 // true marker in another, and the first candidate confirmed by a marker 1,024 beats
-// later aligns the plane. Once a beat has shown which phase carries the headers,
-// only a candidate of that phase is confirmed. Each header is then checked in the
+// later aligns the plane. A candidate is confirmed only if every beat that showed a
+// header phase during its frame showed its own phase. Each header is then checked in the
 // cycle after fifo_out against the egress entry of the cell's page, and a good
 // cell from a plane inside its deskew window goes to its destination partition on
 // the next edge, followed by its other three beats.
@@ -103,8 +103,6 @@ module plane_rx #(
 
     reg  [1:0] beat_phase;
     reg  [2:0] recent_markers;
-    reg        proof_valid;
-    reg  [1:0] proof_phase;
     wire [3:0] syncing;
     wire [3:0] confirmed;
     wire       confirm = |confirmed;
@@ -112,36 +110,22 @@ module plane_rx #(
 
     // A data beat's sideband is always its byte parity, so a beat whose sideband
     // is a header with a correct check code and differs from the parity of its
-    // own data is a header, and its phase is the header phase. The last such
-    // beat names the phase until the stream stops or the plane leaves ALIGNED.
+    // own data is a header proof, and its phase is the header phase, unless a
+    // parity error made it.
     wire header_proof = fifo_valid & code_good & ~parity_good;
+    wire [3:0] proof_now = {4{header_proof}} & (4'b0001 << beat_phase);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             beat_phase <= 2'd0;
             recent_markers <= 3'd0;
-            proof_valid <= 1'b0;
-            proof_phase <= 2'd0;
         end else if (!fifo_valid) begin
             recent_markers <= 3'd0;
-            proof_valid <= 1'b0;
         end else begin
             beat_phase <= beat_phase + 2'd1;
             recent_markers <= {recent_markers[1:0], marker};
-            if (misaligned) begin
-                proof_valid <= 1'b0;
-            end else if (header_proof) begin
-                proof_valid <= 1'b1;
-                proof_phase <= beat_phase;
-            end
         end
     end
-
-    // With the header phase shown, only its tracker is confirmed, and a marker that
-    // shows the phase itself may always confirm. Without it, a candidate is
-    // confirmed only while no marker came in the three beats before it, because a
-    // cell whose payload repeats its own marker header puts the true marker first.
-    wire [3:0] phase_allowed = proof_valid ? 4'b0001 << proof_phase : {4{recent_markers == 3'd0}};
 
     // One tracker per beat phase, each in HUNT or SYNC. The count is the beat
     // position from the tracker's candidate, so its header positions fall on its
@@ -149,14 +133,26 @@ module plane_rx #(
     // itself a candidate, so the tracker restarts from it. Until the grid runs the
     // local cycle means nothing, so a marker that would confirm only restarts its
     // tracker, and the plane aligns at the first marker after the grid starts.
+    //
+    // Each tracker collects the phases of the header proofs from its candidate up
+    // to and including the confirming marker, a whole frame. It is confirmed only
+    // when they all name its own phase. A frame with a true header proof therefore
+    // names the header phase to every tracker, and one parity error adds a second
+    // phase, which holds every tracker whose frame holds it for that frame. Without
+    // any proof, a candidate is confirmed only while no marker came in the three
+    // beats before it, because a cell whose payload repeats its own marker header
+    // puts the true marker first.
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_tracker
             reg       sync;
             reg [9:0] count;
+            reg [3:0] proofs;
 
             wire own_beat = fifo_valid & (beat_phase == index);
             wire frame_end = (count == 10'd0);
-            wire may_confirm = running & (header_proof | phase_allowed[index]);
+            wire [3:0] proofs_seen = proofs | proof_now;
+            wire may_confirm = running & ((proofs_seen == 4'b0000) ? (recent_markers == 3'd0)
+                                                                   : (proofs_seen == (4'b0001 << index)));
 
             assign syncing[index] = sync;
             assign confirmed[index] = own_beat & sync & frame_end & marker & may_confirm;
@@ -165,14 +161,17 @@ module plane_rx #(
                 if (!reset_n) begin
                     sync <= 1'b0;
                     count <= 10'd0;
+                    proofs <= 4'b0000;
                 end else if (!fifo_valid || locked) begin
                     sync <= 1'b0;
                 end else begin
                     count <= count + 10'd1;
+                    proofs <= proofs_seen;
                     if (own_beat) begin
                         if (marker && !(sync && frame_end && may_confirm)) begin
                             sync <= 1'b1;
                             count <= 10'd1;
+                            proofs <= proof_now;
                         end else if (sync && (marker || frame_end || !code_good)) begin
                             sync <= 1'b0;
                         end

@@ -138,14 +138,15 @@ nor the fill index.
 Pages in use
 ~~~~~~~~~~~~
 
-An ingress page is in use while it is valid and active. An egress page is in
-use while it is valid and a cell carrying that page (occupied, correct check
-code) was received on either plane in the current or the previous local frame,
-at a header position of a plane in ALIGNED or, while the plane searches, in the
-beat phase of a tracker in SYNC. Only a valid page can be in use, so after a
-core reset every page can be written. A host write to a page in use is refused
-with SLVERR and changes nothing. Reads are always served. ``CAL_STATUS`` shows
-the valid and in-use bits.
+An ingress page is in use while it is valid and active. An egress page is in use
+while it is valid and a cell carrying that page (occupied, correct check code)
+was received on either plane in the current or the previous local frame, at a
+header position of a plane in ALIGNED or, while the plane searches, in the beat
+phase of a tracker in SYNC. A cell counts in the frame that holds the local
+cycle two cycles after its header leaves the FIFO. Only a valid page can be in
+use, so after a core reset every page can be written. A host write to a page in
+use is refused with SLVERR and changes nothing. Reads are always served.
+``CAL_STATUS`` shows the valid and in-use bits.
 
 Swap
 ~~~~

@@ -242,19 +242,20 @@ headers, so a payload marker that comes back at the same place in every frame
 would be confirmed like a true one, and for a client in a later slot it would
 be confirmed first. The parity tells the phases apart. A data beat's sideband
 always equals its byte parity, so a beat whose sideband is a header with a
-correct check code and differs from the parity of its own data can only be a
-header. We call such a beat a header proof. The plane keeps the phase of the
-last header proof, and while it has one, only the tracker of that phase is
-confirmed. A marker that is itself a header proof may always confirm. The
-phase is forgotten when the FIFO stops and when the plane leaves ALIGNED.
+correct check code and differs from the parity of its own data is a header,
+unless a parity error made it. We call such a beat a header proof. Each
+tracker collects the phases of the header proofs that leave the FIFO from its
+candidate up to and including the marker that would confirm it, which is a
+whole frame. The tracker is confirmed only when every one of them names its own
+phase.
 
 Header proofs are common. The marker of an idle slot 0 is one, and so is the
 header of any idle cell whose header is not all zero (the payload is zero, and
-only slice 0's port 0 on page 0 sends a zero header), and the header of every occupied cell whose first four
-words have a byte parity other than its header. A tracker is confirmed a frame
-after its candidate, and every header of the frame leaves the FIFO in between,
-so a frame with a header proof anywhere has shown the header phase before any
-data phase can be confirmed.
+only slice 0's port 0 on page 0 sends a zero header), and the header of every
+occupied cell whose first four words have a byte parity other than its header.
+Every header of a frame leaves the FIFO within a tracker's frame, so in a
+stream with a header proof in every frame the tracker of a data phase always
+sees the header phase and is never confirmed.
 
 For example, let slice 7 send the cells of port 2 on page 1 in slots 0, 4 and 8
 while the client repeats 0x01010001, 0x01010101, 0x01010001, 0x01010101 and
@@ -267,30 +268,41 @@ proofs in every frame. The trackers of the three data phases take their
 candidates but are never confirmed, and the plane aligns on slot 0 wherever the
 stream starts.
 
-Without a header proof, a candidate is confirmed only while no marker left the
-FIFO in the three beats before it. A client in slot 0 whose first four words
-have the parity of its marker header usually repeats the marker in beats 1 to
-3, and this rule picks beat 0 of that cell, whichever beat first leaves the
-FIFO.
+A parity error on a data beat whose sideband is a header with a correct check
+code gives a false proof in a data phase. That is one error in 256 on random
+data, and every error in the data beats of an idle cell, whose zero words have
+the sideband 0x0000. A tracker whose frame holds a false proof as well as a
+true one sees two phases and is not confirmed. The header phase's tracker then
+takes its marker as a new candidate and is confirmed a frame later. In the
+example above, a bit error in beat 3 of the idle slot 255 holds every tracker
+whose frame holds that beat, and the plane aligns on slot 0 one frame late.
+While a true header proof leaves the FIFO in every frame, no false proof can
+take a plane to a data phase, and each frame in which a false proof falls
+between the header phase's candidate and its marker delays alignment by a
+frame.
+
+Without a header proof in its frame, a candidate is confirmed only while no
+marker left the FIFO in the three beats before it. A client in slot 0 whose
+first four words have the parity of its marker header usually repeats the
+marker in beats 1 to 3, and this rule picks beat 0 of that cell, whichever beat
+first leaves the FIFO.
 
 After a reset the plane waits for the first marker of slot 0 to leave the FIFO
 (up to one frame, half a frame on average) and is aligned by the next one, a
 frame later. No payload can delay this in a stream with a header proof in every
-frame. A parity error on a data beat whose sideband has a correct check code
-(one such error in 256) gives a false proof, which holds the header phase's
-tracker off until the next true proof, so alignment can then take one frame
-more.
+frame. A false proof between the two markers makes it one frame more.
 
 A frame has no header proof only when every header equals the byte parity of
 its own beat: a client in slot 0 whose first four words have the parity of the
 marker header, every other occupied cell's first four words with the parity of
-its own header, and only all-zero idle headers. If a payload marker
-then comes back at the same place in every frame, in a phase whose other beats
-all read as headers without a marker, that phase and the header phase look
-exactly alike, and no receiver can tell them apart by sideband and parity. The
-plane aligns on whichever of the two is confirmed first with no marker in the
-three beats before it, which may be the data phase, and stays there while the
-patterns last.
+its own header, and only all-zero idle headers. If a payload marker then comes
+back at the same place in every frame, in a phase whose other beats all read
+as headers without a marker, that phase and the header phase look exactly
+alike, and no receiver can tell them apart by sideband and parity. The plane
+aligns on whichever of the two is confirmed first, under the three-beat rule or
+by a false proof, which in such a stream names its own phase to the trackers
+whose frame holds it. That may be the data phase, and the plane stays there
+while the patterns last.
 
 The arrival offset ``delta`` of a plane is the local cycle in which beat 0 of its
 slot 0 leaves the FIFO. It is captured at every slot-0 header in ALIGNED, and at

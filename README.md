@@ -148,7 +148,7 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 | `make antenna-strict-port`, `make antenna-strict-slice` | the kit's antenna deck made stricter at run time (every net held to the no-diode limit unless a diode joins it on the layer counted; a ratio up to 220 against the limit of 200 stands), on each level's GDS; `make antenna-strict-case` (in `make ci`) must fail on a drawn case of three gates on long wires, one of which the kit's own deck passes |
 | `make pin-timing` | worst setup and hold at the top's plane and frame pins and the range of their clock-to-output delay, read from the top's Liberty views at each corner (`scripts/pin_timing.py`); `make pin-timing-case` (in `make ci`) checks its figures on a hand-written view and its refusal of a damaged one |
 | `make model` | the Murphi model of the plane switch rule (outside CI) |
-| `flow/sar_slice/rtl_eco.tcl`, `flow/sar_slice/boundary_eco.tcl` | ECO stages on a routed top, run by hand for slice-final-8 (commands in `runs/slice_final_8.rst`); `make slice` does not run them, and slice-final-9 needs neither |
+| `flow/sar_slice/rtl_eco.tcl`, `flow/sar_slice/boundary_eco.tcl` | ECO stages on a routed top, run by hand at c010221 for slice-final-8 (commands in `runs/slice_final_8.rst`); neither `make slice` nor CI runs them, and no later layout needs them |
 | `make abstract-slice`, `make handoff` | the top's LEF and Liberty; both routed levels' views, netlists, SPEF, constraints and clock reports copied to `build/handoff/` with a manifest, refused when a view is missing or older than its database |
 
 Everything is built under `build/`, which the repository never holds.

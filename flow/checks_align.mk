@@ -1,7 +1,7 @@
 # Frame alignment of plane_rx alone, at both FIFO depths
 
 ALIGN_DIR := build/align
-ALIGN_STREAMS := 0 1 2 3 4
+ALIGN_STREAMS := 0 1 2 3 4 5 6
 ALIGN_SOURCES := tests/align_tb.sv rtl/slice/elastic_fifo.v rtl/common/header_code.v rtl/common/sync_2ff.v \
 	rtl/common/clock_gate.v
 ALIGN_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -30,11 +30,19 @@ align: $(ALIGN_SOURCES) rtl/slice/plane_rx.v
 	@$(call align_runs,$(ALIGN_DIR)/tree,rtl/slice/plane_rx.v,$(ALIGN_STREAMS)); exit $$failed
 
 # cf0e4b8 is the last plane_rx whose weak candidates a payload marker of another
-# slot could confirm first. Streams 1 to 3 must reject it.
+# slot could confirm first. Streams 1 to 3 must reject it. 33ab82e is the last in
+# which one parity error, as a false header proof, could confirm a data phase, and
+# streams 5 and 6 must reject it.
 align-case: $(ALIGN_SOURCES)
 	rm -rf $(ALIGN_DIR)/case && mkdir -p $(ALIGN_DIR)/case
 	git show cf0e4b8:rtl/slice/plane_rx.v > $(ALIGN_DIR)/case/plane_rx.v
 	@$(call align_runs,$(ALIGN_DIR)/case,$(ALIGN_DIR)/case/plane_rx.v,1 2 3); test $$failed -eq 1 && \
 		for log in $(foreach depth,4 8,$(foreach stream,1 2 3,$(ALIGN_DIR)/case/depth$(depth)_stream$(stream).log)); do \
+			grep -q "^ALIGN FAIL" $$log || exit 1; \
+		done
+	rm -rf $(ALIGN_DIR)/case_proof && mkdir -p $(ALIGN_DIR)/case_proof
+	git show 33ab82e:rtl/slice/plane_rx.v > $(ALIGN_DIR)/case_proof/plane_rx.v
+	@$(call align_runs,$(ALIGN_DIR)/case_proof,$(ALIGN_DIR)/case_proof/plane_rx.v,5 6); test $$failed -eq 1 && \
+		for log in $(foreach depth,4 8,$(foreach stream,5 6,$(ALIGN_DIR)/case_proof/depth$(depth)_stream$(stream).log)); do \
 			grep -q "^ALIGN FAIL" $$log || exit 1; \
 		done

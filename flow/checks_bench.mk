@@ -1,7 +1,7 @@
 # Testbench runs at FIFO_DEPTH 8
 
 BENCH_DEPTH8_DIR := build/bench_depth8
-BENCH_DEPTH8_TESTS := payload_marker cut_beat
+BENCH_DEPTH8_TESTS := payload_marker cut_beat false_proof
 BENCH_DEPTH8_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_DEPTH8_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 

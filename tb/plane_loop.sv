@@ -46,15 +46,23 @@ module plane_loop (
 
     // Another slice as sender. With remote set the line carries its frames
     // instead of the transmit pins: an occupied cell of remote_port in each slot
-    // of remote_slots and idle cells in every other slot. The client's words
-    // repeat remote_pattern, which starts again at word 0 of the first cell of
-    // every frame.
+    // of remote_slots and idle cells of remote_idle_slice in every other slot.
+    // The client's words repeat remote_pattern, which starts again at word 0 of
+    // the first cell of every frame.
     bit           remote = 0;
     int           remote_slots [$];
     logic [2:0]   remote_slice = 3'd7;
+    logic [2:0]   remote_idle_slice = 3'd7;
     logic [1:0]   remote_port = 2'd2;
     logic         remote_page = 1'b1;
     logic [31:0]  remote_pattern [$];
+
+    // One data bit flipped at a beat position of one transmit frame, with the
+    // sideband left as sent. The plan clears itself once the beat is written.
+    int           flip_frame = -1;
+    int           flip_position = 0;
+    int           flip_bit = 0;
+    int           flips_done = 0;
 
     // Receive clock stop. Once armed, the clock stops after the edge that
     // writes beat cut_beats - 1 of the next occupied cell of cut_port into the
@@ -114,7 +122,8 @@ module plane_loop (
             logic [7:0] header;
             int cell_number;
             cell_number = remote_cell(slot);
-            header = {cell_number >= 0, slot == 0, remote_slice, cell_number >= 0 ? remote_port : 2'd0, remote_page};
+            header = {cell_number >= 0, slot == 0, cell_number >= 0 ? remote_slice : remote_idle_slice,
+                      cell_number >= 0 ? remote_port : 2'd0, remote_page};
             data = 128'd0;
             if (cell_number >= 0)
                 for (int word = 0; word < 4; word++)
@@ -146,6 +155,12 @@ module plane_loop (
         if (beat == 1 && parity_pending) begin
             data[0] = ~data[0];
             parity_faults_done++;
+        end
+
+        if (tx_frame == flip_frame && position == flip_position) begin
+            data[flip_bit] = ~data[flip_bit];
+            flip_frame = -1;
+            flips_done++;
         end
 
         if (!hold) begin

@@ -1356,6 +1356,7 @@ module sar_slice_tb;
             "axi_reset_sweep": run_axi_reset_sweep();
             "payload_marker": run_payload_marker();
             "cut_beat": run_cut_beat();
+            "false_proof": run_false_proof();
             default: fail("unknown test");
         endcase
         errors += u_host.errors + u_tx.errors;
@@ -1368,7 +1369,11 @@ module sar_slice_tb;
         $finish;
     end
 
+    // payload_marker ends with the false-proof restarts, which take another 600 us
     initial begin
+        string name;
+        if ($value$plusargs("test=%s", name) && name == "payload_marker")
+            watchdog_us = 3000.0;
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         #(watchdog_us * 1000.0);
         $display("%t ERROR %s: watchdog expired", $realtime, test);

@@ -1750,6 +1750,13 @@ longint remote_words = 0;
 int remote_next = 0;
 logic [31:0] remote_block [16];
 
+// A cell of the client that plane A received with a flipped data bit may be
+// delivered with it while remote_flip_cell names it
+int remote_flip_cell = -1;
+int remote_flip_word = 0;
+logic [31:0] remote_flip_bits = 32'h0;
+int remote_flipped = 0;
+
 task automatic remote_calendars();
     for (int page = 2; page < 4; page++) begin
         for (int slot = 0; slot < 256; slot++)
@@ -1788,12 +1795,21 @@ task automatic check_remote_block();
     for (int skip = 0; skip < cells; skip++) begin
         int cell_number;
         bit match;
+        bit flipped;
         cell_number = (remote_next + skip) % cells;
         match = 1;
-        for (int word = 0; word < 16; word++)
-            if (remote_block[word] !== u_loop_a.remote_word(cell_number, word))
+        flipped = cell_number == remote_flip_cell;
+        for (int word = 0; word < 16; word++) begin
+            logic [31:0] expected;
+            expected = u_loop_a.remote_word(cell_number, word);
+            if (remote_block[word] !== expected)
                 match = 0;
-        if (match) begin
+            if (remote_block[word] !== (word == remote_flip_word ? expected ^ remote_flip_bits : expected))
+                flipped = 0;
+        end
+        if (match || flipped) begin
+            if (!match)
+                remote_flipped++;
             remote_next = (cell_number + 1) % cells;
             return;
         end
@@ -2019,6 +2035,187 @@ task automatic run_payload_marker();
 
     read_expect(REG_MON_STATUS, 32'h18, 32'h1E);
     read_expect(REG_EVENT_STATUS, 32'h0, 32'h30);
+
+    // the same client with one flipped data bit after each restart of plane A
+    false_proof_restarts(reference[0]);
+endtask
+
+// False header proofs
+//
+// With the three-cell client and idle cells whose header is not all zero,
+// every idle header is a header proof and the marker of slot 0 is none. A data
+// beat of an idle cell is zero with the sideband 0x0000, which is itself a
+// header with a good check code, so one flipped data bit there makes a false
+// proof in a data phase. Beat 3 of slot 0 is a payload marker, and a flipped
+// bit in it makes the payload marker a proof of its own phase.
+localparam logic [31:0] IDLE_ENTRY = 32'h8000_0200;
+
+// Cycles from the release of a receive reset to the first beat that leaves the
+// FIFO, at depths 4 and 8 alike, with the bench's receive phase of 1.3 ns. The
+// restarts with the first beat on beat 0 and on beat 1 of slot 0 and the bit
+// flipped in the marker beat hold the value: a plane that aligns a beat earlier
+// counts the flipped beat as a parity error, and one that aligns a beat later
+// aligns a frame later.
+localparam int FIRST_BEAT_LAG = 9;
+
+task automatic false_proof_calendars();
+    for (int page = 2; page < 4; page++) begin
+        for (int slot = 0; slot < 256; slot++)
+            cal[page * 256 + slot] = (slot == 0 || slot == 4 || slot == 8) ? REMOTE_ENTRY : IDLE_ENTRY;
+        load_page(page);
+    end
+endtask
+
+// Plane A restarts with beat first_beat of the frame (0 is beat 0 of slot 0)
+// as the first to leave its FIFO, and data bit 0 is flipped in a later beat: in
+// beat 3 of slot 255 just before the second marker of slot 0 to leave the FIFO,
+// or with in_marker in beat 3 of slot 0 one frame after the first one, where
+// its tracker would be confirmed. Without the error the plane aligns on the
+// second marker. An error before that marker may hold it for one frame, and one
+// after it is an ordinary parity error. Once aligned, the plane must deliver
+// the three cells of the frame.
+task automatic false_proof_restart(input int reference, input int first_beat, input bit in_marker);
+    realtime when;
+    longint released;
+    longint settled;
+    longint flipped_at;
+    longint aligned_by;
+    longint start_words;
+    longint words;
+    int release_cycle;
+    int position;
+    int flips;
+    bit counted;
+    bit held;
+    int delta;
+    bit in_window;
+    bit locked;
+    logic [31:0] errors_seen;
+    logic [31:0] status;
+    int errors_before;
+    string step;
+
+    release_cycle = (reference + first_beat - FIRST_BEAT_LAG + 2048) % 1024;
+    step = $sformatf("with a bit flipped in beat 3 of slot %0d and beat %0d first out of the FIFO (release in cycle %0d)",
+                     in_marker ? 0 : 255, first_beat, release_cycle);
+
+    // The loss count of a plane clears only at a frame boundary inside the
+    // window, so the plane must pass one aligned before it restarts again.
+    wait_cycle(1);
+    wait_cycle((release_cycle - 4 + 1024) % 1024);
+    release_at_next_gap(when);
+    set_plane_reset(0, 0);
+    wait_cycles(2);
+    release_at_next_gap(when);
+    set_plane_reset(0, 1);
+    released = now_cycle();
+    errors_before = errors;
+    write_register(REG_PLANE_A_ERRORS, 32'h0);
+
+    // error plan
+    settled = released + FIRST_BEAT_LAG + (1024 - first_beat) % 1024 + 1024;
+    if (in_marker) begin
+        position = 3;
+        flipped_at = released + FIRST_BEAT_LAG + (1027 - first_beat) % 1024 + 1024;
+    end else begin
+        position = 1023;
+        flipped_at = settled - 1;
+    end
+    flips = u_loop_a.flips_done;
+    u_loop_a.flip_position = position;
+    u_loop_a.flip_bit = 0;
+    u_loop_a.flip_frame = int'((flipped_at - 5 - longint'((reference - 5 + 1024) % 1024) - position) / 1024);
+    remote_flip_cell = in_marker ? 0 : -1;
+    remote_flip_word = 12;
+    remote_flip_bits = 32'h1;
+    remote_flipped = 0;
+
+    counted = flipped_at > settled;
+    aligned_by = counted ? settled : settled + 1024;
+    wait_until(settled + 8);
+    plane_status(0, delta, in_window, locked);
+    held = !locked;
+    wait_until(aligned_by + 8);
+    start_words = remote_words;
+    plane_status(0, delta, in_window, locked);
+    wait_cycle(600);
+    words = remote_words - start_words;
+    read_register(REG_PLANE_A_ERRORS, errors_seen);
+
+    if (u_loop_a.flips_done != flips + 1)
+        fail($sformatf("no bit was flipped on plane A %s", step));
+    if (!locked || !in_window || delta != reference)
+        fail($sformatf("plane A has ALIGNED %0b, in window %0b and offset %0d %s, expected offset %0d", locked,
+                       in_window, delta, step, reference));
+    if (errors_seen != {15'd0, counted, 16'd0})
+        fail($sformatf("plane A counted %0d header and %0d parity errors %s, expected %0d parity errors",
+                       errors_seen[15:0], errors_seen[31:16], step, counted));
+    if (words != 48)
+        fail($sformatf("port 3 received %0d words in the frame in which plane A aligned %s, expected 48", words, step));
+    if (remote_flipped != int'(counted && in_marker))
+        fail($sformatf("port 3 received %0d cells with the flipped bit %s, expected %0d", remote_flipped, step,
+                       counted && in_marker));
+    remote_flip_cell = -1;
+
+    // A failed plane A would fail every later restart, so its fail is cleared.
+    read_register(REG_MON_STATUS, status);
+    if (status[4:0] != 5'h18) begin
+        fail($sformatf("MON_STATUS is 0x%02x %s, expected 0x18", status[4:0], step));
+        write_register(REG_MON_CONTROL, 32'h101);
+    end
+    $display("%t %s: ALIGNED %0b %0s, offset %0d, %0d parity errors, %0d words, %0s", $realtime, step, locked,
+             held ? "a frame after the second marker" : "on the second marker", delta, errors_seen[31:16], words,
+             errors == errors_before ? "pass" : "FAIL");
+endtask
+
+// Both errors after restarts of plane A at first beats before, on and after
+// slot 0, with plane A forced
+task automatic false_proof_restarts(input int reference);
+    int slot_255 [12] = '{770, 1000, 1021, 1023, 0, 1, 3, 4, 18, 130, 380, 559};
+    int marker_beat [12] = '{900, 1000, 1022, 1023, 0, 1, 2, 3, 4, 33, 250, 559};
+
+    write_register(REG_MON_CONTROL, 32'h1);
+    expect_remote_cells(1, 0, "with plane A forced");
+    write_register(REG_EVENT_STATUS, 32'h7F);
+    read_expect(REG_MON_STATUS, 32'h18, 32'h1F);
+
+    foreach (slot_255[i])
+        false_proof_restart(reference, slot_255[i], 0);
+    foreach (marker_beat[i])
+        false_proof_restart(reference, marker_beat[i], 1);
+
+    read_expect(REG_EVENT_STATUS, 32'h0, 32'h7F);
+    expect_plane_clean(1, "while plane A restarted");
+    write_register(REG_MON_CONTROL, 32'h0);
+endtask
+
+// Slice 7 sends the client and slice 2 the idle cells
+task automatic run_false_proof();
+    int reference;
+    bit in_window;
+    bit locked;
+    int slots [$];
+    logic [31:0] pattern [$];
+
+    u_loop_a.remote = 1;
+    u_loop_b.remote = 1;
+    u_loop_a.remote_idle_slice = 3'd2;
+    u_loop_b.remote_idle_slice = 3'd2;
+    set_plane(0, 20, 1.3);
+    set_plane(1, 20, 4.4);
+    bring_up("workload");
+    wait_aligned(6);
+    false_proof_calendars();
+    read_expect(REG_CAL_STATUS, 32'hC0, 32'hFF0);
+    watch_remote_client();
+
+    wait_cycle(600);
+    slots = '{0, 4, 8};
+    pattern = '{32'h0101_0001, 32'h0101_0101, 32'h0101_0001, 32'h0101_0101, 32'h0, 32'h0, 32'h0, 32'h0,
+                32'h0, 32'h0, 32'h0, 32'h0};
+    set_remote_client(slots, pattern);
+    plane_status(0, reference, in_window, locked);
+    false_proof_restarts(reference);
 endtask
 
 // Receive clock stopped inside a cell

@@ -87,6 +87,7 @@ synchronized pointer and both reset crossings of the host interface
 | AXI ready outputs at a core reset | low from the fourth `axi_clk` edge after `rst_core_n` falls; every transfer answered once | `+test=ready_reset` passes; `make reset-skew` (skewed resets on a `host_if` netlist) passes, and rejects 6804831's `host_if` (29 transfers never answered, 92 responses without a transfer) | 7359bf3; slice-final-14's netlists in its gate-level simulation | met |
 | A write across an AXI reset | takes effect as sent or not at all | `make reset-skew` passes; 6804831's `host_if` wrote a register the host never named in 10 trials | 7359bf3 | met in RTL |
 | Alignment with a payload that repeats a marker header | each plane aligns on slot 0 | `+test=payload_marker` (a client in slot 255, in slot 0, and in slots 0, 4 and 8, restarts around slot 0) passes at depths 4 and 8; cf0e4b8 aligned 18 or 33 beats late on the three-slot client; `make align` passes five streams at both depths and rejects cf0e4b8's `plane_rx` | 36f3944, 20e5f25 | met in RTL |
+| One parity error while a plane searches | the plane aligns on slot 0, at most one frame late | `+test=false_proof` (the three-slot client with a data bit flipped on plane A in an idle beat of slot 255 or in the payload marker of slot 0, 24 restarts) passes at depths 4 and 8, and `+test=payload_marker` ends with the same restarts; 33ab82e aligned 3 beats late in 15 of 24, delivering one wrong cell a frame; `make align` passes streams 5 and 6 and rejects 33ab82e's `plane_rx` | 08b45bd, 713d6e5 | met in RTL |
 | A cell cut by a stopped receive clock | never delivered | `+test=cut_beat` passes at depths 4 and 8; on dd16560 depth 4 delivered 12 words of the cut cell | 7359bf3 | met in RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-18, dd16560; function run on 7359bf3 (slice-final-13, 93eb3ca, the same) | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
@@ -141,9 +142,9 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 | `make slice` | `sar_slice` from RTL to GDS, with the partitions as blocks |
 | `make clock-report-port`, `make clock-report-slice`, `make flat-timing` | insertion delay, skew and hold-buffer share of each level in both modes; flat timing and clock figures through the hierarchy |
 | `make xcheck` | four-state reset simulation of the top RTL in Icarus |
-| `make bench-depth8` | `+test=payload_marker` and `+test=cut_beat` on a bench built at `FIFO_DEPTH` 8 (in `make ci`) |
+| `make bench-depth8` | `+test=payload_marker`, `+test=cut_beat` and `+test=false_proof` on a bench built at `FIFO_DEPTH` 8 (in `make ci`) |
 | `make reset-skew`, `make reset-skew-case` | the host interface flattened to generic cells, each flip-flop given its own seeded delay on reset and next state, and both resets swept across the clock edges with a pin-level AXI checker (about 9 minutes on 4 cores); the case must reject 6804831's `host_if` (both in `make ci`) |
-| `make align`, `make align-case` | `plane_rx` alone in Icarus at `FIFO_DEPTH` 4 and 8, five streams (idle cells from slice 7; one client in slots 0, 4 and 8; in 0, 100 and 200; two clients in slots 0 and 255; one client in slot 0 with all-zero idle headers), 40 receive restarts each, every beat in ALIGNED checked against its frame position and alignment within two frames (about 3 minutes); the case must reject cf0e4b8's `plane_rx` on the first three streams (both in `make ci`) |
+| `make align`, `make align-case` | `plane_rx` alone in Icarus at `FIFO_DEPTH` 4 and 8, seven streams (idle cells from slice 7; one client in slots 0, 4 and 8; in 0, 100 and 200; two clients in slots 0 and 255; one client in slot 0 with all-zero idle headers; the client in slots 0, 4 and 8 with idle cells from slice 2 and one data bit flipped after each restart, in beat 3 of slot 255 or in the payload marker of slot 0), 40 receive restarts each, every beat in ALIGNED checked against its frame position and alignment within two frames, or three with the flipped bit (about 5 minutes); the case must reject cf0e4b8's `plane_rx` on streams 1 to 3 and 33ab82e's on streams 5 and 6 (both in `make ci`) |
 | `make scan-shift-port`, `make scan-shift-slice`, `make scan-shift-final` | shift through every scan chain of the placed netlists, and of both routed levels |
 | `make antenna-strict-port`, `make antenna-strict-slice` | the kit's antenna deck made stricter at run time (every net held to the no-diode limit unless a diode joins it on the layer counted; a ratio up to 220 against the limit of 200 stands), on each level's GDS; `make antenna-strict-case` (in `make ci`) must fail on a drawn case of three gates on long wires, one of which the kit's own deck passes |
 | `make pin-timing` | worst setup and hold at the top's plane and frame pins and the range of their clock-to-output delay, read from the top's Liberty views at each corner (`scripts/pin_timing.py`); `make pin-timing-case` (in `make ci`) checks its figures on a hand-written view and its refusal of a damaged one |

@@ -17,7 +17,7 @@ top slice-final-3a against its sign-off and flat timing, rows 48 and 49 from
 slice-final-4a and 4c, rows 50 and 51 from a bench study of the top's
 mutation survivors, row 52 from flat timing of slice-final-6, and rows 53
 to 55 from a stricter antenna reading of the partition's and the top's
-layouts, row 56 from the sign-off of slice-final-11, and rows 59 to 63 are
+layouts, row 56 from the sign-off of slice-final-11, and rows 59 to 64 are
 RTL faults found after release 1.2 by working cases through the RTL. No requirement was eased
 by a fix. A row whose test has run names the commit at which it passed, and the
 rest are still planned.
@@ -1068,3 +1068,32 @@ tester's reset reaches the partitions directly.
        36f3944 (12 runs); ``make align`` (five streams, 40 restarts each,
        both depths) passed at 20e5f25, and ``make align-case`` sees
        cf0e4b8's ``plane_rx`` fail streams 1 to 3
+   * - 64
+     - The stream of row 63 with slice 2's idle cells (every idle header a
+       header proof), plane A forced and restarted in the middle of a frame,
+       and one data bit flipped on plane A in beat 3 of the idle slot 255,
+       the last beat before the second slot 0 after the restart. That beat
+       is zero with the sideband 0x0000, a header with a correct check code,
+       so it becomes the last header proof and names phase 3. The header
+       phase's tracker is held at slot 0 and the payload marker in beat 3 of
+       slot 0 is confirmed three beats later (``delta`` 66 where slot 0
+       leaves in cycle 63). Port 3 receives one 16-word block a frame, and
+       nothing fails. A flipped bit in the payload marker itself at its
+       confirmation does the same, since a marker that is a proof could
+       always confirm.
+     - serious
+     - Each tracker collects the phases of the header proofs from its
+       candidate to its confirming marker, a whole frame, and is confirmed
+       only when all of them name its own phase, or under the three-beat
+       rule when there is none (``plane_rx``, 08b45bd). This replaces the
+       last-proof rule of row 63. While a true proof leaves the FIFO in every
+       frame, a data phase is never confirmed, and a false proof between a
+       candidate and its marker delays alignment by one frame. Alignment
+       time, and so the minimum ``LOSS_FRAMES`` of 3, are unchanged.
+     - ``+test=false_proof`` (the flipped bit in slot 255 and in the marker
+       beat, 12 restarts each across the frame, at ``FIFO_DEPTH`` 4 and 8)
+       and the same restarts at the end of ``+test=payload_marker`` in the
+       bench: 33ab82e's ``plane_rx`` failed 15 of 24 (aligned 3 beats
+       late), 08b45bd passed 24 of 24 at 713d6e5; ``make align`` streams 5
+       and 6 (40 restarts each, both depths) pass, and ``make align-case``
+       sees 33ab82e's ``plane_rx`` fail both

@@ -70,6 +70,29 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - Placed timing with built trees at the mission clocks, see
        :doc:`slice_cts_1`. Detailed routing was still running at this
        landing (17,758 markers at 60% of its first pass).
+   * - slice-final-16
+     - sar_slice
+     - 08b45bd
+     - ``make slice`` on port-final-19's views, from synthesis
+     - +0.034 (global route)
+     - 0
+     - +0.009 (fast, global route)
+     - 0
+     - 0 after three antenna rounds
+     - n/a
+     - Running at this landing. See :doc:`slice_final_16`.
+   * - port-final-19 (again)
+     - sar_port
+     - 33ab82e
+     - full sign-off again at f78f15a (four jobs), on the bench of 713d6e5
+     - +0.048
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 350,096
+     - SIGNOFF PASS, 30 passed, the figures of port-final-18, so that the
+       top's levels check reads a report of the current bench.
    * - slice-grt-15b
      - sar_slice
      - 312930d

@@ -1,0 +1,75 @@
+False header proofs, port-final-19 signed off again and slice-final-16
+======================================================================
+
+Commit 08b45bd changes how ``plane_rx`` uses header proofs (design review
+row 64). Under 33ab82e the plane kept the phase of the last proof, so one
+parity error on a data beat whose sideband was a valid header (every error
+in an idle cell's zero data, whose sideband is 0x0000) named a data phase,
+and a payload marker in that phase was confirmed. Each tracker now collects
+the phases of the proofs from its candidate to its confirming marker and is
+confirmed only when all of them name its own phase, or under the three-beat
+rule when there is none. The change is inside the top, so the partition was
+only signed off again, and the top was laid out again from synthesis as
+slice-final-16, which also carries 33ab82e and the global-route fix of
+45e89ef for the first time through every stage.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Test (713d6e5)
+     - 33ab82e's ``plane_rx`` (before)
+     - 08b45bd (after)
+   * - ``+test=false_proof``, the three-slot client with idle cells from
+       slice 2, a data bit flipped once on plane A in beat 3 of slot 255 (12
+       restarts) or in the payload marker at its confirmation (12 restarts),
+       depths 4 and 8
+     - FAIL, 15 of 24 restarts (all 12 in slot 255, 3 in the marker beat):
+       aligned on beat 3 of slot 0 (offset 33 for 30 at depth 4, 35 for 32
+       at depth 8), one wrong cell a frame, MON_STATUS 0x18
+     - PASS, 24 of 24, each error before the aligning marker costing one frame
+   * - ``+test=payload_marker`` (ends with the same restarts), depth 4
+     - FAIL, 15 of 24 new restarts
+     - PASS (2,074 us simulated, 13.7 s alone)
+   * - ``make align`` streams 5 and 6 (40 restarts each, both depths)
+     - FAIL, 40 of 40 and 3 of 40 (``make align-case``)
+     - PASS, streams 0 to 6
+
+The sign-off bench allows twelve runs, so ``+test=false_proof`` is not one
+of them; the bench reaches the same restarts at the end of
+``+test=payload_marker``, whose watchdog is now 3,000 us, and
+``make bench-depth8`` runs ``false_proof`` itself. On c02ba7d, ``signoff
+run signoff/sar_slice.toml --only lock,design,bench,coverage,mutants`` (six
+jobs) passed the bench (12 runs, 53 s against the 40 s guideline) and
+coverage, and caught 25 of 30 mutants and 17 of 20 in control, the same
+five survivors as before (``signoff/pending``). Weaknesses of the new test:
+delivery is checked only in the frame in which the plane aligns, one error
+per restart, only data bit 0 of word 12, and no false proof in phase 1 or 2.
+
+Partition, port-final-19
+------------------------
+
+The partition's inputs are unchanged since port-final-19, so its build was
+kept (its files were dated forward, since a new checkout is newer than
+them). Its sign-off ran again at f78f15a with four jobs, beside the top's
+detailed routing, so that the top's levels check reads a report of the
+current bench::
+
+    SIGNOFF PASS sar_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.048378 ns, hold +0.063563 ns and 37.52 mW, the figures of
+port-final-18.
+
+Top, slice-final-16
+-------------------
+
+``make slice`` at 08b45bd on port-final-19's views started at 00:11 from
+synthesis. The global route ended with no overflow and the repairs after it
+at setup +0.034 ns (slow) and hold +0.009 ns (fast) on estimated wires.
+Detailed routing's first pass took 73 minutes (00:38 to 01:51) and ended
+clean, and its three antenna rounds found 298, 52 and 9 violations, with
+none left (03:19). The later stages were still running when this record
+was written.

@@ -10,20 +10,16 @@ top, with 20 SRAMs in all.
 
 ![sar_slice routed](runs/sar_slice_routed.png)
 
-The design is **not signed off**. Commit 33ab82e changes the top's frame
-alignment (design review row 63: payload markers of other slots were
-confirmed before a weak marker of slot 0), with tests that fail before the
-change and pass after it. The top's layout and every top figure below are of
-slice-final-14, built at 13968b3, which predates 33ab82e. The top's layout
-on 33ab82e (slice-final-15) was stopped in detailed routing: the global
-router sent spine nets round the partitions through the perimeter channels,
-and their repeaters there left setup at -0.48 ns and 175 shorts. Run alone
-on its placed and clocked database, the global-route stage with Metal2
-derated 0.2 and a full route after each repair keeps the spine's nets in
-the spine (setup +0.031 ns, hold +0.013 ns); that is in the flow since
-45e89ef, whose later stages have not yet run (`runs/slice_final_15.rst`). The partition is
-unchanged (port-final-19, rebuilt at 33ab82e with port-final-18's figures,
-SIGNOFF PASS).
+The design is **not signed off**. Commits 33ab82e and 08b45bd change the
+top's frame alignment (design review rows 63 and 64: payload markers of
+other slots were confirmed before a weak marker of slot 0, and one parity
+error could take a plane to a payload marker), with tests that fail before
+each change and pass after it. The top is being laid out again on 08b45bd
+(slice-final-16, `make slice` with the global-route fix of 45e89ef); until
+that run is recorded, every top figure below is of slice-final-14, built at
+13968b3, which predates both changes. The partition is unchanged
+(port-final-19, signed off again at f78f15a on the current bench, SIGNOFF
+PASS with port-final-18's figures).
 
 The partition `sar_port` (run port-final-18, rebuilt from an empty folder
 with the same figures as port-final-17) ends SIGNOFF PASS and meets every
@@ -49,7 +45,7 @@ partition and **fails at the top** on one gate: the hold delay cell
 `u_plane_tx/hold9509` on the `u_port3` output `cell_tx_data[3][125]` reads
 264.4 from Metal3 up, although that net's diode stands about 2 um from it.
 The cause was not traced, and no fix has been made.
-Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_15.rst`, `runs/slice_final_14.rst`, `runs/slice_final_13.rst`, `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
+Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_16.rst`, `runs/slice_final_15.rst`, `runs/slice_final_14.rst`, `runs/slice_final_13.rst`, `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
 `runs/port_final_10.rst`.
@@ -76,20 +72,20 @@ partitions' reset stages on the north tree (f675b40, 3ea8f17; rows 24 and
 alignment on repeated payload markers, the depth-4 FIFO's read at the
 synchronized pointer and both reset crossings of the host interface
 (13968b3, rows 59 to 62); and the header proofs of the frame alignment
-(33ab82e, row 63, not yet in a layout).
+(33ab82e and 08b45bd, rows 63 and 64, in slice-final-16).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput per port (`bench_port_mbps`) | at least 2,499 Mb/s | 2,559.9 Mb/s | bench, 4d75dd8 | met in RTL simulation |
-| Testbench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs at the top, every run also checking that no AXI ready changes between `axi_clk` edges; partition 100% lines and branches; top 100% and 99.6% | port-final-19, 33ab82e; function run on 36f3944 | met in RTL |
+| Testbench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs at the top, every run also checking that no AXI ready changes between `axi_clk` edges; partition 100% lines and branches; top 100% and 99.6% | port-final-19, signed off at f78f15a; function run on c02ba7d | met in RTL |
 | AXI ready outputs at a core reset | low from the fourth `axi_clk` edge after `rst_core_n` falls; every transfer answered once | `+test=ready_reset` passes; `make reset-skew` (skewed resets on a `host_if` netlist) passes, and rejects 6804831's `host_if` (29 transfers never answered, 92 responses without a transfer) | 7359bf3; slice-final-14's netlists in its gate-level simulation | met |
 | A write across an AXI reset | takes effect as sent or not at all | `make reset-skew` passes; 6804831's `host_if` wrote a register the host never named in 10 trials | 7359bf3 | met in RTL |
 | Alignment with a payload that repeats a marker header | each plane aligns on slot 0 | `+test=payload_marker` (a client in slot 255, in slot 0, and in slots 0, 4 and 8, restarts around slot 0) passes at depths 4 and 8; cf0e4b8 aligned 18 or 33 beats late on the three-slot client; `make align` passes five streams at both depths and rejects cf0e4b8's `plane_rx` | 36f3944, 20e5f25 | met in RTL |
 | One parity error while a plane searches | the plane aligns on slot 0, at most one frame late | `+test=false_proof` (the three-slot client with a data bit flipped on plane A in an idle beat of slot 255 or in the payload marker of slot 0, 24 restarts) passes at depths 4 and 8, and `+test=payload_marker` ends with the same restarts; 33ab82e aligned 3 beats late in 15 of 24, delivering one wrong cell a frame; `make align` passes streams 5 and 6 and rejects 33ab82e's `plane_rx` | 08b45bd, 713d6e5 | met in RTL |
 | A cell cut by a stopped receive clock | never delivered | `+test=cut_beat` passes at depths 4 and 8; on dd16560 depth 4 delivered 12 words of the cut cell | 7359bf3 | met in RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-18, dd16560; function run on 7359bf3 (slice-final-13, 93eb3ca, the same) | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17; top 25 of 30 and 17 of 20 | port-final-18, dd16560; function run on c02ba7d (7359bf3 and slice-final-13, 93eb3ca, the same) | open at the top (the five survivors are reached by no legal input found, argued in `signoff/pending`) |
 | Placed setup, `sar_port`, slow corner | WNS no worse than -0.357 ns | +0.65 ns | port-place-1, 7fb1d2d | met |
 | Placed setup, `sar_slice`, slow corner | WNS no worse than -0.357 ns | -0.14 ns | slice-place-1, efa67ad | met |
 | Setup at slow, `sar_port`, routed | no negative slack | +0.048 ns | port-final-18, dd16560 | met, signed off |

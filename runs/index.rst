@@ -80,7 +80,10 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - 0
      - 0 after three antenna rounds
      - n/a
-     - Running at this landing. See :doc:`slice_final_16`.
+     - Detailed routing clean after three antenna rounds; repairs on
+       extracted wires to +0.053 ns; hold buffers 4.74%. The closing
+       stage's first round started at -1.094 ns and was routing at this
+       landing. See :doc:`slice_final_16`.
    * - port-final-19 (again)
      - sar_port
      - 33ab82e

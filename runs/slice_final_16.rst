@@ -71,5 +71,34 @@ synthesis. The global route ended with no overflow and the repairs after it
 at setup +0.034 ns (slow) and hold +0.009 ns (fast) on estimated wires.
 Detailed routing's first pass took 73 minutes (00:38 to 01:51) and ended
 clean, and its three antenna rounds found 298, 52 and 9 violations, with
-none left (03:19). The later stages were still running when this record
-was written.
+none left (03:19).
+
+The repair stage on the first extraction (5_3, 42 minutes) read setup at
+-6.793 ns at slow before its electrical repair (60 buffers on 80 nets with
+fanout and capacitance misses, among them a rebuffer driving 14 loads) and
+ended at +0.053 ns by sizing alone (662 cells), with 34 hold buffers at
+fast. The trim stage added 49 hold buffers (hold buffers 1,634, 4.74% of the
+cell area), and the finish stage's antenna rounds found 18, 1 and then no
+violations (31 and 1 diodes, 05:30).
+
+The closing stage's first round read setup at -1.094 ns at slow on the
+finished database (total -4.086 ns, hold +0.067 ns at fast), against
+-0.081 ns for slice-final-14 at the same point. The worst paths ran into
+``u_plane_monitor``'s health counters through hold delay cells, and the
+SRAM address and data pins of ``u_calendar`` read slews up to 1.16 ns
+against 0.60. The round sized the four drivers of those pins, took six delay
+cells off failing setup paths (up to -0.953 ns without them, with 1.175 ns
+of hold to spare) and eight off paths into the partitions, and then found no
+setup or hold violation. Its route began at 06:03 with 819 markers after the
+first pass.
+
+Not done
+--------
+
+The run had not reached the second closing round or the GDS at this
+landing, at six hours into the session, so the top has no sign-off on
+08b45bd. The clock report, flat timing, scan shift through the routed
+levels and the strict antenna reading wait for its final database. On its
+placed database, ``make check-floorplan-slice`` passes and its damaged
+cases fail; ``make xcheck`` passes on the RTL of 08b45bd. Every top figure
+of the README stays that of slice-final-14.

@@ -23,8 +23,9 @@ The top laid out on that change, slice-final-14, is not yet released: its
 strict antenna reading fails on one gate. Its figures appear here only for
 the clock relation of ``axi_clk`` and ``core_clk``, which that change
 moved, and the AXI rules follow the interface document as it stands.
-Commit 33ab82e changes the frame alignment once more (design review row
-63, header proofs), and no layout of the top has it yet.
+Commits 33ab82e and 08b45bd change the frame alignment once more (design
+review rows 63 and 64, header proofs), and no finished layout of the top
+has them yet.
 
 Hand-off
 --------

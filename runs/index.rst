@@ -82,8 +82,9 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
      - n/a
      - Detailed routing clean after three antenna rounds; repairs on
        extracted wires to +0.053 ns; hold buffers 4.74%. The closing
-       stage's first round started at -1.094 ns and was routing at this
-       landing. See :doc:`slice_final_16`.
+       stage's first round started at -1.094 ns and routed clean, its
+       second started at -0.286 ns and was routing at this landing. See
+       :doc:`slice_final_16`.
    * - port-final-19 (again)
      - sar_port
      - 33ab82e

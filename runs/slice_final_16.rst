@@ -90,12 +90,17 @@ against 0.60. The round sized the four drivers of those pins, took six delay
 cells off failing setup paths (up to -0.953 ns without them, with 1.175 ns
 of hold to spare) and eight off paths into the partitions, and then found no
 setup or hold violation. Its route began at 06:03 with 819 markers after the
-first pass.
+first pass and ended clean, and its antenna rounds found 67, 16, 2 and
+then no violations (06:38). The second round read setup at -0.286 ns on its own
+extraction (total -0.808 ns, hold +0.232 ns at slow), against +0.057 ns for
+slice-final-14, on a path through the hold delay cell
+``u_plane_rx_a/hold10233``, which it took out (0.505 ns of hold to spare
+without it). Its route was running at this landing.
 
 Not done
 --------
 
-The run had not reached the second closing round or the GDS at this
+The run had not reached the final stage or the GDS at this
 landing, at six hours into the session, so the top has no sign-off on
 08b45bd. The clock report, flat timing, scan shift through the routed
 levels and the strict antenna reading wait for its final database. On its

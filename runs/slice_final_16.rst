@@ -95,14 +95,19 @@ then no violations (06:38). The second round read setup at -0.286 ns on its own
 extraction (total -0.808 ns, hold +0.232 ns at slow), against +0.057 ns for
 slice-final-14, on a path through the hold delay cell
 ``u_plane_rx_a/hold10233``, which it took out (0.505 ns of hold to spare
-without it). Its route was running at this landing.
+without it). The final stage and the GDS followed, and ``make slice``
+ended with exit 0 at 07:02, 6 h 51 min after it started.
+
+``.ci/run`` ran in a clean worktree of 9b9fc62 with an empty HOME and no
+``build/``: exit 0 in 2,574 s (42.9 min, at the lowest priority beside the
+closing stage), with ``make align``, ``make align-case`` and
+``false_proof`` in ``make bench-depth8`` passing.
 
 Not done
 --------
 
-The run had not reached the final stage or the GDS at this
-landing, at six hours into the session, so the top has no sign-off on
-08b45bd. The clock report, flat timing, scan shift through the routed
+The top's sign-off and checks on slice-final-16 started at 07:06, seven
+hours into the session. The clock report, flat timing, scan shift through the routed
 levels and the strict antenna reading wait for its final database. On its
 placed database, ``make check-floorplan-slice`` passes and its damaged
 cases fail; ``make xcheck`` passes on the RTL of 08b45bd. Every top figure

@@ -131,7 +131,7 @@ Yosys, OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (`.ci/run` exit 0 in a clean worktree of cacbeb5 with an empty HOME and no `build/`, 52 minutes at the lowest priority beside the top's detailed routing) |
+| `make ci` | The test command, run by `.ci/run`: function checks (bench, coverage, mutants) of both levels, the partition placed and held to its floorplan and scan targets, the top synthesized, and `signoff run --early` on each level (`.ci/run` exit 0 in a clean worktree of 9b9fc62 with an empty HOME and no `build/`, 43 minutes at the lowest priority beside the top's closing stage) |
 | `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks (outside CI; about 6 h on 15 cores from a fresh checkout with an empty folder, slice-final-13) |
 | `make port` | `sar_port` from RTL to GDS through the project's own stages |
 | `make abstract-port` | the partition's LEF and Liberty of both modes (slow, typical, fast, one corner and mode per session) |

@@ -103,11 +103,48 @@ ended with exit 0 at 07:02, 6 h 51 min after it started.
 closing stage), with ``make align``, ``make align-case`` and
 ``false_proof`` in ``make bench-depth8`` passing.
 
+Checks on slice-final-16
+------------------------
+
+Started at 07:06 beside the top's sign-off (at b75f97b, whose flow and RTL
+are those of 08b45bd):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``make clock-report-slice``
+     - FAIL on one line: ``scan_clk`` in shift reaches its latest sink at
+       2.720 ns at slow against the ceiling of 2.7 (slice-final-14 2.609).
+       Every other line passes: ``core_clk`` 5.032 ns mean, skew 0.522 ns;
+       ``axi_clk`` 2.560 ns at the latest sink; hold buffers 4.68%
+       (``runs/sar_slice_clock_report.txt``)
+   * - ``make flat-timing``
+     - 89 lines pass and 2 fail, both on ``scan_clk`` in shift at slow:
+       insertion at the top's sinks 2.720 ns (ceiling 2.7) and skew
+       through the hierarchy 0.825 ns (limit 0.8). Setup +0.084 ns and
+       hold +0.064 ns (fast), +0.201 ns setup across the boundary
+   * - ``make scan-shift-final``
+     - both levels PASS
+   * - ``make check-floorplan-slice``, ``make xcheck``
+     - pass, and their damaged cases fail
+   * - ``make antenna-strict-slice``
+     - not finished at this landing
+
+The ``scan_clk`` misses are against the project's own limits on the shift
+clock, and the longest branch ends 20 ps past the ceiling. Their cause was
+not traced in this session.
+
 Not done
 --------
 
-The top's sign-off and checks on slice-final-16 started at 07:06, seven
-hours into the session. The clock report, flat timing, scan shift through the routed
+The top's sign-off on slice-final-16 started at 07:06 with eight jobs, and
+by this landing its first 25 checks had passed (among them slack,
+electrical, antenna, equiv, LVS, IR drop, power and gate-level simulation),
+with mutants, DRC, the RTL comparison and levels still running. The strict
+antenna reading had not finished either. The clock report, flat timing, scan shift through the routed
 levels and the strict antenna reading wait for its final database. On its
 placed database, ``make check-floorplan-slice`` passes and its damaged
 cases fail; ``make xcheck`` passes on the RTL of 08b45bd. Every top figure

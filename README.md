@@ -14,10 +14,16 @@ The design is **not signed off**. Commits 33ab82e and 08b45bd change the
 top's frame alignment (design review rows 63 and 64: payload markers of
 other slots were confirmed before a weak marker of slot 0, and one parity
 error could take a plane to a payload marker), with tests that fail before
-each change and pass after it. The top is being laid out again on 08b45bd
-(slice-final-16, `make slice` with the global-route fix of 45e89ef); until
-that run is recorded, every top figure below is of slice-final-14, built at
-13968b3, which predates both changes. The partition is unchanged
+each change and pass after it. The top laid out on 08b45bd
+(slice-final-16, `make slice` with the global-route fix of 45e89ef, to GDS
+in 6 h 51 min) had passed 25 checks of its sign-off at the last landing, with
+mutants, DRC, the RTL comparison and levels still running; its flat timing
+passes setup (+0.084 ns) and hold (+0.064 ns) but misses the project's
+`scan_clk` limits in shift by 20 ps of insertion (2.720 ns against 2.7) and
+25 ps of skew through the hierarchy, which the clock report shows too
+(`runs/slice_final_16.rst`). Until its sign-off is recorded, every other top
+figure below is of slice-final-14, built at 13968b3, which predates both
+changes. The partition is unchanged
 (port-final-19, signed off again at f78f15a on the current bench, SIGNOFF
 PASS with port-final-18's figures).
 

@@ -73,18 +73,18 @@ wires, and the SRAMs' figures come from the kit's Liberty views.
    * - slice-final-16
      - sar_slice
      - 08b45bd
-     - ``make slice`` on port-final-19's views, from synthesis
-     - +0.034 (global route)
+     - ``make slice`` on port-final-19's views, from synthesis to GDS (6 h 51 min), full sign-off OPEN (eight jobs, at b75f97b)
+     - +0.084
      - 0
-     - +0.009 (fast, global route)
+     - +0.061
      - 0
-     - 0 after three antenna rounds
-     - n/a
-     - Detailed routing clean after three antenna rounds; repairs on
-       extracted wires to +0.053 ns; hold buffers 4.74%. The closing
-       stage's first round started at -1.094 ns and routed clean, its
-       second started at -0.286 ns and was routing at this landing. See
-       :doc:`slice_final_16`.
+     - 0
+     - 558,380
+     - 29 checks pass; open: mutants (25 of 30) and the record. Scan
+       shift, floorplan, xcheck and the strict antenna reading pass; the
+       clock report and flat timing miss the own ``scan_clk`` limits in
+       shift (2.720 ns against 2.7, 0.825 ns skew through the hierarchy
+       against 0.8). See :doc:`slice_final_16`.
    * - port-final-19 (again)
      - sar_port
      - 33ab82e

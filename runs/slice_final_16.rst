@@ -131,21 +131,29 @@ are those of 08b45bd):
    * - ``make check-floorplan-slice``, ``make xcheck``
      - pass, and their damaged cases fail
    * - ``make antenna-strict-slice``
-     - not finished at this landing
+     - 48 markers, none over 220, PASS (slice-final-14 failed on one gate)
 
 The ``scan_clk`` misses are against the project's own limits on the shift
 clock, and the longest branch ends 20 ps past the ceiling. Their cause was
 not traced in this session.
 
+Sign-off
+--------
+
+The top's sign-off on slice-final-16 (eight jobs, 07:06 to 07:29) gave::
+
+    SIGNOFF OPEN sar_slice (not signed off): 29 passed; open: mutants, record; not applicable: frozen, rebuilt, faults
+
+with setup +0.084234 ns, hold +0.061394 ns, 215.09 mW and a cell area of
+558,380 um2. DRC, LVS, the RTL comparison, gate-level simulation and levels
+pass (levels reads port-final-19's sign-off at f78f15a).
+
 Not done
 --------
 
-The top's sign-off on slice-final-16 started at 07:06 with eight jobs, and
-by this landing its first 25 checks had passed (among them slack,
-electrical, antenna, equiv, LVS, IR drop, power and gate-level simulation),
-with mutants, DRC, the RTL comparison and levels still running. The strict
-antenna reading had not finished either. The clock report, flat timing, scan shift through the routed
-levels and the strict antenna reading wait for its final database. On its
-placed database, ``make check-floorplan-slice`` passes and its damaged
-cases fail; ``make xcheck`` passes on the RTL of 08b45bd. Every top figure
-of the README stays that of slice-final-14.
+The top is not signed off: the mutants stay at 25 of 30 with the same five
+survivors (argued in ``signoff/pending``), and so there is no record. The
+clock report and flat timing miss the project's ``scan_clk`` limits in
+shift, whose cause was not traced. The README's table still gives
+slice-final-14's figures for the rows not restated above. No release was
+cut, and ``make signoff`` did not run as one command.

@@ -14,43 +14,29 @@ The design is **not signed off**. Commits 33ab82e and 08b45bd change the
 top's frame alignment (design review rows 63 and 64: payload markers of
 other slots were confirmed before a weak marker of slot 0, and one parity
 error could take a plane to a payload marker), with tests that fail before
-each change and pass after it. The top laid out on 08b45bd
-(slice-final-16, `make slice` with the global-route fix of 45e89ef, to GDS
-in 6 h 51 min) had passed 25 checks of its sign-off at the last landing, with
-mutants, DRC, the RTL comparison and levels still running; its flat timing
-passes setup (+0.084 ns) and hold (+0.064 ns) but misses the project's
-`scan_clk` limits in shift by 20 ps of insertion (2.720 ns against 2.7) and
-25 ps of skew through the hierarchy, which the clock report shows too
-(`runs/slice_final_16.rst`). Until its sign-off is recorded, every other top
-figure below is of slice-final-14, built at 13968b3, which predates both
-changes. The partition is unchanged
+each change and pass after it. The top laid out on 08b45bd (slice-final-16, `make slice` with the
+global-route fix of 45e89ef, to GDS in 6 h 51 min) passes 29 checks of its
+sign-off: setup +0.084 ns, hold +0.061 ns, the electrical limits, every DRC
+deck, LVS, gate-level simulation, the RTL comparison and levels. It is open
+on the mutants (25 of 30 against 26, the same five survivors, argued
+unreachable in `signoff/pending`) and therefore its record. Its flat timing
+passes setup and hold but misses the project's `scan_clk` limits in shift by
+20 ps of insertion (2.720 ns against 2.7) and 25 ps of skew through the
+hierarchy, which the clock report shows too; the cause was not traced. The
+strict antenna reading passes at both levels. The partition is unchanged
 (port-final-19, signed off again at f78f15a on the current bench, SIGNOFF
-PASS with port-final-18's figures).
+PASS with port-final-18's figures). Rows of the table below that name
+slice-final-14 (IR drop, power) were not restated from slice-final-16
+(`runs/slice_final_16.rst`).
 
 The partition `sar_port` (run port-final-18, rebuilt from an empty folder
 with the same figures as port-final-17) ends SIGNOFF PASS and meets every
 limit of its own clock report in both modes; its figures are in
 `runs/signoff.csv`, written by `signoff run --record`.
 
-The top `sar_slice` (run slice-final-14, on port-final-18's views) passes
-28 checks of its sign-off, among them setup and hold in both modes
-(+0.066 ns and +0.058 ns), the electrical limits, the kit's antenna check,
-every DRC deck, LVS, IR drop, power, gate-level simulation and the RTL
-comparison. It is open on the mutants (25 of 30 against 26, the same five
-survivors, argued unreachable in `signoff/pending`) and therefore its
-record. Its levels check failed in that run because the partition's own
-sign-off report predated the RTL change, and passed in a levels-only run
-once the partition's sign-off had run again at 86a698a (SIGNOFF PASS). Its clock report, flat timing (setup
-+0.066 ns, +0.170 ns across the partition boundary, `scan_clk` skew through
-the hierarchy 0.776 ns against 0.8), scan shift through all 12 chains, the
-floorplan checks and the four-state reset simulation pass.
-
-The strict antenna reading (an own check, stricter than the kit's deck that
-sign-off runs: a diode counts from the layer that joins it) passes in the
-partition and **fails at the top** on one gate: the hold delay cell
-`u_plane_tx/hold9509` on the `u_port3` output `cell_tx_data[3][125]` reads
-264.4 from Metal3 up, although that net's diode stands about 2 um from it.
-The cause was not traced, and no fix has been made.
+The earlier top slice-final-14 (13968b3, `runs/slice_final_14.rst`) passed
+28 checks with the same open items, and its strict antenna reading failed on
+one gate; slice-final-16 replaces it.
 Every open sign-off item is listed in `signoff/pending`, and the records are `runs/slice_final_16.rst`, `runs/slice_final_15.rst`, `runs/slice_final_14.rst`, `runs/slice_final_13.rst`, `runs/slice_final_12.rst`, `runs/slice_final_11.rst`, `runs/slice_final_10.rst`,
 `runs/slice_final_9.rst`,
 `runs/slice_final_8.rst`, `runs/slice_final_6.rst` and
@@ -102,18 +88,18 @@ synchronized pointer and both reset crossings of the host interface
 | Hold buffers, partition | at most 10% of cell area | 8.21% | port-final-18, dd16560 | met |
 | Static IR drop, partition | 2% | 0.112% | port-final-18, dd16560 | met |
 | DRC and LVS, partition | clean | 0 markers, LVS matched; NWell rules on the SRAM column, which the partition's own check leaves to the top, clean on a clip with one row between the middle SRAMs | port-final-18, dd16560 (the clip on port-final-13) | met |
-| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.005 ns mean through the hierarchy (flat timing), 5.022 ns to the top's own registers (clock report) | slice-final-14, 13968b3; flat-timing-14 | met |
-| axi_clk insertion, top | at most 2.7 ns | 2.588 ns at the latest sink | slice-final-14 clock report | met |
-| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | core_clk 0.634 ns; scan_clk 0.776 ns of skew in shift | flat-timing-14 (port-final-18, slice-final-14) | met |
-| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.609 ns at the top's latest sink, skew 0.466 ns at the top | slice-final-14 clock report | met |
-| Electrical limits at the top | no pin over its slew or capacitance limit | none over | slice-final-14, 13968b3 | met |
-| Setup at slow, `sar_slice`, routed | no negative slack | +0.066 ns in sign-off and in flat timing, +0.170 ns across the partition boundary | slice-final-14, 13968b3; flat-timing-14 | met |
-| Hold, `sar_slice`, both modes | no negative slack | +0.058 ns in sign-off; +0.064 ns in flat timing | slice-final-14, 13968b3; flat-timing-14 | met |
-| Hold buffers, top | at most 10% of cell area | 4.93% | slice-final-14, 13968b3 | met |
+| core_clk insertion from the top's port | 5.1 ns (4.95 to 5.10) | 5.032 ns mean to the top's own registers (clock report) | slice-final-16, 08b45bd | met |
+| axi_clk insertion, top | at most 2.7 ns | 2.560 ns at the latest sink | slice-final-16 clock report | met |
+| Skew through the hierarchy, other clocks through the hierarchy | 0.8 ns, 4.6 ns | scan_clk 0.825 ns of skew in shift at slow | flat timing on slice-final-16 (port-final-19) | **missed** by 25 ps (cause not traced) |
+| scan_clk insertion and skew at the top (shift) | at most 2.7 ns; 0.8 ns | 2.720 ns at the top's latest sink, skew 0.416 ns at the top | slice-final-16 clock report | **missed** by 20 ps (insertion; cause not traced) |
+| Electrical limits at the top | no pin over its slew or capacitance limit | none over | slice-final-16, 08b45bd | met |
+| Setup at slow, `sar_slice`, routed | no negative slack | +0.084 ns in sign-off and in flat timing, +0.201 ns across the partition boundary | slice-final-16, 08b45bd; its flat timing | met |
+| Hold, `sar_slice`, both modes | no negative slack | +0.061 ns in sign-off; +0.064 ns in flat timing | slice-final-16, 08b45bd | met |
+| Hold buffers, top | at most 10% of cell area | 4.68% | slice-final-16, 08b45bd | met |
 | Static IR drop, top | 1% | 0.381% | slice-final-14, 13968b3 | met |
-| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and the kit's antenna check pass (the partition judged by its own run) | slice-final-14, 13968b3 | met |
-| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 8 markers, none over 220; top: 84 markers, one gate at 264.4 (`u_plane_tx/hold9509`) | antenna-strict-7 on port-final-18 and slice-final-14 | open at the top |
-| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-18 and slice-final-14 | met |
+| DRC, LVS and antennas at the top | clean | every DRC deck, LVS and the kit's antenna check pass (the partition judged by its own run) | slice-final-16, 08b45bd | met |
+| Antennas, strict reading (own check, a ratio up to 220 stands) | limit 200 | partition: 8 markers, none over 220; top: 48 markers, none over 220 | antenna-strict-7 on port-final-18; slice-final-16 | met |
+| Scan shift through every chain of the routed netlists | every bit in order | 2 chains (partition) and 12 (top) pass | on port-final-19 and slice-final-16 | met |
 | Partition utilization and aspect | 52%, 1.4 : 1 | 52.0% at floorplan, 1.40 | port-place-1, 7fb1d2d | met |
 | Top aspect, channel between partitions | 1.25 : 1, under 40 um | 1.250, 30.24 um | slice-place-1, efa67ad | met |
 | Cells, partition / top | estimates 15,000 / 12,000 | 8,021 / 11,946 at first synthesis | 7fb1d2d / efa67ad | partition estimate corrected |

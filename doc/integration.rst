@@ -24,8 +24,9 @@ strict antenna reading fails on one gate. Its figures appear here only for
 the clock relation of ``axi_clk`` and ``core_clk``, which that change
 moved, and the AXI rules follow the interface document as it stands.
 Commits 33ab82e and 08b45bd change the frame alignment once more (design
-review rows 63 and 64, header proofs), and no finished layout of the top
-has them yet.
+review rows 63 and 64, header proofs). The top laid out on them,
+slice-final-16, is not yet released: it misses the ``scan_clk`` insertion
+ceiling of 2.7 ns in shift by 20 ps.
 
 Hand-off
 --------
